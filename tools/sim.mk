@@ -1,7 +1,11 @@
 # Simulator of the four-state checks
-# mk/xcheck.mk includes this file and passes FOUR_STATE_SIM to its script, which adds -f LIST --top TOP.
+# mk/xcheck.mk and mk/scan.mk include this file and pass FOUR_STATE_SIM or SCAN_SHIFT_SIM to their
+# scripts, which add -f LIST --top TOP.
 
 SIM_EXE ?= poppy
 
 # Four states from an unknown start, cell models without their specify blocks, one seed
 FOUR_STATE_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --seed 1
+
+# Scan shift of a netlist: the same four states and cell models, on at most four threads
+SCAN_SHIFT_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --seed 1 --threads 4 --build-threads 4
