@@ -19,8 +19,8 @@ module ags_shard_tb;
   logic clk_div_en = 1'b0;
   logic axi_edge_next = 1'b0;
   logic axi_edge_last = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
   longint core_reset_start = 0;
   longint core_release = 0;
   longint axi_reset_start = 0;
@@ -1864,6 +1864,12 @@ module ags_shard_tb;
     void'($value$plusargs("stats_delay=%d", upstream.stats_delay));
     phase = phase % 2;
     note($sformatf("test %s, clk_div_en phase %0d", test_name, phase));
+
+    // Assert both resets just after time zero. A reset that is low from the start has no falling
+    // edge, so from a random start state the asynchronous clears would wait for a clock edge.
+    #0.01;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
 
     case (test_name)
       "workload": test_case_pass("workload", 1'b0, 1'b1);
