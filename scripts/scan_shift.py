@@ -42,8 +42,9 @@ def plural(count, noun):
 
 # Read a netlist
 
-TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{}:;,.#=])",
-                   re.S)
+TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/"
+                   r"|(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{}:;,.#=])", re.S)
+OUTPUT = re.compile(r"\boutput\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+?);")
 
 
 class Instance:
@@ -225,7 +226,7 @@ def model_outputs(paths):
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
         for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
             names = set()
-            for declaration in re.finditer(r"\boutput\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+?);", match.group(2)):
+            for declaration in OUTPUT.finditer(match.group(2)):
                 names.update(name.strip() for name in declaration.group(1).split(","))
             outputs[match.group(1)] = names
     return outputs
@@ -337,8 +338,8 @@ def check_structure(module, chains, block):
             if index < len(tiles):
                 expected = [name for name in tiles if name.endswith(f"_{index}")]
                 if chain["problem"] is None and (chain["blocks"] != expected or chain["flops"]):
-                    problems.append(f"chain {index} holds {chain['blocks']} and {len(chain['flops'])} flops of the top, "
-                                    f"expected {expected} alone")
+                    problems.append(f"chain {index} holds {chain['blocks']} and {len(chain['flops'])} flops of the "
+                                    f"top, expected {expected} alone")
             elif chain["blocks"]:
                 problems.append(f"chain {index} runs through {chain['blocks']}, expected the top's own flops only")
     return problems
@@ -491,8 +492,9 @@ def check_cells(arguments, model_files, folder):
         raise CannotRun(f"the cell models fail their own check (exit {status}), log in {folder / 'cells.log'}")
 
 
-def simulate(arguments, chains, model_files, folder, netlists):
-    lengths = [chain["length"] or 0 for chain in chains]
+def simulate(arguments, chains, model_files, folder, netlists, flops):
+    # Shift a broken chain as long as this level's flops could make it
+    lengths = [chain["length"] if chain["length"] is not None else flops for chain in chains]
     cycles = max(lengths) * 2 + len(MARKER) + WINDOW_MARGIN
     if cycles > BENCH_DEPTH:
         raise CannotRun(f"{cycles} cycles exceed the bench's depth of {BENCH_DEPTH}")
@@ -563,8 +565,9 @@ def report_trace(chains, problems):
             say(f"chain {chain['chain']} ({chain['scan_in']} to {chain['scan_out']}): BROKEN, {chain['problem']}")
         else:
             through = f" through {', '.join(chain['blocks'])}" if chain["blocks"] else ""
-            say(f"chain {chain['chain']} ({chain['scan_in']} to {chain['scan_out']}){through}: {chain['length']} flops, "
-                f"{len(chain['flops'])} of them at this level, {chain['buffers']} buffers and {chain['inverters']} inverters between them, "
+            say(f"chain {chain['chain']} ({chain['scan_in']} to {chain['scan_out']}){through}: "
+                f"{chain['length']} flops, {len(chain['flops'])} of them at this level, {chain['buffers']} buffers and "
+                f"{chain['inverters']} inverters between them, "
                 f"{'inverting' if chain['inverting'] else 'not inverting'}")
     for problem in problems:
         say(f"structure: {problem}")
@@ -588,7 +591,8 @@ def shift(arguments, netlist_path, folder, expected_from=None):
     trace_seconds = time.monotonic() - start
     check_cells(arguments, model_files, folder)
     netlists = ([arguments.block] if arguments.block else []) + [netlist_path]
-    outputs, patterns, cycles, seconds = simulate(arguments, expected, model_files, folder, netlists)
+    flops = sum(1 for instance in module.instances if SCAN_FLOP.match(instance.cell))
+    outputs, patterns, cycles, seconds = simulate(arguments, expected, model_files, folder, netlists, flops)
     record = {"netlist": str(netlist_path), "cycles": cycles, "trace_seconds": round(trace_seconds, 1),
               "simulation_seconds": round(seconds, 1), "structure": problems, "chains": []}
     for chain, reference, out in zip(chains, expected, outputs):
@@ -611,7 +615,8 @@ def command_run(arguments):
     record = shift(arguments, arguments.netlist, Path(arguments.out))
     failed = [chain for chain in record["chains"] if chain["reason"]]
     if failed or record["structure"]:
-        say(f"FAIL: {len(failed)} of {len(record['chains'])} chains fail, {len(record['structure'])} structure problems")
+        say(f"FAIL: failed chains {len(failed)} of {len(record['chains'])}, structure problems "
+            f"{len(record['structure'])}")
         return 1
     figures = ", ".join(f"{chain['length']}{' inv' if chain['inverting'] else ''}" for chain in record["chains"])
     say(f"PASS: {plural(len(record['chains']), 'chain')} ({figures})")
