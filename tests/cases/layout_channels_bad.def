@@ -1,0 +1,24 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN ags_shard ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 260000 60000 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 4780 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 30024 40230 N DO 200 BY 1 STEP 54 0 ;
+COMPONENTS 13 ;
+    - u_tile_0 ags_tile + FIXED ( 10000 20000 ) N ;
+    - u_tile_1 ags_tile + FIXED ( 40000 20000 ) N ;
+    - u_tile_2 ags_tile + FIXED ( 72000 20000 ) N ;
+    - u_tile_3 ags_tile + FIXED ( 101840 20000 ) N ;
+    - u_tile_4 ags_tile + FIXED ( 131680 20000 ) N ;
+    - u_tile_5 ags_tile + FIXED ( 161520 20000 ) N ;
+    - u_tile_6 ags_tile + FIXED ( 191360 20000 ) N ;
+    - u_tile_7 ags_tile + FIXED ( 221200 20000 ) N ;
+    - FILLER_1 FILLER_ASAP7_75t_L + PLACED ( 95040 25110 ) N ;
+    - TAP_1 TAPCELL_ASAP7_75t_L + FIXED ( 125010 30240 ) N ;
+    - u_ring.buffer BUFx2_ASAP7_75t_R + PLACED ( 155034 21060 ) N ;
+    - u_west.buffer BUFx2_ASAP7_75t_R + PLACED ( 5022 25110 ) N ;
+    - u_strip.buffer BUFx2_ASAP7_75t_R + PLACED ( 35046 1080 ) N ;
+END COMPONENTS
+END DESIGN
