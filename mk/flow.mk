@@ -187,7 +187,7 @@ $(TILE_FINAL).png: $(TILE_FINAL).def flow/common/save_image.tcl
 # model would count into every arc from the clock port.
 TILE_VIEW_SDC := $(TILE_DIR)/views/ags_tile.views.sdc
 TILE_VIEWS := $(TILE_DIR)/ags_tile.lef $(TILE_DIR)/ags_tile.v $(TILE_DIR)/ags_tile_slow.lib \
-  $(TILE_DIR)/ags_tile_fast.lib $(TILE_DIR)/ags_tile.sdc
+  $(TILE_DIR)/ags_tile_typical.lib $(TILE_DIR)/ags_tile_fast.lib $(TILE_DIR)/ags_tile.sdc
 tile_view_env = $(call layout_env,$(TILE_RESULTS)/6_final.odb,$(TILE_VIEW_SDC),$(abspath $(TILE_DIR))) \
   FLOW_DESIGN=ags_tile FLOW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -206,6 +206,10 @@ $(TILE_DIR)/ags_tile_slow.lib: $(TILE_LOGS)/6_report.log $(TILE_VIEW_SDC) flow/c
 $(TILE_DIR)/ags_tile_fast.lib: $(TILE_LOGS)/6_report.log $(TILE_VIEW_SDC) flow/common/write_views.tcl
 	@$(call pnr_script,flow/common/write_views.tcl,$(TILE_DIR)/views/fast.log,$(tile_view_env) \
 	  FLOW_VIEW=timing FLOW_CORNER=fast FLOW_LIBS="$(FAST_LIBS)")
+
+$(TILE_DIR)/ags_tile_typical.lib: $(TILE_LOGS)/6_report.log $(TILE_VIEW_SDC) flow/common/write_views.tcl
+	@$(call pnr_script,flow/common/write_views.tcl,$(TILE_DIR)/views/typical.log,$(tile_view_env) \
+	  FLOW_VIEW=timing FLOW_CORNER=typical FLOW_LIBS="$(TYPICAL_LIBS)")
 
 # Constraints as the flow wrote them at the end, every budget against the routed tree
 $(TILE_DIR)/ags_tile.sdc: $(TILE_RESULTS)/6_final.sdc

@@ -18,22 +18,25 @@ TILE_VIEW_DIR ?= build/flow/ags_tile/$(TILE_RUN)
 TILE_LEF ?= $(TILE_VIEW_DIR)/ags_tile.lef
 TILE_SLOW_LIB ?= $(TILE_VIEW_DIR)/ags_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE_VIEW_DIR)/ags_tile_fast.lib
+TILE_TYPICAL_LIB ?= $(TILE_VIEW_DIR)/ags_tile_typical.lib
+TILE_GDS ?= $(TILE_VIEW_DIR)/results/asap7/ags_tile/base/6_final.gds
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SHARD_SLOW_LIBS = $(SLOW_LIBS) $(abspath $(TILE_SLOW_LIB)) $(SRAM_LIB)
 SHARD_FAST_LIBS = $(FAST_LIBS) $(abspath $(TILE_FAST_LIB)) $(SRAM_LIB)
+SHARD_TYPICAL_LIBS = $(TYPICAL_LIBS) $(abspath $(TILE_TYPICAL_LIB)) $(SRAM_LIB)
 SHARD_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(abspath $(TILE_LEF))
 
 shard_flow = $(MAKE) --no-print-directory -C $(SHARD_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ags_shard/config.mk PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(SHARD_WORK) SHARD_NETLIST=$(abspath $(SHARD_NETLIST)) SHARD_SDC=$(abspath $(SHARD_SDC)) \
   TILE_LEF=$(abspath $(TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TILE_SLOW_LIB)) \
-  TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-  $(ORFS_TOOLS) -o $(SHARD_RESULTS)/1_2_yosys.v -o $(SHARD_RESULTS)/1_2_yosys.sdc
+  TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) TILE_GDS=$(abspath $(TILE_GDS)) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" $(ORFS_TOOLS) -o $(SHARD_RESULTS)/1_2_yosys.v -o $(SHARD_RESULTS)/1_2_yosys.sdc
 
 # Layout scripts read the tile's and the SRAMs' views beside the cells
 shard_layout_env = $(call layout_env,$(1),$(2),$(3)) FLOW_SLOW_LIBS="$(SHARD_SLOW_LIBS)" \
-  FLOW_FAST_LIBS="$(SHARD_FAST_LIBS)" FLOW_CELL_LEFS="$(SHARD_LEFS)"
+  FLOW_FAST_LIBS="$(SHARD_FAST_LIBS)" FLOW_TYPICAL_LIBS="$(SHARD_TYPICAL_LIBS)" FLOW_CELL_LEFS="$(SHARD_LEFS)"
 
 .PHONY: shard-synth shard-floorplan shard-gp shard-place shard-place-repair shard-checks \
   shard-check-floorplan shard-check-floorplan-test shard-timing shard-timing-repair \
@@ -50,13 +53,43 @@ $(SHARD_SYNTH_NETLIST): $(SHARD_SOURCES) $(SHARD_SDC) tools/synth.tcl
 	@$(call synthesize,ags_shard,$(SHARD_DIR)/synth,$(SHARD_SOURCES),,ags_tile,$(SHARD_SDC),rst_n axi_rst_n)
 	@grep -E "^(cells|registers|area|worst slack)" $(SHARD_DIR)/synth/results.txt
 
-# Netlist and constraints for the stock flow
-# As for the tile, a change of the inputs clears the results of every stage.
-SHARD_FLOW_INPUTS := $(SHARD_NETLIST) $(SHARD_SDC) $(TILE_LEF) \
-  $(filter-out flow/ags_shard/save_image.tcl flow/ags_shard/route_estimate.tcl,$(wildcard flow/ags_shard/*)) \
-  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+# Content sums of stage inputs
+# A sum file is written again only when the names or the content of its inputs change, and a new
+# sum clears the results that it names. A stage is so redone for a change of content, never for
+# a date alone.
+# $(call stage_sum,SUM,INPUTS,RESULTS)
+stage_sum = mkdir -p $(dir $(1)) && { echo $(2); cat $(2); } | md5sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1) && rm -rf $(3); fi
 
-$(SHARD_RESULTS)/1_2_yosys.v: $(SHARD_FLOW_INPUTS)
+# Inputs of each part of the flow
+# The clock tree, routing and final settings and hooks sit apart from those of the floorplan and
+# placement, so that a change of them leaves placement as it is.
+SHARD_TREE_INPUTS := flow/ags_shard/route.mk flow/ags_shard/pre_cts.tcl flow/ags_shard/post_cts.tcl \
+  flow/common/built_tree_sdc.tcl
+SHARD_ROUTE_INPUTS := flow/ags_shard/pre_global_route.tcl flow/ags_shard/post_detail_route.tcl \
+  tools/routed_repair.tcl
+SHARD_FINAL_INPUTS := flow/ags_shard/pre_final_report.tcl $(TILE_GDS)
+SHARD_LATE_INPUTS := $(SHARD_TREE_INPUTS) $(SHARD_ROUTE_INPUTS) $(SHARD_FINAL_INPUTS)
+SHARD_FLOW_INPUTS := $(SHARD_NETLIST) $(SHARD_SDC) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) \
+  $(filter-out flow/ags_shard/save_image.tcl flow/ags_shard/route_estimate.tcl flow/ags_shard/power_sources.py \
+  $(SHARD_LATE_INPUTS),$(wildcard flow/ags_shard/*)) \
+  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+SHARD_SUMS := $(SHARD_DIR)/sums
+
+$(SHARD_SUMS)/place.sum: $(SHARD_NETLIST) flow-always
+	@$(call stage_sum,$@,$(SHARD_FLOW_INPUTS),$(SHARD_RESULTS) $(SHARD_DIR)/*.def $(SHARD_DIR)/*.v)
+
+$(SHARD_SUMS)/tree.sum: flow-always
+	@$(call stage_sum,$@,$(SHARD_TREE_INPUTS),$(SHARD_RESULTS)/4_* $(SHARD_RESULTS)/5_* $(SHARD_RESULTS)/6_* $(SHARD_DIR)/ags_shard.final.*)
+
+$(SHARD_SUMS)/route.sum: flow-always
+	@$(call stage_sum,$@,$(SHARD_ROUTE_INPUTS),$(SHARD_RESULTS)/5_* $(SHARD_RESULTS)/6_* $(SHARD_DIR)/ags_shard.final.*)
+
+$(SHARD_SUMS)/final.sum: flow-always
+	@$(call stage_sum,$@,$(SHARD_FINAL_INPUTS),$(SHARD_RESULTS)/6_* $(SHARD_DIR)/ags_shard.final.*)
+
+# Netlist and constraints for the stock flow
+$(SHARD_RESULTS)/1_2_yosys.v: $(SHARD_SUMS)/place.sum
 	rm -rf $(SHARD_RESULTS) $(SHARD_DIR)/*.def $(SHARD_DIR)/*.v
 	mkdir -p $(SHARD_RESULTS)
 	cp $(SHARD_NETLIST) $@
@@ -127,3 +160,73 @@ shard-route-estimate: $(SHARD_RESULTS)/3_6_place_repair_timing.odb
 	@grep "route estimate" $(SHARD_DIR)/route_estimate.log
 
 shard-ci: shard-checks shard-check-floorplan shard-check-floorplan-test
+
+# Clock tree, routing and final layout
+# Each stage's figures go to SHARD_DIR/STAGE/summary.txt, as for the tile.
+SHARD_LOGS := $(SHARD_WORK)/logs/asap7/ags_shard/base
+
+$(SHARD_RESULTS)/4_cts.odb: $(SHARD_SUMS)/tree.sum
+$(SHARD_RESULTS)/5_1_grt.odb $(SHARD_RESULTS)/5_route.odb: $(SHARD_SUMS)/tree.sum $(SHARD_SUMS)/route.sum
+$(SHARD_RESULTS)/6_final.gds $(SHARD_LOGS)/6_report.log: $(SHARD_SUMS)/tree.sum $(SHARD_SUMS)/route.sum \
+  $(SHARD_SUMS)/final.sum
+
+$(SHARD_RESULTS)/4_cts.odb $(SHARD_RESULTS)/5_1_grt.odb $(SHARD_RESULTS)/5_route.odb \
+  $(SHARD_RESULTS)/6_final.gds $(SHARD_LOGS)/6_report.log: $(SHARD_READY) flow-always
+	$(shard_flow) $@
+
+shard_report = $(call pnr_script,flow/common/report_timing.tcl,$(SHARD_DIR)/$(1).log,$(call \
+  shard_layout_env,$(2),$(SHARD_SDC),$(SHARD_DIR)/$(1)) FLOW_STAGE=$(1) SIGNOFF_MODE=func $(3)) && \
+  cat $(SHARD_DIR)/$(1)/summary.txt
+
+.PHONY: shard-cts shard-grt shard-route shard-final shard-gds shard-image-final
+
+shard-cts: $(SHARD_RESULTS)/4_cts.odb
+	@$(call shard_report,cts,$<)
+
+shard-grt: $(SHARD_RESULTS)/5_1_grt.odb
+	@$(call shard_report,grt,$<)
+
+shard-route: $(SHARD_RESULTS)/5_route.odb
+
+# Final layout as DEF and netlist for sign-off, and its timing on the flow's extraction
+SHARD_FINAL := $(SHARD_DIR)/ags_shard.final
+
+$(SHARD_FINAL).def: $(SHARD_LOGS)/6_report.log flow/common/write_layout.tcl
+	@$(call pnr_script,flow/common/write_layout.tcl,$(SHARD_DIR)/write_final.log,$(call \
+	  shard_layout_env,$(SHARD_RESULTS)/6_final.odb,,$(SHARD_FINAL)))
+
+shard-final: $(SHARD_FINAL).def
+	@$(call shard_report,final,$(SHARD_RESULTS)/6_final.odb,FLOW_SPEF=$(SHARD_RESULTS)/6_final.spef)
+
+shard-gds: $(SHARD_RESULTS)/6_final.gds
+	@echo "gds: $<"
+
+# Routed layout picture
+shard-image-final: $(SHARD_FINAL).png
+
+$(SHARD_FINAL).png: $(SHARD_FINAL).def flow/ags_shard/save_image.tcl
+	@$(call shard_layout_env,,,$@) FLOW_DEF=$< QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	  flow/ags_shard/save_image.tcl > $(SHARD_DIR)/image_final.log 2>&1 || { tail -20 $(SHARD_DIR)/image_final.log; exit 1; }
+	@convert $@ -colors 64 $@
+	@echo "picture: $@"
+
+# Hand-off views of the routed top
+# The netlist and each corner's parasitics come from a session with that corner alone. The GDS
+# holds the tiles' own layout.
+shard_view_env = $(call shard_layout_env,$(SHARD_RESULTS)/6_final.odb,,$(abspath $(SHARD_DIR))) \
+  FLOW_DESIGN=ags_shard FLOW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_VIEW=parasitics
+
+$(SHARD_DIR)/ags_shard_slow.spef $(SHARD_DIR)/ags_shard.v &: $(SHARD_LOGS)/6_report.log flow/common/write_views.tcl
+	@mkdir -p $(SHARD_DIR)/views
+	@$(call pnr_script,flow/common/write_views.tcl,$(SHARD_DIR)/views/slow.log,$(shard_view_env) \
+	  FLOW_CORNER=slow FLOW_LIBS="$(SHARD_SLOW_LIBS)")
+
+$(SHARD_DIR)/ags_shard_fast.spef: $(SHARD_LOGS)/6_report.log flow/common/write_views.tcl $(SHARD_DIR)/ags_shard_slow.spef
+	@$(call pnr_script,flow/common/write_views.tcl,$(SHARD_DIR)/views/fast.log,$(shard_view_env) \
+	  FLOW_CORNER=fast FLOW_LIBS="$(SHARD_FAST_LIBS)")
+
+SHARD_VIEWS := $(SHARD_DIR)/ags_shard.v $(SHARD_DIR)/ags_shard_slow.spef $(SHARD_DIR)/ags_shard_fast.spef
+
+.PHONY: shard-views
+shard-views: $(SHARD_VIEWS) $(SHARD_RESULTS)/6_final.gds
+	@ls -l $(SHARD_VIEWS) $(SHARD_RESULTS)/6_final.gds

@@ -2,20 +2,27 @@
 include = "signoff/ags_shard.limits.toml"
 design = "design.json"
 
-# Flow run whose layout is judged
+# Flow runs whose layouts are judged (make shard-signoff RUN=name TILE_RUN=name)
 [vars]
 run = "main"
+tile_run = "main"
 
 [files]
 synth = "build/flow_shard/$run/synth/ags_shard.v"
+def = "build/flow_shard/$run/ags_shard.final.def"
+gds = "build/flow_shard/$run/results/asap7/ags_shard/base/6_final.gds"
 
 # SRAMs of the top
 [[macro]]
 name = "fakeram_256x128"
 
-# Hardened tile, eight copies; its views come from the tile's own flow
+# Hardened tile, eight copies; its views and its own sign-off come from the tile's flow
 [[macro]]
 name = "ags_tile"
+lef = "build/flow/ags_tile/$tile_run/ags_tile.lef"
+gds = "build/flow/ags_tile/$tile_run/results/asap7/ags_tile/base/6_final.gds"
+lib = { slow = "build/flow/ags_tile/$tile_run/ags_tile_slow.lib", typical = "build/flow/ags_tile/$tile_run/ags_tile_typical.lib", fast = "build/flow/ags_tile/$tile_run/ags_tile_fast.lib" }
+report = "build/signoff/ags_tile_full/report.json"
 
 # Modes
 [[mode]]

@@ -76,3 +76,6 @@ export PLACE_DENSITY = 0.35
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and final layout
+include $(PROJECT_DIR)/flow/ags_shard/route.mk

@@ -39,5 +39,16 @@ switch $::env(FLOW_VIEW) {
     write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
     puts "views: $out/${name}_$corner.lib, $out/${name}_$corner.spef"
   }
+  parasitics {
+    # Extract the routed wires of one corner
+    set corner $::env(FLOW_CORNER)
+    foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+    read_db $::env(FLOW_ODB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+    write_spef $out/${name}_$corner.spef
+    write_verilog -remove_cells {TAPCELL* FILLER*} $out/$name.v
+    puts "views: $out/${name}_$corner.spef, $out/$name.v"
+  }
   default { error "views: unknown view $::env(FLOW_VIEW)" }
 }

@@ -1,0 +1,34 @@
+# Shard settings for the clock tree, routing and the final layout
+# mk/flow_shard.mk redoes these stages, and leaves placement as it is, when this file or one of
+# the hooks it names changes.
+
+# Clock tree
+# The tree's own skew is bounded, so that the builder doesn't spend it on setup. LVT buffers and a
+# 40 ps slew aim, as in the tile.
+export CTS_ARGS = -max_skew 25 -max_slew 40 \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_cts.tcl
+
+# Repair after the tree
+# The flow's own repair would run with the port delays written before the tree, so the hook
+# sources the project's constraints again and repairs against them.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/ags_shard/post_cts.tcl
+export PROJECT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_global_route.tcl
+
+# Repair after detailed routing, on the platform's extraction rules
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/post_detail_route.tcl
+export PROJECT_RCX_RULES = $(RCX_RULES)
+export ROUTED_SETUP_MARGIN = 3
+export ROUTED_HOLD_MARGIN = 3
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_final_report.tcl
+
+# GDS: the tile's own layout goes in, and the kit has no layout of the SRAM
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
