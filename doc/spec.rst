@@ -325,4 +325,8 @@ AXI4-Lite, clock, resets and scan are on the south edge.
 Layers and supply. Tiles route signals on M1 to M6 and end their grid in M6 straps. The top routes
 signals on M1 to M7, never routes the pass-through bus over a tile, and joins the tiles' M6 straps
 from M7. M8 and M9 carry the top's supply. The static IR-drop limit of 3% is shared as 1.0% in the
-tile and 2.0% at the top, because the drops add. Each SRAM is counted at 6 mW.
+tile and 2.0% at the top, because the drops add. Each SRAM is counted at 6 mW. The die's own grid
+is taken to reach the shard from above M9 in horizontal straps every 50 um, the first 12.5 um above
+the south edge, each landing on every M9 strap of its net. The top's drop analysis is fed at those
+points only, and the tile's where the top's M7 straps cross its M6 straps. Signal wires are kept off
+the tiles on M7 by routing obstructions, so no net of the top crosses a tile.
