@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+# Flat timing and clock check
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+ERROR_LINE = re.compile(r"^\[ERROR|^Error:")
+
+
+class Check:
+    def __init__(self):
+        self.rows = []
+        self.paths = []
+        self.reasons = {}
+
+    def row(self, name, where, figure, limit="", ok=True):
+        self.rows.append((name, where, str(figure), limit, "pass" if ok else "FAIL"))
+
+    def path(self, where, kind, slack, start, end):
+        self.paths.append(f"{where:<11} {kind:<5} {float(slack):8.1f} ps  {start} -> {end}")
+
+    def fail(self, reason, message):
+        self.reasons.setdefault(reason, []).append(message)
+
+
+def read_figures(folder):
+    figures = {}
+    paths = []
+    path = folder / "figures.txt"
+    if not path.exists():
+        return None, paths
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "path":
+            paths.append(words[1:])
+        else:
+            figures[words[0]] = words[1:]
+    return figures, paths
+
+
+def number(text):
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if math.isfinite(value) and abs(value) < 1e20 else None
+
+
+def midway(early, late):
+    early, late = number(early), number(late)
+    return (early + late) / 2 if early is not None and late is not None else None
+
+
+def read_arrivals(path):
+    """{pin: (clock, kind, level, arrival or None)}, each arrival midway between early and late."""
+    arrivals = {}
+    with open(path) as handle:
+        next(handle)
+        for line in handle:
+            pin, clock, kind, level, early, late = line.rstrip("\n").split("\t")
+            arrivals[pin] = (clock, kind, level, midway(early, late))
+    return arrivals
+
+
+def read_paths(path):
+    """Launch and capture clock pins of every path in a JSON timing report."""
+    text = path.read_text()
+    start = text.find("{")
+    if start < 0:
+        return []
+    pairs = []
+    for check in json.loads(text[start:]).get("checks", []):
+        source = check.get("source_clock_path") or []
+        target = check.get("target_clock_path") or []
+        if source and target:
+            pairs.append((source[-1]["pin"], target[-1]["pin"]))
+    return pairs
+
+
+def session(check, folder, label):
+    """Log and completion of one session; its figures, or None if it did not finish."""
+    log = folder / "session.log"
+    if log.exists():
+        errors = [line for line in log.read_text(errors="replace").splitlines() if ERROR_LINE.match(line)]
+        for line in errors[:5]:
+            check.fail("error", f"{label}: {line}")
+    else:
+        check.fail("error", f"{label}: no log {log}")
+    figures, _ = read_figures(folder)
+    if figures is None:
+        check.fail("error", f"{label}: no figures in {folder}")
+        return None
+    if "missing" in figures:
+        check.fail("missing", f"{label}: {' '.join(figures['missing'])}")
+    if figures.get("complete") != ["1"]:
+        check.fail("error", f"{label}: the session stopped before its end")
+        return None
+    return figures
+
+
+def inputs(check, root, folders, unannotated_top):
+    """Links and parasitics, one row a figure over every session."""
+    done = {label: figures for label, figures in folders.items() if figures}
+    if not done:
+        return
+    sessions = "every session" if len(done) > 1 else next(iter(done))
+    unlinked = {label: int(figures["unlinked"][0]) for label, figures in done.items()}
+    check.row("unlinked instances", sessions, " ".join(map(str, unlinked.values())), "0", not any(unlinked.values()))
+    tile = {label: int(figures["unannotated_tile"][0]) for label, figures in done.items()}
+    check.row("unannotated drivers, tiles", sessions, " ".join(map(str, tile.values())), "0", not any(tile.values()))
+    top = {label: figures["unannotated_top"][0] for label, figures in done.items()}
+    counted = {label: int(value) for label, value in top.items() if value != "-"}
+    check.row("unannotated drivers, top", sessions, " ".join(top.values()), f"<= {unannotated_top}",
+              all(value <= unannotated_top for value in counted.values()))
+    for label in done:
+        folder = root / label.replace(" ", "_")
+        if unlinked[label]:
+            check.fail("unlinked", f"{label}: {unlinked[label]} instances, listed in {folder / 'unlinked.txt'}")
+        if tile[label]:
+            check.fail("unannotated", f"{label}: {tile[label]} drivers in the tiles, listed in {folder / 'unannotated.txt'}")
+        if counted.get(label, 0) > unannotated_top:
+            check.fail("unannotated", f"{label}: {counted[label]} drivers in the top, listed in {folder / 'unannotated.txt'}")
+
+
+def timing(check, root, folders):
+    """Setup at the slow corner and hold at the fast corner, in every mode."""
+    for label, figures in folders.items():
+        if figures is None:
+            continue
+        corner, mode = label.split()
+        name = "setup" if corner == "slow" else "hold"
+        worst = figures[f"{name}_wns"][0]
+        slack = number(worst)
+        ok = slack is not None and slack >= 0
+        check.row(f"{name} WNS", label, f"{worst} ps (TNS {figures[name + '_tns'][0]})", ">= 0", ok)
+        if not ok:
+            check.fail(name, f"{label}: worst {name} slack {worst} ps")
+        _, paths = read_figures(root / f"{corner}_{mode}")
+        ranked = sorted((path for path in paths if number(path[1]) is not None), key=lambda path: float(path[1]))
+        for kind, slack, start, end in ranked[:3]:
+            check.path(label, kind, slack, start, end)
+
+
+def spread_row(check, name, label, times):
+    check.row(name, label, f"{min(times):.1f} to {max(times):.1f} ps, {len(times)} pins")
+
+
+def clock(check, root, folders, limits):
+    """Arrival, skew and insertion of the functional clocks at every sink of the hierarchy."""
+    for corner in CORNERS:
+        label = f"{corner} func"
+        if folders.get(label) is None:
+            continue
+        folder = root / f"{corner}_func"
+        arrivals = read_arrivals(folder / "clock_arrivals.tsv")
+        falling = int(folders[label]["falling_edge_sinks"][0])
+        if falling:
+            check.fail("clock", f"{label}: {falling} falling-edge clock pins, whose arrival is not measured")
+        others = sorted({value[0] for value in arrivals.values()} - {"core_clk", "axi_clk"})
+        if others:
+            check.fail("clock", f"{label}: clock pins reached by {others}")
+        unknown = [pin for pin, value in arrivals.items() if value[3] is None]
+        if unknown:
+            check.fail("clock", f"{label}: {len(unknown)} clock pins without an arrival, first {unknown[0]}")
+        core = {pin: value[3] for pin, value in arrivals.items() if value[0] == "core_clk" and value[3] is not None}
+        divided = {pin: value[3] for pin, value in arrivals.items() if value[0] == "axi_clk" and value[3] is not None}
+        if not core or not divided:
+            check.fail("clock", f"{label}: no core_clk or axi_clk sinks")
+            continue
+
+        # Each part of the hierarchy
+        parts = {"top registers": [], "SRAMs": [], "tile registers": []}
+        copies = {}
+        for pin, time in core.items():
+            clock_name, kind, level, _ = arrivals[pin]
+            if kind == "sram":
+                parts["SRAMs"].append(time)
+            elif level == "top":
+                parts["top registers"].append(time)
+            else:
+                parts["tile registers"].append(time)
+                copies.setdefault(level, []).append(time)
+        for part, times in parts.items():
+            if times:
+                spread_row(check, f"core_clk arrival, {part}", label, times)
+        if copies:
+            means = {level: sum(times) / len(times) for level, times in copies.items()}
+            check.row("tile register mean, by copy", label, " ".join(f"{means[level]:.1f}" for level in sorted(means)) + " ps")
+        spread_row(check, "axi_clk arrival, registers", label, list(divided.values()))
+
+        # Skew over every core_clk sink of the hierarchy
+        low = min(core, key=core.get)
+        high = max(core, key=core.get)
+        skew = core[high] - core[low]
+        check.row("core_clk skew, every sink", label, f"{skew:.1f} ps", f"<= {limits.skew:g}", skew <= limits.skew)
+        if skew > limits.skew:
+            check.fail("skew", f"{label}: {skew:.1f} ps from {low} to {high}")
+
+        # Insertion at the slow corner, the latest arrival of each clock
+        insertion = core[high]
+        divided_insertion = max(divided.values())
+        limited = corner == "slow"
+        check.row("core_clk insertion, latest", label, f"{insertion:.1f} ps",
+                  f"<= {limits.insertion:g}" if limited else "", not limited or insertion <= limits.insertion)
+        check.row("axi_clk insertion, latest", label, f"{divided_insertion:.1f} ps",
+                  f"<= {limits.divided:g}" if limited else "", not limited or divided_insertion <= limits.divided)
+        if limited and insertion > limits.insertion:
+            check.fail("insertion", f"{label}: core_clk reaches {high} at {insertion:.1f} ps")
+        if limited and divided_insertion > limits.divided:
+            check.fail("divided", f"{label}: axi_clk reaches a register at {divided_insertion:.1f} ps")
+
+        # Tile clock pins
+        tile_pins = {}
+        with open(folder / "tile_clock_pins.tsv") as handle:
+            next(handle)
+            for line in handle:
+                tile, early, late = line.rstrip("\n").split("\t")
+                tile_pins[tile] = midway(early, late)
+        check.row("tile clock pins", label, " ".join(
+            f"{time:.1f}" if time is not None else "-" for time in tile_pins.values()) + " ps")
+
+        # Neighbours: capture arrival in tile t+1 less launch arrival in tile t, on every path between them
+        tiles = list(tile_pins)
+        worst_pairs = []
+        for west, east in zip(tiles, tiles[1:]):
+            path = folder / f"neighbour_{west}.json"
+            differences = []
+            for launch, capture in read_paths(path) if path.exists() else []:
+                if arrivals.get(launch, (0, 0, 0, None))[3] is not None and arrivals.get(capture, (0, 0, 0, None))[3] is not None:
+                    differences.append(arrivals[capture][3] - arrivals[launch][3])
+            if not differences:
+                check.fail("clock", f"{label}: no timed path from {west} to {east}")
+                continue
+            worst = max(differences, key=abs)
+            worst_pairs.append(worst)
+            if abs(worst) > limits.neighbour:
+                check.fail("neighbour", f"{label}: {west} to {east} {worst:+.1f} ps over {len(differences)} paths")
+        if worst_pairs:
+            largest = max(map(abs, worst_pairs))
+            check.row("neighbour skew, each pair", label, " ".join(f"{value:+.1f}" for value in worst_pairs) + " ps",
+                      f"<= {limits.neighbour:g}", largest <= limits.neighbour)
+
+
+def write_summary(check, path, title, estimate):
+    heading = ("check", "session", "figure", "limit")
+    widths = [max(len(row[column]) for row in check.rows + [heading]) for column in range(4)]
+    lines = [title]
+    if estimate:
+        lines.append(f"ESTIMATE: {estimate}")
+    lines.append("")
+    lines.append("  ".join(word.ljust(width) for word, width in zip(heading, widths)) + "  result")
+    for row in check.rows:
+        lines.append("  ".join(value.ljust(width) for value, width in zip(row, widths)) + "  " + row[4])
+    if check.paths:
+        lines.append("")
+        lines.append("worst paths (session, check, slack, start -> end)")
+        lines.extend(check.paths)
+    lines.append("")
+    for reason, messages in sorted(check.reasons.items()):
+        for message in messages:
+            lines.append(f"FAIL {reason}: {message}")
+    if not check.reasons:
+        lines.append("PASS")
+    text = "\n".join(lines) + "\n"
+    Path(path).write_text(text)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True, help="folder of the sessions, one CORNER_MODE folder each")
+    parser.add_argument("--checks", default="timing,clock")
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--title", default="Flat timing")
+    parser.add_argument("--skew", type=float, required=True)
+    parser.add_argument("--neighbour", type=float, required=True)
+    parser.add_argument("--insertion", type=float, required=True)
+    parser.add_argument("--divided", type=float, required=True)
+    parser.add_argument("--unannotated-top", type=int, required=True)
+    parser.add_argument("--expect-fail", default="",
+                        help="reasons that a bad input must give, all of them and no others")
+    args = parser.parse_args()
+
+    root = Path(args.run)
+    checks = set(args.checks.split(","))
+    check = Check()
+    modes = MODES if "timing" in checks else ("func",)
+    folders = {}
+    for corner in CORNERS:
+        for mode in modes:
+            label = f"{corner} {mode}"
+            folders[label] = session(check, root / f"{corner}_{mode}", label)
+
+    estimate = ""
+    kinds = {figures["parasitics"][0] for figures in folders.values() if figures}
+    if kinds - {"extracted"}:
+        estimate = (f"the top's nets have {'no parasitics' if 'none' in kinds else 'placement parasitics'}, "
+                    "and its clock nets are ideal up to every register, SRAM and tile clock pin")
+        log = root / "estimate" / "estimate.log"
+        if log.exists():
+            for line in log.read_text(errors="replace").splitlines():
+                if ERROR_LINE.match(line):
+                    check.fail("error", f"estimate: {line}")
+
+    inputs(check, root, folders, args.unannotated_top)
+    if "timing" in checks:
+        timing(check, root, folders)
+    if "clock" in checks:
+        clock(check, root, folders, args)
+
+    print(write_summary(check, args.summary, args.title, estimate), end="")
+    found = set(check.reasons)
+    if args.expect_fail:
+        expected = set(args.expect_fail.split(","))
+        if found != expected:
+            print(f"flat check: FAIL the bad input gave {sorted(found)}, not {sorted(expected)}")
+            return 1
+        print(f"flat check: PASS the bad input failed {sorted(expected)} as it should")
+        return 0
+    return 1 if found else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
