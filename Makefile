@@ -29,3 +29,19 @@ mutants:
 
 ci:
 	bash scripts/ci.sh
+
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks
+# Each level's layout and views are built in run SIGNOFF_RUN. The checks run with -k, so that one
+# failure leaves the others to run, and make still fails at the end.
+SIGNOFF_RUN ?= main
+signoff_at = RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
+
+signoff:
+	$(MAKE) tile-views tile-final $(signoff_at)
+	$(MAKE) tile-signoff $(signoff_at)
+	$(MAKE) shard-views shard-final shard-image-final $(signoff_at)
+	$(MAKE) shard-signoff $(signoff_at)
+	$(MAKE) -k signoff-checks $(signoff_at)
+
+.PHONY: signoff-checks
+signoff-checks: reset-xcheck scan-shift-tile scan-shift-shard layout-checks flat

@@ -220,4 +220,4 @@ tile-views: $(TILE_VIEWS) $(TILE_RESULTS)/6_final.gds
 
 # Whole sign-off of one run, one at a time on this machine
 tile-signoff: $(TILE_FINAL).def $(TILE_RESULTS)/6_final.gds
-	signoff run signoff/ags_tile.toml -D run=$(RUN) --out build/signoff/ags_tile_full -j $(NUM_CORES)
+	signoff run signoff/ags_tile.toml -D run=$(RUN) --record --out build/signoff/ags_tile_full -j $(NUM_CORES)

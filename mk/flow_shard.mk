@@ -178,7 +178,7 @@ shard_report = $(call pnr_script,flow/common/report_timing.tcl,$(SHARD_DIR)/$(1)
   shard_layout_env,$(2),$(SHARD_SDC),$(SHARD_DIR)/$(1)) FLOW_STAGE=$(1) SIGNOFF_MODE=func $(3)) && \
   cat $(SHARD_DIR)/$(1)/summary.txt
 
-.PHONY: shard-cts shard-grt shard-route shard-final shard-gds shard-image-final
+.PHONY: shard-cts shard-grt shard-route shard-final shard-gds shard-image-final shard-signoff
 
 shard-cts: $(SHARD_RESULTS)/4_cts.odb
 	@$(call shard_report,cts,$<)
@@ -230,3 +230,9 @@ SHARD_VIEWS := $(SHARD_DIR)/ags_shard.v $(SHARD_DIR)/ags_shard_slow.spef $(SHARD
 .PHONY: shard-views
 shard-views: $(SHARD_VIEWS) $(SHARD_RESULTS)/6_final.gds
 	@ls -l $(SHARD_VIEWS) $(SHARD_RESULTS)/6_final.gds
+
+# Whole sign-off of one run of the top, with the tile's run that it takes its views from
+# The tile's own whole sign-off must have passed on the same GDS and RTL (make tile-signoff).
+shard-signoff: $(SHARD_FINAL).def $(SHARD_RESULTS)/6_final.gds
+	signoff run signoff/ags_shard.toml -D run=$(RUN) -D tile_run=$(TILE_RUN) --record --out build/signoff/ags_shard_full \
+	  -j $(NUM_CORES)

@@ -33,12 +33,16 @@ cores=${CI_CORES:-12}
 # Reference model and its committed cases
 step model_test make model-test
 
-# Testbench on the RTL, with mutants at the top, where the bench stands
-step bench_ags_shard signoff run signoff/ags_shard.toml --only lock,design,bench,mutants -j "$cores" --out build/ci/bench_ags_shard
-step bench_ags_tile signoff run signoff/ags_tile.toml --only lock,design,bench -j "$cores" --out build/ci/bench_ags_tile
+# Testbench on the RTL with line and branch coverage, and mutants at the top, where the bench stands
+step bench_ags_shard signoff run signoff/ags_shard.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/bench_ags_shard
+step bench_ags_tile signoff run signoff/ags_tile.toml --only lock,design,bench,coverage -j "$cores" --out build/ci/bench_ags_tile
 
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
 step tile_flow make tile-ci RUN=ci NUM_CORES=8
+
+# Scan shift through the tile's stitched chain, and the check's own test on defective copies
+step scan_shift_tile make scan-shift-tile TILE_RUN=ci SCAN_TILE_STAGE=gp
+step scan_shift_test make scan-shift-test TILE_RUN=ci SCAN_TILE_STAGE=gp
 
 # Top synthesized with the tile as a hardened block, then its early sign-off on that netlist
 step shard_synth make shard-synth RUN=ci NUM_CORES=8
@@ -46,6 +50,17 @@ step shard_early signoff run signoff/ags_shard.toml -D run=ci --early build/flow
 
 # The top's floorplan check must reject its bad layout
 step shard_floorplan_check make shard-check-floorplan-test
+
+# Layout targets on the files built above, and the checks' own tests on bad inputs
+step layout_checks_test make layout-checks-test
+step layout_checks_ci make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci
+
+# Flat timing and clock checks across the hierarchy, on a small case and its bad copies
+step flat_test make flat-test
+
+# Four-state reset check, and its own test on a copy without the sequencer's reset
+step reset_xcheck make reset-xcheck
+step reset_xcheck_test make reset-xcheck-selftest
 
 echo
 for name in "${failures[@]}"; do
