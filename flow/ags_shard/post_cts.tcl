@@ -2,9 +2,40 @@
 
 source [file join [file dirname [info script]] util.tcl]
 
+# Tell whether a net is the clock port's, through buffers only
+# A net behind a clock gate carries a gated clock, which an SRAM must not take.
+proc ::shard_ungated { net } {
+  while { 1 } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == "clk" } {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input == "" } {
+      return 0
+    }
+    set net $input
+  }
+}
+
 # Find the leaf nets of the register tree
-# A leaf net drives the clock pins of standard-cell registers. The clock gates' own pins come
-# earlier in the tree, so their nets don't count.
+# A leaf net drives the clock pins of standard-cell registers and is the clock port's through
+# buffers alone. The clock gates' own pins come earlier in the tree, so their nets don't count.
 proc ::shard_leaf_nets {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -22,7 +53,7 @@ proc ::shard_leaf_nets {} {
         incr registers
       }
     }
-    if { $driver != "" && $registers > 0 } {
+    if { $driver != "" && $registers > 0 && [::shard_ungated $net] } {
       lappend leaves [list $net $driver]
     }
   }
