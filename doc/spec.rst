@@ -264,18 +264,27 @@ banks take their reset values. In ``test_mode`` the synchronized resets are held
 
 The modes are ``func`` and ``shift`` (scan shift at 100 MHz). Full scan uses ``SDFH`` flops. Each tile
 instance has one chain, and the top's own logic has two, each with its own ``scan_in`` and
-``scan_out`` port. Every functional clock gate is an ``ICGx1_ASAP7_75t_R`` behind the wrapper
-``ags_clock_gate``, with ``scan_en`` as its test enable.
+``scan_out`` port. The chains are stitched by location after global placement. Because ``SDFH``
+gives out ``QN`` only, a chain with an odd number of flops inverts, so a chain's polarity follows
+from its stitching and is not fixed. Every functional clock gate is an ``ICGx1_ASAP7_75t_R``
+behind the wrapper ``ags_clock_gate``, with ``scan_en`` as its test enable.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
 Every register of the shard, in the top and in the tiles, and every SRAM clock pin, has one
-insertion target of about 550 ps, within the specification's 595 ps and within 714 ps through the
-divider. The tile's own tree is about 200 ps, so the top reaches each tile's clock pin at about
-350 ps and delays its own leaves to 550 ps. The trunk runs along the top of the strip with matched
-branches to the eight tile clock pins, so that neighbouring tiles see the same arrival within a
-25 ps budget. The tile charges that skew once, as hold margin on its chain inputs only.
+insertion target, at most 595 ps, and at most 714 ps through the divider. The skew across the
+whole hierarchy must stay within 100 ps, and neighbouring tiles within 25 ps. The tile charges
+that 25 ps once, as hold margin on its chain inputs only.
+
+The tile's own tree is about 195 ps at SS. Its timing view carries that delay as the clock pin's
+clock-tree path, which the top's tree builder counts, so the top reaches each tile's clock pin
+about 195 ps before its own registers, on one branch for all eight pins. The SRAM clock pins are
+taken off the clock net while the tree is built, because the builder would otherwise put them on
+the tiles' branch and clock them about 195 ps early. Each is then hung on the nearest leaf of the
+register tree that the clock port reaches through buffers alone, never behind a clock gate, so
+that it is clocked with the registers around it. The flat timing check measures every sink of
+the hierarchy against these limits.
 
 Floorplan
 ---------
