@@ -31,17 +31,21 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own checks
-# Each level's layout and views are built in run SIGNOFF_RUN. The checks run with -k, so that one
-# failure leaves the others to run, and make still fails at the end.
+# Each level's layout and views are built in run SIGNOFF_RUN. A failed build stops the run at once.
+# A failed judgement, by the sign-off command or by one of the checks, leaves the others to run,
+# and make fails at the end.
 SIGNOFF_RUN ?= main
 signoff_at = RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 
 signoff:
-	$(MAKE) tile-views tile-final $(signoff_at)
-	$(MAKE) tile-signoff $(signoff_at)
-	$(MAKE) shard-views shard-final shard-image-final $(signoff_at)
-	$(MAKE) shard-signoff $(signoff_at)
-	$(MAKE) -k signoff-checks $(signoff_at)
+	@status=0; \
+	$(MAKE) tile-views tile-final $(signoff_at) || exit 1; \
+	$(MAKE) tile-signoff $(signoff_at) || status=1; \
+	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) || exit 1; \
+	$(MAKE) shard-signoff $(signoff_at) || status=1; \
+	$(MAKE) -k signoff-checks $(signoff_at) || status=1; \
+	echo "make signoff: run $(SIGNOFF_RUN) $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
 
 .PHONY: signoff-checks
 signoff-checks: reset-xcheck scan-shift-tile scan-shift-shard layout-checks flat

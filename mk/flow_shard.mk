@@ -236,3 +236,16 @@ shard-views: $(SHARD_VIEWS) $(SHARD_RESULTS)/6_final.gds
 shard-signoff: $(SHARD_FINAL).def $(SHARD_RESULTS)/6_final.gds
 	signoff run signoff/ags_shard.toml -D run=$(RUN) -D tile_run=$(TILE_RUN) --record --out build/signoff/ags_shard_full \
 	  -j $(NUM_CORES)
+
+# Static drop estimate of the routed top, fed only where the die's straps land, as at sign-off
+# The top's cells take the timer's default activity, and each tile TILE_MW, so the figure serves
+# to compare grids, not to sign off.
+TILE_MW ?= 14.6
+shard-ir-estimate: $(SHARD_RESULTS)/6_final.odb
+	@mkdir -p $(SHARD_DIR)/ir_estimate
+	@$(PYTHON) flow/ags_shard/power_sources.py $(SHARD_FINAL).def --pitch 50 --offset 12.5 --vsrc 0.7 \
+	  > $(SHARD_DIR)/ir_estimate/VDD.vsrc
+	@$(call pnr_script,flow/ags_shard/ir_estimate.tcl,$(SHARD_DIR)/ir_estimate.log,$(call \
+	  shard_layout_env,$<,$(SHARD_SDC),$(SHARD_DIR)/ir_estimate) FLOW_VSRC=$(SHARD_DIR)/ir_estimate/VDD.vsrc \
+	  FLOW_SPEF=$(SHARD_RESULTS)/6_final.spef FLOW_TILE_MW=$(TILE_MW) SIGNOFF_MODE=func)
+	@grep -A9 "IR report" $(SHARD_DIR)/ir_estimate.log

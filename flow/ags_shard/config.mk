@@ -48,6 +48,15 @@ export DIE_AREA := $(shell python3 $(PROJECT_DIR)/flow/ags_shard/die_area.py $(S
 export CORE_AREA := $(shell python3 $(PROJECT_DIR)/flow/ags_shard/die_area.py $(SHARD_DIE_ARGS) --output core)
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/ags_shard/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/ags_shard/pdn.tcl
+# Straps of the core grid
+# The strip's M5 and M6 and the M8 and M9 over the die are as wide as the top's static drop needs
+# (2.0% at most), at the widths that the kit allows. With 0.12, 0.288 and 1.6 um straps and M8
+# and M9 every 21.6 um, sign-off read 2.41%, worst at the remote SRAMs.
+export SHARD_M5_STRAP_UM ?= 0.216
+export SHARD_M6_STRAP_UM ?= 0.544
+export SHARD_M8_STRAP_UM ?= 2.0
+export SHARD_M9_STRAP_UM ?= 2.0
+export SHARD_TOP_STRAP_PITCH_UM ?= 10.8
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/ags_shard/pdn_channels.tcl
 
 # Pins: the stock flow places the ring and south pins again after global placement, within the

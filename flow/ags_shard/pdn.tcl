@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width $::env(SHARD_M5_STRAP_UM) -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $::env(SHARD_M6_STRAP_UM) -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps repeat three times in a tile pitch, so every tile sees them at the same places
 set block [ord::get_db_block]
@@ -26,8 +26,10 @@ foreach offset [list $m7_offset [expr { ($m7_offset + $m7_half) % $m7_pitch }]] 
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch [::shard_um $m7_pitch] \
     -offset [::shard_um $offset]
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $::env(SHARD_M8_STRAP_UM) -spacing 1.0 \
+  -pitch $::env(SHARD_TOP_STRAP_PITCH_UM) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $::env(SHARD_M9_STRAP_UM) -spacing 1.0 \
+  -pitch $::env(SHARD_TOP_STRAP_PITCH_UM) -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

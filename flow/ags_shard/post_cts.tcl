@@ -60,13 +60,16 @@ proc ::shard_leaf_nets {} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree
-# The SRAM then sees the arrival of the registers that read and write it.
+# Give each SRAM clock pin a leaf buffer of its own
+# The buffer copies the nearest leaf buffer of the register tree and shares its input, so the
+# SRAM sees the arrival of the registers around it. Hung on a leaf net directly, the SRAM's pin
+# and wire slowed that leaf's edges past the clock slew limit.
+set block [ord::get_db_block]
 set leaves [::shard_leaf_nets]
 puts "register tree leaf nets: [llength $leaves]"
 foreach entry $::shard_sram_clocks {
   lassign $entry name original
-  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+  set iterm [[$block findInst $name] findITerm clk]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
@@ -75,14 +78,37 @@ foreach entry $::shard_sram_clocks {
     lassign [$driver getAvgXY] found dx dy
     set distance [expr { abs($dx - $x) + abs($dy - $y) }]
     if { $best == "" || $distance < $best_distance } {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "SRAM %s clock on leaf net %s, %.1f um from its driver" $name [$best getName] \
-    [::shard_um $best_distance]]
+  set leaf_buffer [$best getInst]
+  set parent ""
+  foreach pin [$leaf_buffer getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
+      set parent [$pin getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin connect $parent
+    } elseif { [$pin isOutputSignal] } {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clock from a copy of leaf buffer %s on %s, %.1f um away" $name \
+    [$leaf_buffer getName] [$parent getName] [::shard_um $best_distance]]
 }
+global_connect
+
+# Legalize the SRAM clock buffers
+detailed_placement
 
 # Estimate the wires
 set_wire_rc -clock -layer M5

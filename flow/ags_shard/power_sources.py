@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, required=True, help="pitch of the die's straps above M9, um")
     parser.add_argument("--offset", type=float, required=True, help="first of them, um from the die's south edge")
+    parser.add_argument("--vsrc", type=float, metavar="VOLTS",
+                        help="print a source file for the layout tool's drop analysis instead, at this supply")
     arguments = parser.parse_args()
 
     straps = read_straps(arguments.def_file, arguments.layer)
@@ -58,6 +60,12 @@ def main():
                 y += arguments.pitch
         if not points:
             raise SystemExit(f"power_sources: no feed point on the {net} straps")
+        if arguments.vsrc is not None:
+            if net == "VDD":
+                for point in points:
+                    _, x, y = point.strip("[]").split(", ")
+                    print(f"{x}, {y}, 1.6, {arguments.vsrc}")
+            continue
         print(f"sources.{net} = [")
         for index in range(0, len(points), 4):
             print("  " + ", ".join(points[index:index + 4]) + ",")
