@@ -185,8 +185,11 @@ reset_lengths  1     From a random start, both resets together at their minimum 
                      reset of 32 cycles alone in mid-BLOCK, and both together in mid-BLOCK. Each pass that
                      survives, and a last one, must give the case's results.
 reload         0     Case ``basic``, with the rows of case ``special`` offered during the pass, so that
-                     the load waits for the pass's end. Then case ``special`` on the new rows, and case
-                     ``saturate``, whose ``SCALE`` has exponent 255 and whose merged sums saturate.
+                     the load waits for the pass's end. Then case ``special`` on the new rows, case
+                     ``saturate``, whose ``SCALE`` has exponent 255 and whose merged sums saturate, and
+                     case ``lowest``, in which every score of some columns is ``0xFF7FFFFF``. Tile 0's
+                     pairs of those columns tie with the empty pair that starts the chain, which must
+                     not win the tie, and each such column must leave with a sum of 32.
 ============== ===== ======================================================================================
 
 Register checks read every register's reset value, write each unlisted address (``SLVERR``, no

@@ -249,6 +249,36 @@ def case_saturate(rng, lanes):
     return build.case
 
 
+def lowest_remote(rng, columns):
+    """Gaussian remote rows, except that each row in columns holds 2^64 in element 0 and zeros elsewhere."""
+    remote = clear_head(gaussian_rows(rng, 16))
+    for j in columns:
+        remote[j] = [0x0000] * 256
+        remote[j][0] = 0x5F80
+    return remote
+
+
+def case_lowest(rng, lanes):
+    # element 0 of every local row is 2^64, so against a remote 2^64 the raw score saturates and a
+    # negative SCALE gives every local row the score 0xFF7FFFFF in that column
+    local = clear_head(gaussian_rows(rng, shard.ROWS))
+    for row in local:
+        row[0] = 0x5F80
+    build = Builder("lowest", rng, TEMPERATURE_SCALE | 0x80000000, 0x31, 2, lanes, local=local)
+
+    # the incoming pairs of columns 0, 5 and 10 do not lift their maximum
+    first = build.block(0x30, 0, rows=lowest_remote(rng, (0, 5, 10, 15)))
+    upstream = upstream_pairs(rng, shard.words_to_rows(build.blocks[first].payload()), build.case.scale, lanes)
+    upstream[0] = EMPTY
+    upstream[5] = (NEG_MAX, 0x40400000)
+    upstream[10] = (0xFFC00000, 0x3F800000)
+    build.stats(first, pairs=upstream)
+
+    # every column at the lowest value, empty incoming pairs, and the positive pair
+    build.stats(build.block(0x31, 1, rows=lowest_remote(rng, range(16))), pairs=[EMPTY] * 16)
+    return build.case
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -256,6 +286,7 @@ CASES = {
     "forward": case_forward,
     "special": case_special,
     "saturate": case_saturate,
+    "lowest": case_lowest,
 }
 
 

@@ -1827,6 +1827,7 @@ module ags_shard_tb;
     shard_case first = read_case("basic");
     shard_case second = read_case("special");
     shard_case third;
+    shard_case fourth;
     startup(40, 40);
     configure(first);
     load_rows(first.local_beats);
@@ -1853,6 +1854,13 @@ module ags_shard_tb;
     configure(third);
     start_pass(third);
     finish_pass(third, "pass with saturating scores");
+
+    // columns whose every score is 0xFF7FFFFF, which ties with the empty pair that starts the chain
+    fourth = read_case("lowest");
+    load_rows(fourth.local_beats);
+    configure(fourth);
+    start_pass(fourth);
+    finish_pass(fourth, "pass with columns at the lowest value");
   endtask
 
   initial begin

@@ -54,3 +54,38 @@ def test_saturate_scores_and_sums_saturate(saturate):
     for flit in flits[1:9]:
         sums += [(flit >> 32) & 0xFFFFFFFF, (flit >> 96) & 0xFFFFFFFF]
     assert sums.count(arith.FP32_MAX) >= 8
+
+
+@pytest.fixture(scope="module")
+def lowest(tmp_path_factory):
+    generator = load_generator()
+    rng = generator.random.Random("%d/%s" % (generator.SEED, "lowest"))
+    case = generator.CASES["lowest"](rng, 8)
+    folder = tmp_path_factory.mktemp("cases") / "lowest"
+    generator.write_case(case, folder, 8)
+    return folder
+
+
+def stats_out_pairs(folder):
+    flits = hex_lines(folder / "out_stats.hex")
+    messages = []
+    for start in range(0, len(flits), 9):
+        pairs = []
+        for flit in flits[start + 1:start + 9]:
+            pairs += [arith.unpack_pair(flit & ((1 << 64) - 1)), arith.unpack_pair(flit >> 64)]
+        messages.append(pairs)
+    return messages
+
+
+def test_lowest_matches_generator(lowest):
+    for name in FILES:
+        assert (lowest / name).read_text() == (CASES / "lowest" / name).read_text(), name
+
+
+def test_lowest_columns_keep_every_score(lowest):
+    # all 32 scores of a column at 0xFF7FFFFF give a sum of 32, with 3 more from column 5's incoming pair
+    lowest_max = 0xFF7FFFFF
+    first, second = stats_out_pairs(lowest)
+    assert [first[j] for j in (0, 5, 10)] == [(lowest_max, 0x42000000), (lowest_max, 0x420C0000),
+                                              (lowest_max, 0x42000000)]
+    assert second == [(lowest_max, 0x42000000)] * 16
