@@ -293,10 +293,11 @@ Where the documents leave a number open, the bench takes the following reading.
 Mutants and coverage
 --------------------
 
-Sign-off draws mutants of the RTL and requires the runs to catch most of them. The survivors
-below, of the draw with the default seed, change no port in a way that the documents define, so no
-test at the ports can catch them. The mutant check meets its bars with them, so they are not open
-items.
+Sign-off draws mutants of the RTL and requires the runs to catch most of them. The shard and the
+tile each have their own draw, the tile's from its RTL alone, with every tile copy mutated. The
+survivors below, of the draws with the default seed, change no port in a way that the documents
+define, so no test at the ports can catch them. The mutant check meets its bars with them, so they
+are not open items.
 
 ==================== ================================== =====================================================
 Place                Change                             Why no test at the ports sees it
@@ -332,6 +333,30 @@ Place                Change                             Why no test at the ports
                                                         while the engines' enable falls. They read nothing
                                                         then, so ``load_ready`` only rises a few cycles
                                                         earlier, a time that no document fixes.
+``ags_fp_mul`` and   The sign of the scaled lower sum,  Every sum that a tile merges is +0, 1.0 or the
+``ags_fp_add`` of a  or of the larger operand of the    result of an earlier tile merge. The chain starts at
+tile's merge         final adder, stuck at 0            tile 0 from the empty pair, and the incoming pairs
+                                                        join only in the top's merge. A merge of sums that
+                                                        are not negative gives one that is not negative, so
+                                                        both signs are always 0.
+``ags_tile``         Bit 1 (``last``) of ``rc_out_ctl`` The next tile reads the bit only to end its
+                     inverted                           block-in-progress flag, which holds back its row
+                                                        records. The top asks for the records only after the
+                                                        sequencer's wait of 24 cycles after a pass's last
+                                                        beat, which leaves tile 7 after 19, so no block is
+                                                        in progress then, and the count of scores still to
+                                                        join holds them back alone. Tile 7's ``rc_out`` is
+                                                        not connected.
+``ags_acc_ring``     The first stage of the             The stage keeps its value through a reset and can
+                     accumulator's valid line ignores   send one valid down the line after the release.
+                     the reset                          The last flags beside it are 0 by then, because the
+                                                        tile's position count, which the reset clears, marks
+                                                        no last chunk from the second cycle of a reset, and
+                                                        the tag line is 9 stages long, far below the minimum
+                                                        reset of 32 cycles. So no score leaves.
+                                                        It only writes accumulator 0, which the reset has
+                                                        filled with arbitrary values anyway, and the first
+                                                        chunk of a row starts from +0 without reading it.
 ==================== ================================== =====================================================
 
 A draw with seed 2 leaves survivors of the same kinds: the rounding of a tile merge's multiplier,
