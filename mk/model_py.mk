@@ -6,7 +6,7 @@ MODEL_PYTHON := PYTHONPYCACHEPREFIX=$(abspath $(MODEL_BUILD))/pycache python3
 
 .PHONY: model-test cases
 
-MODEL_CASES := basic workload late_stats forward special
+MODEL_CASES := basic workload late_stats forward special saturate lowest
 
 # unit tests, then the committed cases against a fresh copy
 model-test:
