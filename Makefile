@@ -39,7 +39,7 @@ signoff_at = RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 
 signoff:
 	@status=0; \
-	$(MAKE) tile-views tile-final $(signoff_at) || exit 1; \
+	$(MAKE) tile-views tile-final tile-def $(signoff_at) || exit 1; \
 	$(MAKE) tile-signoff $(signoff_at) || status=1; \
 	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) || exit 1; \
 	$(MAKE) shard-signoff $(signoff_at) || status=1; \
