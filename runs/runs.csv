@@ -33,3 +33,4 @@ shard-placement-closure,placement,35.2,0.0,0.8,0,-,6842.3
 tile-signoff-pass,signoff,1.3,0.0,0.7,0,0,4972.1
 shard-routed-first,signoff,29.8,0.0,1.1,0,0,8428.8
 shard-grid-r2,route,28.7,0.0,8.0,0,0,8795.3
+shard-signoff,signoff,36.6,0.0,7.8,0,0,8470.1
