@@ -51,8 +51,10 @@ Tile clock pins at SS                matched                        186.1 to 198
 DRC, LVS, router                     none                           0, 0, 0
 ==================================== ============================== ===================================
 
-The flat hold of the shift mode, +0.7 ps at FF, is the thinnest figure. Sign-off times shift hold
-only with the tile's timing view, which read +7.8 ps; the flat figure is the one to watch in a
-later change.
+The thinnest figure is the flat hold of the shift mode, +0.7 ps at FF, from the port
+``axi_rready`` into ``u_axi_regs.axi_arready``. Flat timing takes the port budgets from the mean
+clock arrival over every register of the hierarchy, the tiles' included, where sign-off counts the
+top's registers alone, so its port paths sit a few ps apart from sign-off's (+7.8 ps over all
+hold paths of the shift mode).
 
 Nothing failed that is not fixed. ``signoff/pending`` is empty.
