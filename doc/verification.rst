@@ -369,10 +369,13 @@ no result at the ports of the RTL: the layout flow stitches the scan chains, ``s
 low in the RTL, and sign-off holds ``scan_en`` at 0 for the inserted scan and sets such mutants
 aside once its analysis finishes.
 
-All runs together reach 99.9% of the RTL's lines and 99.7% of its branches. The two branches
-left are guards that no legal input reaches: the receiver's drop of a cut STATS never finds its
-FIFO empty, because the header that cut the STATS is in it, and the transmitter never finds a
-payload flit at the head of its queue between messages.
+In the sign-off run of ``runs/shard-signoff.rst``, all runs together reach 99.72% of the top's
+lines (1,438 of 1,442) and 99.33% of its branches (594 of 598), and 100% of the tile's. Three of
+the four branches left are guards that no legal input reaches: the receiver's drop of a cut STATS
+(two places) never finds its FIFO empty, because the header that cut the STATS is in it, and the
+transmitter never finds a payload flit at the head of its queue between messages. The fourth
+clears the assertion counter of a local store when the reset ends before the assertions are armed,
+which every run's first reset, longer than eight cycles, never does.
 
 Four-state reset check
 ----------------------
