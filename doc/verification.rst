@@ -374,8 +374,8 @@ lines (1,438 of 1,442) and 99.33% of its branches (594 of 598), and 100% of the 
 the four branches left are guards that no legal input reaches: the receiver's drop of a cut STATS
 (two places) never finds its FIFO empty, because the header that cut the STATS is in it, and the
 transmitter never finds a payload flit at the head of its queue between messages. The fourth
-clears the assertion counter of a local store when the reset ends before the assertions are armed,
-which every run's first reset, longer than eight cycles, never does.
+clears the assertion counter of a local store when a reset ends before the assertions are armed,
+which no run does, because every reset lasts longer than eight cycles.
 
 Four-state reset check
 ----------------------
