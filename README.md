@@ -76,7 +76,7 @@ the early sign-off of both levels; and the tests of the project's own checks on 
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the checks above, 18 minutes measured on 6 cores beside other runs |
+| `make ci` | the checks above, about 15 minutes on 12 cores |
 | `make signoff` | both levels from a clean checkout to GDS and views, the sign-off of each, and the checks below (about two hours on 8 threads) |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), its sign-off |
 | `make shard-final`, `make shard-views`, `make shard-signoff` | the top to GDS, its netlist and SPEF, its sign-off |
