@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 16,000 cells of its own; ceiling at twice that
+# the hand-off sheet's estimate of 16,000 cells of its own; ceiling at twice that
 cells = 32000
 
 # 2.0% of the 3% static drop budget; each tile holds the other 1.0%
@@ -67,3 +67,18 @@ load_ff = 10
 [[goal]]
 figure = "bench_block_cycles"
 max = 2048
+
+# outline at RTL freeze: eight tiles whose cores are sized at 58% utilization,
+# 72.7 x 113.3 um each, in one row with 10 um channels and 15 um end columns,
+# over a 108 um strip that holds the portrait SRAMs and the top's logic
+# (681.8 x 226.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 154500
+
+# the full outline about 3:1, wide along the row
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.7
+max = 3.3

@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: the core sized so that the placed cells, taps included,
+# fill 58% of the rows (7,890 um2), with the die's margins for pins and rails
+[[goal]]
+figure = "die_area_um2"
+max = 8250
