@@ -22,7 +22,7 @@ LAYOUT_PASSTHROUGH = set -o pipefail; mkdir -p $(LAYOUT_BUILD); $(PYTHON) script
 
 layout-checks: layout-utilization layout-channels layout-hold layout-slvt layout-passthrough
 
-# Tile utilization at placement and at the final layout
+# Tile utilization at placement, held to its band, and at the final layout
 layout-utilization:
 	@$(LAYOUT_TARGETS) $(call layout_lefs) utilization --stage placement=$(LAYOUT_TILE).placed.def \
 	  --stage final=$(LAYOUT_TILE).final.def $(call layout_log,utilization_$(TILE_RUN))
@@ -48,9 +48,17 @@ layout-passthrough:
 
 # Bad inputs, each of which must fail for its stated reasons and no other
 layout-checks-test:
-	@$(LAYOUT_TARGETS) $(call layout_lefs) --expect-fail capacity,core utilization \
+	@$(LAYOUT_TARGETS) $(call layout_lefs) --expect-fail capacity,core,dense utilization \
 	  --stage placement=tests/cases/layout_utilization_placed_bad.def \
 	  --stage final=tests/cases/layout_utilization_final_bad.def $(call layout_log,test_utilization)
+	@$(LAYOUT_TARGETS) $(call layout_lefs) --expect-fail dense utilization \
+	  --stage placement=tests/cases/layout_utilization_dense.def $(call layout_log,test_utilization_dense)
+	@$(LAYOUT_TARGETS) $(call layout_lefs) --expect-fail sparse utilization \
+	  --stage placement=tests/cases/layout_utilization_sparse.def $(call layout_log,test_utilization_sparse)
+	@$(LAYOUT_TARGETS) $(call layout_lefs) --expect-fail unreadable utilization \
+	  --stage placement=tests/cases/layout_utilization_absent.def $(call layout_log,test_utilization_absent)
+	@$(LAYOUT_TARGETS) $(call layout_lefs) --expect-fail unreadable utilization \
+	  --stage placement=tests/cases/layout_tile.lef $(call layout_log,test_utilization_unparsed)
 	@$(LAYOUT_TARGETS) $(call layout_lefs,tests/cases/layout_tile.lef) --expect-fail width,cells channels \
 	  --def tests/cases/layout_channels_bad.def $(call layout_log,test_channels)
 	@$(LAYOUT_TARGETS) $(call layout_lefs) --expect-fail hold hold --def tests/cases/layout_hold_bad.def \
@@ -64,7 +72,7 @@ layout-checks-test:
 
 # The tile through global placement and the top's synthesized netlist, as CI builds them
 layout-checks-ci:
-	@$(LAYOUT_TARGETS) $(call layout_lefs) utilization --stage global=$(LAYOUT_TILE).gp.def \
+	@$(LAYOUT_TARGETS) $(call layout_lefs) utilization --held global --stage global=$(LAYOUT_TILE).gp.def \
 	  $(call layout_log,ci_utilization_$(TILE_RUN))
 	@$(LAYOUT_PASSTHROUGH) --top build/flow_shard/$(SHARD_RUN)/synth/ags_shard.v --tile $(LAYOUT_TILE).gp.v \
 	  $(layout_liberty) $(call layout_log,ci_passthrough_$(TILE_RUN)_$(SHARD_RUN))

@@ -6,6 +6,7 @@ import sys
 
 # Targets of the specification
 UTILIZATION_TARGET = 58.0
+UTILIZATION_BAND = (57.0, 60.0)
 CHANNEL_LIMIT_UM = 10.0
 TILE = "ags_tile"
 TILES = 8
@@ -177,14 +178,19 @@ def split_label(text):
 
 
 def check_utilization(check, arguments, macros, sites):
+    low, high = UTILIZATION_BAND
     print(f"layout: utilization target {UTILIZATION_TARGET:.0f}% (the specification's, at which the tile's "
-          "core is sized); the specification gives no tolerance, so the figures are reported against it")
+          f"core is sized), held to {low:.0f}% to {high:.0f}% at stage {arguments.held}")
     print("layout: cell area is that of every standard cell but fill, taps and end caps included, "
           "over the area of the placement rows")
-    print("layout: held bounds: cells and fill must fit in the rows, and every stage must have one core")
+    print("layout: other bounds: cells and fill must fit in the rows, and every stage must have one core")
+    stages = dict(split_label(text) for text in arguments.stage)
+    if len(stages) != len(arguments.stage):
+        raise Unreadable("two stages have the same label")
+    if arguments.held not in stages:
+        raise Unreadable(f"no stage {arguments.held} among {', '.join(stages)}")
     cores = {}
-    for text in arguments.stage:
-        label, path = split_label(text)
+    for label, path in stages.items():
         layout = read_def(path, sites)
         areas, counts = area_by_kind(layout, macros)
         rows = sum((box[2] - box[0]) * (box[3] - box[1]) for box in layout["row_boxes"])
@@ -199,6 +205,15 @@ def check_utilization(check, arguments, macros, sites):
               f"{utilization - UTILIZATION_TARGET:+.2f} points against the target")
         if areas["macro"] > 0:
             print(f"layout: {label}: {counts['macro']} macros are left out of the cell area")
+
+        # Hold the sizing stage to the band
+        if label == arguments.held:
+            if utilization > high:
+                check.fail("dense", f"{label}: utilization {utilization:.2f}% is over {high:.0f}%")
+            elif utilization < low:
+                check.fail("sparse", f"{label}: utilization {utilization:.2f}% is under {low:.0f}%")
+            else:
+                print(f"layout: {label}: within {low:.0f}% to {high:.0f}%")
 
         # Check the clear bounds
         covered = cells + areas["fill"]
@@ -350,6 +365,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     utilization = commands.add_parser("utilization")
     utilization.add_argument("--stage", action="append", required=True, help="LABEL=DEF of the tile")
+    utilization.add_argument("--held", default="placement", help="LABEL of the stage held to the band")
     channels = commands.add_parser("channels")
     channels.add_argument("--def", dest="def_path", required=True, help="the top's DEF")
     hold = commands.add_parser("hold")
