@@ -290,8 +290,9 @@ Floorplan
 ---------
 
 The eight tiles sit in one row along the north, tile 0 at the west. The top's logic and SRAMs form
-a strip along the south under the whole row. The sizes below are derived from the planned cell
-counts and are replaced by the measured ones in the run records.
+a strip along the south under the whole row. The table gives the first sizes, derived from the
+planned cell counts before synthesis. The outline as built is derived after it from the
+synthesized tile.
 
 ============================ ================================================ =====================
 Dimension                    Derivation                                       Value
@@ -305,19 +306,65 @@ Strip height                 SRAM height (84 um) plus routing                 95
 Die height                   strip + tile + 5 um margin                       188 um (2.96:1)
 ============================ ================================================ =====================
 
+Tile outline. The tile's core is sized by ``flow/ags_tile/core_size.py`` from the synthesized
+netlist, so that the placed cells, taps included, fill 58% of the rows. The netlist of run ``main``
+has 24,993 cells of 3,872.0 um2. The swap of its 6,616 flops to scan flops adds 482.3 um2, a port
+buffer on each of its 1,135 port bits 82.7 um2, and taps at both ends of every row and every 25 um
+47.6 um2, so the placed cells are estimated at 4,484.6 um2 and the core at 7,732 um2. The height
+follows from the first plan's shape (88:57) and is rounded up to whole steps of 8 rows (2.16 um).
+The width is the estimated area over that height, rounded up to whole steps of 8 sites (0.432 um).
+Both steps keep the edges on the M4 and M5 tracks, and the even row count lets every tile start and
+end on a ground rail. The core is 70.416 x 110.16 um (408 rows), 7,757.0 um2, or 57.8% by the
+estimate. The pins do not bind, because the 465 chain pins of an edge need only 69.1 um of height
+at three M4 tracks each, and the 206 south pins 21.5 um of width. A margin of 16 sites (0.864 um)
+on the west and east and of 4 rows (1.08 um) on the south and north is left for the pins and the
+rail ends, so the tile die is 72.144 x 112.32 um, or 8,103 um2. Its limit is 8,250 um2.
+
+In the clean-checkout sign-off run (``runs/shard-signoff.rst``) the placed tile holds 27,145 cells
+of 4,538.9 um2 and 1,226 taps of 35.8 um2 in 7,757.0 um2 of rows, so it fills 59.0% of them. Repair
+during placement added 1,089 buffers (84.1 um2) and upsized cells by 20.5 um2, which the estimate
+cannot count, and placement put three taps in a row where the estimate counted four.
+
+Tile utilization. The 58% is held where the core is sized, at placement and before the clock tree.
+The figure is the area of the placed tile's cells and taps, after global placement, its repair and
+detailed placement, over the area of its rows, and it must lie between 57% and 60%. The rounding of
+the width costs at most 0.35 points at this size and the fourth tap of a row 0.15 points, so a
+placement without repair lands between 57.5% and 58%. The lower edge leaves half a point below that
+for cells that repair removes or downsizes. Repair adds cells that the sizing cannot count, about
+1.3 points in the run above, and the upper edge leaves 0.7 points over that for a netlist that
+needs more repair. A tile outside the band is sized wrongly for its netlist. A sparse tile is wider
+than its cells need, and the top's row pays that eight times. A dense one leaves less room for the
+clock tree and the hold buffers, which take the routed tile from 59.0% to 64.6% (fill excluded).
+The routed tile's figure is not held to the band, but its cells and fill must fit the rows. Repair
+already runs within global placement, so CI holds the tile of global placement to the same band. In
+the run above both figures are 58.97%.
+
+Shard outline. The die follows from the tile's size (``flow/ags_shard/die_area.py``). The eight
+tiles stand in one row at a pitch of the tile's width plus the 10 um channel, rounded down to the
+0.192 um grid of the M4 to M7 tracks, so that every tile pin lies on a top-level track. The pitch
+is 81.984 um, which leaves channels of 9.840 um. The west and east columns, which hold the port
+registers and chain ends beside tiles 0 and 7, are 15 um rounded down to the same grid, 14.976 um.
+The strip under the row holds the portrait SRAMs (84 um) and the top's logic. It is 108 um, rounded
+up to 108.096 um, because the route estimate needed that height along the SRAM edges
+(``runs/shard-placement-closure.rst``). A margin of 5 um above the row is kept free of cells and of
+the grid's M5 and M6 straps. The die is therefore::
+
+    width   2 x 14.976 + 7 x 81.984 + 72.144  = 675.984 um
+    height  108.096 + 112.32 + 5              = 225.416 um
+
+It is 152,378 um2 against a limit of 154,500 um2, and its aspect is 3.00, within the limits of 2.7
+and 3.3. The core is inset 1.08 um on every side. The clean-checkout sign-off run reports these die
+areas for both levels (8,103.2 and 152,378 um2).
+
 Tile pins. Every tile is the same abstract in the same orientation. The chain pins (465 a side:
 264 pass-through, 136 remote chunk, 65 column chain) sit on the west and east edges at equal
 heights, on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), so that the nets across a
-channel are straight. The 88 um edge has about 1,800 M4 tracks. The local feed, row statistics,
+channel are straight. The 112.32 um edge has 2,340 M4 tracks. The local feed, row statistics,
 clock, reset, test and ``tile_index`` pins (about 210) sit on the south edge on M5. Each remote-chunk and
 column-chain input goes straight into a flop near the west edge, and each of their outputs comes
 straight from a flop near the east edge. The pass-through bus has one register stage a tile, which
 is placed at the west edge, where the hold margin is needed, so its output wire crosses the tile.
 Between tiles every hop is a plain channel wire with no cell.
-
-The measured tile is larger than these first values: 72.1 x 112.3 um at 59% utilization
-(``runs/tile-signoff-first.rst``), and the strip grew to 108 um to route the SRAM edges, so the
-die is 676 x 225 um (3.0:1) with 9.84 um channels (``runs/shard-placement-closure.rst``).
 
 SRAMs. The eight ``fakeram_256x128`` macros (16.72 x 84 um) stay portrait, because a rotated macro
 turns its M4 pins and supply stripes across their preferred direction. The four remote SRAMs sit
