@@ -16,7 +16,7 @@ Flat timing                 setup at SS and hold at FF, 0 or more,  ``make flat`
 Clock across the hierarchy  skew within 100 ps, neighbouring tiles  ``make flat``
                             within 25 ps, insertion at most 595 ps
                             and 714 ps through the divider
-Tile utilization            58%                                     ``make layout-utilization``
+Tile utilization            58%, within 57% to 60% at placement     ``make layout-utilization``
 Channels between tiles      at most 10 um, no cells                 ``make layout-channels``
 Hold buffers                under 8% of the tile's cell area        ``make layout-hold``
 SLVT share                  at most 32% of cells                    ``make layout-slvt``
@@ -50,13 +50,14 @@ Layout targets
 --------------
 
 Utilization counts standard cells without fill, taps included, over the tile's row area, which is
-the rule that sizes the tile's core. The specification gives 58% without a tolerance, so the check
-reports the figure at placement and at the final layout and fails only where cells and fill no
-longer fit the rows or the two layouts' cores differ. Channels are measured between the tiles'
-facing edges, and a filler or tap cell in one counts as a cell. Hold buffers are the cells that the
-repair names ``hold`` followed by a number, and the kit's delay cells, over the tile's cell area
-without fill and taps. The SLVT share counts logic cells by the threshold in their cell name, at
-each level on its own and over the whole shard.
+the rule that sizes the tile's core. The placed tile's figure must lie in the specification's band
+around 58% (section Floorplan), and the final layout's is reported. The check also fails where
+cells and fill no longer fit the rows, or where the two layouts' cores differ. CI holds its tile of
+global placement to the same band. Channels are measured between the tiles' facing edges, and a
+filler or tap cell in one counts as a cell. Hold buffers are the cells that the repair names
+``hold`` followed by a number, and the kit's delay cells, over the tile's cell area without fill
+and taps. The SLVT share counts logic cells by the threshold in their cell name, at each level on
+its own and over the whole shard.
 
 The pass-through check follows every bit of ``pt_in_data`` through the top's netlist and each tile
 copy to ``pt_out_data`` and counts the flops on its way. It fails on a bit without a path, a fork,
