@@ -210,6 +210,24 @@ $(SHARD_FINAL).png: $(SHARD_FINAL).def flow/ags_shard/save_image.tcl
 	@convert $@ -colors 64 $@
 	@echo "picture: $@"
 
+# Floorplan picture of the routed top: tiles, channels, SRAMs, the strip's units and the port groups
+# The final DEF is read, not made a prerequisite, because its rule would run the flow's stages
+# again. SHARD_PICTURE_DEF and TILE_LEF can name another build's files. shard-picture-doc copies
+# the picture to doc/shard-floorplan.png, which is committed.
+SHARD_PICTURE_DEF ?= $(SHARD_FINAL).def
+SHARD_PICTURE := build/shard_picture/$(RUN)/shard-floorplan.png
+
+.PHONY: shard-picture shard-picture-doc
+
+shard-picture:
+	@test -f $(SHARD_PICTURE_DEF) || { echo "shard-picture: no $(SHARD_PICTURE_DEF), make shard-final first"; exit 1; }
+	@mkdir -p $(dir $(SHARD_PICTURE))
+	$(PYTHON) scripts/shard_picture.py --def $(SHARD_PICTURE_DEF) --run $(RUN) --lef $(SRAM_LEF) \
+	  --lef $(TILE_LEF) $(addprefix --lef ,$(CELL_LEFS)) -o $(SHARD_PICTURE)
+
+shard-picture-doc: shard-picture
+	cp $(SHARD_PICTURE) doc/shard-floorplan.png
+
 # Hand-off views of the routed top
 # The netlist and each corner's parasitics come from a session with that corner alone. The GDS
 # holds the tiles' own layout.
