@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+"""Hand-off constraints with port delays as numbers"""
+
+import argparse
+import re
+import sys
+import textwrap
+from pathlib import Path
+
+HELPER = re.compile(r"source\s+\S*/sdc\.tcl")
+REFERENCE = re.compile(r"set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]")
+OBJECTS = re.compile(r"set\s+(\w+)\s+(\[get_ports\s.*\])")
+DELAY = re.compile(r"(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(?:(-max|-min)\s+)?(-?[0-9.]+)\s+(.+)")
+SIGNOFF_BLOCK = re.compile(r"if\s+\{.*SIGNOFF_MODE.*\}\s+\{")
+LEFTOVER = re.compile(r"\$|\{\*\}|at_mean_arrival|mean_clock_arrival|::env|^\s*(source|if|proc|set)\b")
+
+
+def fail(message):
+    sys.exit(f"numeric_sdc: {message}")
+
+
+def read_arrivals(path):
+    arrivals = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 5:
+            fail(f"{path}: unreadable line '{line}'")
+        clock, pin, early, late, mean = fields
+        arrivals[clock] = {"pin": pin, "early": float(early), "late": float(late), "mean": float(mean)}
+    if not arrivals:
+        fail(f"{path} holds no clock")
+    return arrivals
+
+
+def logical_lines(text):
+    """Lines with their backslash continuations joined, each beside its text as written"""
+    lines = []
+    joined = ""
+    written = []
+    for line in text.splitlines():
+        written.append(line)
+        if line.rstrip().endswith("\\"):
+            joined += line.rstrip()[:-1].rstrip() + " "
+            continue
+        lines.append((joined + line.strip() if joined else line, "\n".join(written)))
+        joined = ""
+        written = []
+    if written:
+        fail("the constraints end inside a continued line")
+    return lines
+
+
+def arrival_comment(slow, fast, source_run):
+    text = ("Every budget counts from the mean clock arrival at the port registers. Each delay below "
+            f"was computed so on the routed layout of {source_run}, with its parasitics: the budget plus "
+            "the reference arrival for an input, or minus it for an output. The reference is the "
+            "register clock pin nearest the mean arrival, taken late for input max and output min and "
+            "early otherwise, as the timer takes a reference pin. Max delays use the SS arrival and min "
+            "delays the FF arrival, the corners of setup and hold at sign-off. Reference arrivals in ps:")
+    lines = ["# Port delays against the clock tree"]
+    lines += textwrap.wrap(text, 98, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False)
+    for corner, arrivals in (("SS", slow), ("FF", fast)):
+        for clock, arrival in arrivals.items():
+            lines.append(f"#   {clock} at {corner}: early {arrival['early']:.3f}, late {arrival['late']:.3f}"
+                         f" (mean of all registers {arrival['mean']:.3f}) at {arrival['pin']}")
+    return lines
+
+
+def numeric_delay(command, clock, side, budget, objects, slow, fast):
+    if clock not in slow or clock not in fast:
+        fail(f"no arrival of {clock} at both corners")
+    sides = [side] if side else ["-max", "-min"]
+    written = []
+    for each in sides:
+        arrival = slow[clock] if each == "-max" else fast[clock]
+        late = (command == "set_input_delay") == (each == "-max")
+        reference = arrival["late"] if late else arrival["early"]
+        value = budget + reference if command == "set_input_delay" else budget - reference
+        written.append(f"{command} -clock {clock} {each} {value:.3f} {objects}")
+    return written
+
+
+def substitute(line, objects):
+    return re.sub(r"\$(\w+)", lambda match: objects[match.group(1)] if match.group(1) in objects
+                  else fail(f"unknown variable {match.group(0)} in '{line.strip()}'"), line)
+
+
+def convert(text, slow, fast, source_run, generator_note):
+    lines = logical_lines(text)
+    if not lines or not lines[0][0].startswith("# "):
+        fail("the constraints do not begin with a title")
+    out = [f"{lines[0][0]}, for hand-off"] + generator_note
+    references = {}
+    objects = {}
+    in_signoff_block = False
+    for line, written in lines[1:]:
+        stripped = line.strip()
+        if in_signoff_block and stripped == "}":
+            in_signoff_block = False
+            continue
+        if in_signoff_block:
+            line = line[2:] if line.startswith("  ") else line
+        if not stripped or stripped.startswith("#"):
+            out.append(line)
+            continue
+        if HELPER.fullmatch(stripped):
+            continue
+        match = SIGNOFF_BLOCK.fullmatch(stripped)
+        if match:
+            if in_signoff_block:
+                fail("nested sign-off blocks")
+            while out and out[-1].startswith("#"):
+                out.pop()
+            out += ["# Test controls", "# Scan shift and test mode are held off, as at sign-off."]
+            in_signoff_block = True
+            continue
+        match = REFERENCE.fullmatch(stripped)
+        if match:
+            if not references:
+                out += arrival_comment(slow, fast, source_run)
+            references[match.group(1)] = match.group(2)
+            continue
+        match = OBJECTS.fullmatch(stripped)
+        if match:
+            objects[match.group(1)] = match.group(2)
+            continue
+        match = DELAY.fullmatch(stripped)
+        if match:
+            command, variable, side, budget, targets = match.groups()
+            if variable not in references:
+                fail(f"{variable} is no clock reference in '{stripped}'")
+            out += numeric_delay(command, references[variable], side, float(budget),
+                                 substitute(targets, objects), slow, fast)
+            continue
+        if in_signoff_block:
+            written = "\n".join(part[2:] if part.startswith("  ") else part for part in written.split("\n"))
+        out += substitute(written, objects).split("\n")
+    if in_signoff_block:
+        fail("the sign-off block does not end")
+    out += ["", "# Propagated clocks",
+            "# The port delays above include the tree's arrival, so they hold with propagated clocks only.",
+            "set_propagated_clock [all_clocks]"]
+    out = [line for at, line in enumerate(out) if line.strip() or (at and out[at - 1].strip())]
+    for number, line in enumerate(out, 1):
+        if not line.lstrip().startswith("#") and LEFTOVER.search(line):
+            fail(f"line {number} still depends on something outside the file: '{line.strip()}'")
+    return "\n".join(out) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("constraints")
+    parser.add_argument("--slow", required=True, help="clock arrivals at the slow corner")
+    parser.add_argument("--fast", required=True, help="clock arrivals at the fast corner")
+    parser.add_argument("--run", required=True, help="run folder whose layout gave the arrivals")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    note = textwrap.wrap(f"Written by flow/handoff/numeric_sdc.py from {args.constraints} and the clock "
+                         f"arrivals of {args.run}. It reads no other file.", 98, initial_indent="# ",
+                         subsequent_indent="# ", break_on_hyphens=False)
+    text = convert(Path(args.constraints).read_text(), read_arrivals(args.slow), read_arrivals(args.fast),
+                   args.run, note)
+    Path(args.output).write_text(text)
+    print(f"numeric_sdc: {args.output}")
+
+
+if __name__ == "__main__":
+    main()

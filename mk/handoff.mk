@@ -1,0 +1,184 @@
+# Hand-off views
+# Use: make handoff RUN=name TILE_RUN=name SHARD_RUN=name. Every view of both levels goes to
+# build/handoff/RUN, copied or written from the routed databases of the tile's run TILE_RUN and the
+# top's run SHARD_RUN. Nothing in those run folders is built again, so a missing file stops the
+# target: build the runs first (make signoff, or the levels' -views and -final targets).
+
+SHARD_RUN ?= main
+SHARD_VIEW_DIR ?= build/flow_shard/$(SHARD_RUN)
+HANDOFF_DIR = build/handoff/$(RUN)
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# Run folders and databases of each level
+HANDOFF_RUN_ags_tile = $(TILE_VIEW_DIR)
+HANDOFF_RUN_ags_shard = $(SHARD_VIEW_DIR)
+HANDOFF_ODB_ags_tile = $(TILE_VIEW_DIR)/results/asap7/ags_tile/base/6_final.odb
+HANDOFF_ODB_ags_shard = $(SHARD_VIEW_DIR)/results/asap7/ags_shard/base/6_final.odb
+HANDOFF_LIBS_ags_tile_slow = $(SLOW_LIBS)
+HANDOFF_LIBS_ags_tile_fast = $(FAST_LIBS)
+HANDOFF_LIBS_ags_shard_slow = $(SHARD_SLOW_LIBS)
+HANDOFF_LIBS_ags_shard_typical = $(SHARD_TYPICAL_LIBS)
+HANDOFF_LIBS_ags_shard_fast = $(SHARD_FAST_LIBS)
+
+# Views that the runs already hold
+HANDOFF_TILE_VIEWS := ags_tile.lef ags_tile.v $(foreach corner,$(HANDOFF_CORNERS),ags_tile_$(corner).lib ags_tile_$(corner).spef)
+HANDOFF_SHARD_VIEWS := ags_shard.v ags_shard_slow.spef ags_shard_fast.spef
+HANDOFF_SOURCES_ags_tile = $(addprefix $(TILE_VIEW_DIR)/,$(HANDOFF_TILE_VIEWS)) $(HANDOFF_ODB_ags_tile) \
+  $(TILE_VIEW_DIR)/results/asap7/ags_tile/base/6_final.gds
+HANDOFF_SOURCES_ags_shard = $(addprefix $(SHARD_VIEW_DIR)/,$(HANDOFF_SHARD_VIEWS)) $(HANDOFF_ODB_ags_shard) \
+  $(SHARD_VIEW_DIR)/results/asap7/ags_shard/base/6_final.gds
+
+# Sums of each level's sources
+# The top's views also read the tile's, so they follow both sums.
+HANDOFF_SUMS_ags_tile = $(HANDOFF_WORK)/ags_tile.sources.md5
+HANDOFF_SUMS_ags_shard = $(HANDOFF_WORK)/ags_tile.sources.md5 $(HANDOFF_WORK)/ags_shard.sources.md5
+
+# Every file handed off
+HANDOFF_NAMES := $(HANDOFF_TILE_VIEWS) ags_tile.gds $(foreach mode,$(HANDOFF_MODES),ags_tile.$(mode).sdc) \
+  $(HANDOFF_SHARD_VIEWS) ags_shard.gds ags_shard.lef ags_shard_typical.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),ags_shard_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ags_shard.$(mode).sdc)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
+
+# Commit of the working tree, marked dirty where the tree differs from it
+handoff_commit = $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty)
+
+# Record the run folder and commit that made each file, for the manifest
+# $(call handoff_made,FILES,RUN)
+handoff_made = mkdir -p $(HANDOFF_WORK)/made && for file in $(1); do \
+  echo "$(2),$(handoff_commit)" > $(HANDOFF_WORK)/made/$$(basename $$file); done
+
+.PHONY: handoff handoff-test
+
+handoff: $(HANDOFF_DIR)/manifest.csv
+	@column -s, -t $<
+
+# Check the sources and sum them
+# A sum is written again only when the content of a source changes, so the views are made again
+# for a new database, never for a date alone.
+$(HANDOFF_WORK)/%.sources.md5: flow-always
+	@mkdir -p $(@D)
+	@missing=0; for file in $(HANDOFF_SOURCES_$*); do \
+	  test -s $$file || { echo "handoff: $$file is missing"; missing=1; }; done; exit $$missing
+	@md5sum $(HANDOFF_SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: read the sources of $*"; fi
+
+# Copy the views that the runs hold
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TILE_VIEWS) ags_tile.gds) &: $(HANDOFF_SUMS_ags_tile)
+	@cp $(addprefix $(TILE_VIEW_DIR)/,$(HANDOFF_TILE_VIEWS)) $(HANDOFF_DIR)/
+	@cp $(TILE_VIEW_DIR)/results/asap7/ags_tile/base/6_final.gds $(HANDOFF_DIR)/ags_tile.gds
+	@$(call handoff_made,$(HANDOFF_TILE_VIEWS) ags_tile.gds,$(TILE_VIEW_DIR))
+	@echo "handoff: tile views of $(TILE_VIEW_DIR)"
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SHARD_VIEWS) ags_shard.gds) &: $(HANDOFF_SUMS_ags_shard)
+	@cp $(addprefix $(SHARD_VIEW_DIR)/,$(HANDOFF_SHARD_VIEWS)) $(HANDOFF_DIR)/
+	@cp $(SHARD_VIEW_DIR)/results/asap7/ags_shard/base/6_final.gds $(HANDOFF_DIR)/ags_shard.gds
+	@$(call handoff_made,$(HANDOFF_SHARD_VIEWS) ags_shard.gds,$(SHARD_VIEW_DIR))
+	@echo "handoff: top views of $(SHARD_VIEW_DIR)"
+
+# Abstract of the top
+# The session writes the netlist too, which must equal the one that the run holds.
+$(HANDOFF_DIR)/ags_shard.lef: $(HANDOFF_SUMS_ags_shard) flow/common/write_views.tcl
+	@mkdir -p $(HANDOFF_WORK)/abstract
+	@$(call pnr_script,flow/common/write_views.tcl,$(HANDOFF_WORK)/abstract/abstract.log,$(call \
+	  shard_layout_env,$(HANDOFF_ODB_ags_shard),,$(abspath $(HANDOFF_WORK)/abstract)) FLOW_DESIGN=ags_shard FLOW_VIEW=abstract)
+	@cmp $(HANDOFF_WORK)/abstract/ags_shard.v $(SHARD_VIEW_DIR)/ags_shard.v || \
+	  { echo "handoff: the netlist of $(SHARD_VIEW_DIR) is not that of its database"; exit 1; }
+	@cp $(HANDOFF_WORK)/abstract/ags_shard.lef $@
+	@$(call handoff_made,$@,$(SHARD_VIEW_DIR))
+	@echo "handoff: $@"
+
+# Timing models of the top, one corner in each session
+# As for the tile, the constraints lose set_driving_cell, which the model would count into every
+# arc from the clock port. The top's run has no typical parasitics, so the typical session's own
+# extraction is handed off with its model.
+$(HANDOFF_WORK)/ags_shard.views.sdc: constraints/ags_shard.func.sdc
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' $< > $@
+
+define handoff_model_rule
+$(HANDOFF_WORK)/views/ags_shard_$(1).lib $(HANDOFF_WORK)/views/ags_shard_$(1).spef &: $(HANDOFF_SUMS_ags_shard) \
+  $(HANDOFF_WORK)/ags_shard.views.sdc flow/common/write_views.tcl
+	@mkdir -p $(HANDOFF_WORK)/views
+	@$$(call pnr_script,flow/common/write_views.tcl,$(HANDOFF_WORK)/views/$(1).log,$$(call layout_env,$$(HANDOFF_ODB_ags_shard),$$(abspath \
+	  $(HANDOFF_WORK)/ags_shard.views.sdc),$$(abspath $(HANDOFF_WORK)/views)) FLOW_DESIGN=ags_shard \
+	  FLOW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_VIEW=timing FLOW_CORNER=$(1) FLOW_LIBS="$$(HANDOFF_LIBS_ags_shard_$(1))")
+
+$(HANDOFF_DIR)/ags_shard_$(1).lib: $(HANDOFF_WORK)/views/ags_shard_$(1).lib
+	@cp $$< $$@
+	@$$(call handoff_made,$$@,$(SHARD_VIEW_DIR))
+	@echo "handoff: $$@"
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner))))
+
+$(HANDOFF_DIR)/ags_shard_typical.spef: $(HANDOFF_WORK)/views/ags_shard_typical.spef
+	@cp $< $@
+	@$(call handoff_made,$@,$(SHARD_VIEW_DIR))
+
+# Constraints with port delays as numbers
+# The arrivals behind the port budgets are read as sign-off reads them, one corner and mode in
+# each session: max delays come from the slow corner and min delays from the fast one.
+define handoff_arrival_rule
+$(HANDOFF_WORK)/$(1).$(2).$(3).arrival: $(HANDOFF_SUMS_$(1)) constraints/$(1).$(2).sdc flow/handoff/clock_arrival.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@$$(call pnr_script,flow/handoff/clock_arrival.tcl,$(HANDOFF_WORK)/$(1).$(2).$(3).arrival.log,$$(call \
+	  layout_env,$$(HANDOFF_ODB_$(1)),constraints/$(1).$(2).sdc,$$@) FLOW_LIBS="$$(HANDOFF_LIBS_$(1)_$(3))" \
+	  FLOW_SPEF=$$(HANDOFF_RUN_$(1))/$(1)_$(3).spef SIGNOFF_MODE=$(2))
+	@sed -n 's/^arrival: /handoff: $(1) $(2) $(3): /p' $(HANDOFF_WORK)/$(1).$(2).$(3).arrival.log
+endef
+
+# Check a hand-off SDC alone
+# It is read in a fresh session with the netlist and Liberty only, and fails where it names
+# anything outside itself or the read warns, as it does for an object that matches nothing.
+# $(call handoff_check_sdc,SDC,NETLIST,DESIGN,LIBS,LOG)
+handoff_check_sdc = $(call pnr_script,flow/handoff/check_sdc.tcl,$(5),env FLOW_SDC=$(1) FLOW_NETLIST=$(2) \
+  FLOW_DESIGN=$(3) FLOW_LIBS="$(4)") && \
+  if grep -v '^\s*\#' $(1) | grep -E '^\s*source\b|/opt/|at_mean_arrival|mean_clock_arrival|::env|\$$'; then \
+    echo "handoff: $(1) depends on something outside itself"; exit 1; fi && \
+  grep -q '^check: read ' $(5) || { echo "handoff: $(1) was not read to its end"; exit 1; } && \
+  if sed -n '/^check: reading/,$$p' $(5) | grep -E '^\[(WARNING|ERROR)'; then \
+    echo "handoff: reading $(1) alone warns"; exit 1; fi && \
+  echo "handoff: $(1) reads alone"
+
+HANDOFF_CHECK_LIBS_ags_tile = $(SLOW_LIBS)
+HANDOFF_CHECK_LIBS_ags_shard = $(SLOW_LIBS) $(SRAM_LIB) $(HANDOFF_DIR)/ags_tile_slow.lib
+
+define handoff_sdc_rule
+$(HANDOFF_WORK)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).$(2).slow.arrival $(HANDOFF_WORK)/$(1).$(2).fast.arrival \
+  constraints/$(1).$(2).sdc flow/handoff/numeric_sdc.py
+	@$(PYTHON) flow/handoff/numeric_sdc.py constraints/$(1).$(2).sdc --slow $(HANDOFF_WORK)/$(1).$(2).slow.arrival \
+	  --fast $(HANDOFF_WORK)/$(1).$(2).fast.arrival --run $$(HANDOFF_RUN_$(1)) -o $$@
+
+$(HANDOFF_DIR)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).$(2).sdc $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/ags_tile_slow.lib \
+  flow/handoff/check_sdc.tcl
+	@$$(call handoff_check_sdc,$$<,$(HANDOFF_DIR)/$(1).v,$(1),$$(HANDOFF_CHECK_LIBS_$(1)),$(HANDOFF_WORK)/$(1).$(2).check.log)
+	@cp $$< $$@
+	@$$(call handoff_made,$$@,$$(HANDOFF_RUN_$(1)))
+endef
+$(foreach level,ags_tile ags_shard,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+  $(eval $(call handoff_arrival_rule,$(level),$(mode),$(corner))))))
+$(foreach level,ags_tile ags_shard,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+# Manifest of every file handed off
+$(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES)
+	@{ echo "file,bytes,md5,run,commit"; \
+	  for name in $(HANDOFF_NAMES); do \
+	    file=$(HANDOFF_DIR)/$$name; made=$(HANDOFF_WORK)/made/$$name; \
+	    test -s $$file || { echo "handoff: $$file is empty" >&2; exit 1; }; \
+	    test -s $$made || { echo "handoff: no record of what made $$file" >&2; exit 1; }; \
+	    echo "$$name,$$(stat -c %s $$file),$$(md5sum < $$file | cut -d' ' -f1),$$(cat $$made)"; \
+	  done; } > $@.new
+	@mv $@.new $@
+
+# Check of a hand-off SDC on a small case, which must pass, and on two bad copies, which must fail
+HANDOFF_TEST := build/handoff/test
+
+handoff-test:
+	@mkdir -p $(HANDOFF_TEST)
+	@$(call handoff_check_sdc,tests/cases/handoff_sdc_good.sdc,tests/cases/handoff_sdc.v,handoff_case,$(SLOW_LIBS),$(HANDOFF_TEST)/good.log)
+	@for case in unmatched sourced; do \
+	  if ( $(call handoff_check_sdc,tests/cases/handoff_sdc_$$case.sdc,tests/cases/handoff_sdc.v,handoff_case,$(SLOW_LIBS),$(HANDOFF_TEST)/$$case.log) ); then \
+	    echo "handoff-test: tests/cases/handoff_sdc_$$case.sdc passed the check"; exit 1; fi; \
+	  echo "handoff-test: tests/cases/handoff_sdc_$$case.sdc fails the check, as it must"; done
+	@echo "handoff-test: passed"
