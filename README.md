@@ -80,6 +80,7 @@ the early sign-off of both levels; and the tests of the project's own checks on 
 | `make signoff` | both levels from a clean checkout to GDS and views, the sign-off of each, and the checks below (about two hours on 8 threads) |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), its sign-off |
 | `make shard-final`, `make shard-views`, `make shard-signoff` | the top to GDS, its netlist and SPEF, its sign-off |
+| `make handoff` | every hand-off view of both levels, with SDC that stand alone and a manifest, in `build/handoff/RUN` |
 | `make flat` | flat timing at SS and FF, and clock skew and insertion across the hierarchy |
 | `make -k layout-checks` | tile utilization, channels, hold-buffer share, SLVT share, pass-through latency |
 | `make scan-shift-tile`, `make scan-shift-shard` | four-state shift through every scan chain of the routed netlists |
