@@ -1,0 +1,273 @@
+Integration guide
+=================
+
+You place ``ags_shard`` on the die as a hard block, four times, one copy for each training ring.
+Each copy is the whole shard: eight routed copies of the tile ``ags_tile`` in a row along the
+north, and a strip along the south that holds the top's own logic and the eight
+``fakeram_256x128`` SRAMs. Every view that you take is built from this repository and the
+installed tools. What the shard does at its ports is in the interface description, and its
+clocking and floorplan are in the YUCCA-AGS specification. This guide gives what the die must
+provide around the block. Figures measured on the layout stand in one table at the end, each with
+the run that measured it.
+
+Outline and pins
+----------------
+
+The outline is a rectangle about 3:1, wide along the row (section Figures). The views are made
+for orientation N, with pins and supply straps in the preferred direction of their layers, so the
+block cannot be turned by 90 degrees. The north edge has no pins.
+
+========= ==================================================================== ===========
+Edge      Ports                                                                Pin layers
+========= ==================================================================== ===========
+West      ``ring_in_*``, ``pt_in_data[263:0]``                                 M4, M6
+East      ``ring_out_*``, ``pt_out_data[263:0]``                               M4, M6
+South     ``clk``, ``clk_div_en``, ``rst_n``, ``axi_rst_n``, ``test_mode``,    M5, M7
+          ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``, ``load_*``,
+          ``stat_*``, ``axi_*``
+========= ==================================================================== ===========
+
+The ring ports lie on the west and east edges within the strip, the west ones above the remote
+SRAMs. Each pass-through pin sits on M4 at the height of its partner pin on tile 0's west edge or
+tile 7's east edge, so bit ``n`` of ``pt_in_data`` and bit ``n`` of ``pt_out_data`` are at the same
+height. ``clk`` is on M5 at the middle of the south edge, where the shard's clock trunk starts.
+
+The abstract ``ags_shard.lef`` gives the outline, every pin shape, and the M9 supply straps as the
+pins ``VDD`` and ``VSS``. It blocks every layer from M1 to M9 over the whole outline, so the die's
+wires and grid reach the shard only from above M9.
+
+Layers and supply
+-----------------
+
+The tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the supply,
+VDD and VSS, over the whole outline.
+
+===== ============ ======= ======== =================================== ===================================
+Layer Direction    Width   Pitch    VSS strap centres                   VDD strap centres
+===== ============ ======= ======== =================================== ===================================
+M8    horizontal   2.0 um  10.8 um  y = 5.08 + 10.8 k um (k = 0 to 20)  y = 8.08 + 10.8 k um (k = 0 to 20)
+M9    vertical     2.0 um  10.8 um  x = 5.08 + 10.8 k um (k = 0 to 62)  x = 8.08 + 10.8 k um (k = 0 to 61)
+===== ============ ======= ======== =================================== ===================================
+
+The power grid script sets both layers with a width of 2.0 um, a pitch of 10.8 um, 1.0 um between
+the VSS and the VDD strap of a pair, and an offset of 4.0 um from the core's lower left corner. The
+centres above are those of the final layout, counted from the block's origin.
+
+Where the die's grid lands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop of the shard was analysed with the die's grid taken to reach it from above M9 in
+horizontal straps of each net, 50 um apart, the first 12.5 um above the south edge (at 12.5,
+62.5, 112.5, 162.5 and 212.5 um), each with a via onto every M9 strap of its net that it crosses
+(specification, section Floorplan). Sign-off fed the analysis with ideal sources at exactly those
+crossings, 310 on VDD and 315 on VSS, so its figures count the drop from those points down and
+nothing above them. Your grid must land at least as densely. With fewer straps, or straps that
+skip M9 straps, current runs further along the thin M9 straps and the figures no longer hold.
+
+The limit of 3% per rail is shared as 1.0% inside the tile and 2.0% at the top, because the drops
+add. The analysis took the power of the testbench's sustained workload run at the typical corner,
+with each tile at the power of its own run and each SRAM at an estimate (section Figures). Size the
+die's grid and bumps for that power in each copy.
+
+Clock
+-----
+
+``clk`` is the only clock input, at 889 ps. The shard's own tree takes it to every register and
+SRAM clock pin of the hierarchy, the tiles' included, within the insertion and skew limits of the
+specification (section Clocks and resets, Clock tree targets). The AXI4-Lite clock ``axi_clk`` is
+made inside, one clock gate behind the core tree.
+
+Every port budget counts from the mean clock arrival at the shard's own registers, so balance
+the clock tree of the die to that insertion delay (section Figures). A register of the die that
+meets a shard port must be clocked that much later than the ``clk`` pin, as if the pin were a
+register with that insertion. All four copies and the AXI4-Lite fabric of the die need the same
+balance. The Liberty views of the shard carry the insertion on ``clk`` as its minimum and maximum
+clock tree path, which a tree builder can count.
+
+``clk_div_en`` sets the phase of ``axi_clk`` at the boundary. Your clock controller drives it high
+on every second core cycle, on the same phase for all four copies and for the die's AXI4-Lite
+fabric, and the fabric's clock must rise with ``axi_clk``. The shard registers ``clk_div_en`` once
+on ``core_clk`` and never resets that register, so ``axi_clk`` runs through both resets. Either
+phase is legal (interface description, section Clocks and phase). The AXI4-Lite ports are timed on
+``axi_clk``, every other port on ``core_clk``.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released at any time, as long
+as each lasts its minimum length. Each has a two-stage synchronizer in its own domain, so the die
+need not synchronize them.
+
+============== ======== ====================== ===================================================
+Reset          Domain   Minimum length         Alone, it
+============== ======== ====================== ===================================================
+``rst_n``      core     32 core cycles         ends a running pass, which is lost, drops the ring
+                                               queues and lowers ``ring_in_rx_up`` and
+                                               ``ring_out_tx_up``. AXI4-Lite accesses go on.
+``axi_rst_n``  AXI      16 core cycles         returns the registers to their reset values and
+                        (8 AXI cycles)         drops an AXI4-Lite transaction in progress. A
+                                               running pass ends normally.
+============== ======== ====================== ===================================================
+
+The full outcome of each reset, and the cycles after the release in which each port takes a
+transfer again, are in the interface description (section Resets). The pass-through stages and the
+``clk_div_en`` register have no reset, so the pass-through bus keeps flowing through a core reset.
+A reset of one copy alone needs no reset of its ring partners, because the link rules below
+recover the link from either side. While ``test_mode`` is high the synchronized resets are held
+inactive.
+
+Ring link
+---------
+
+``ring_in_*`` meets the upstream partner and ``ring_out_*`` the downstream one. Injection and
+removal of blocks and the final use of the column statistics belong to the die's ring controller.
+Whatever drives or takes a ring port on the die must keep these rules (interface description,
+sections Ring link and Forwarding and computing):
+
+- A transmitter counts credits from zero after its reset, sends a flit only while it holds a
+  credit, and holds its count at zero while it sees ``rx_up`` low. When ``rx_up`` falls it clears
+  its count, abandons the message that it was sending and discards the rest of that message.
+- A receiver returns no credit while it sees ``tx_up`` low. Once it is out of reset and sees
+  ``tx_up`` high, it returns one credit for each free entry, then one for each entry that it frees.
+- ``tx_up`` and ``rx_up`` are high only while their side is out of reset.
+- The flits of a message are contiguous. A header that arrives inside a payload ends the open
+  message, which is dropped and counted, and a CUT header carries the cut on along the ring.
+- Blocks have one order round the whole ring. The controller injects a BLOCK only between messages,
+  and only after the STATS of the block two places earlier in that order has passed its injection
+  point.
+- After a reset anywhere on the ring, a block's STATS can reach the controller twice (once with
+  ``lost`` set), out of block order, or not at all. The controller keeps the first STATS of each
+  block and discards later ones.
+
+The receive FIFO holds 8 flits, and the credit round trip through the boundary registers of both
+ends is 6 cycles, so a link runs at one flit per cycle. Register stages that the die adds on a link
+and on its credit return use up the 2 cycles that are left, and beyond them the link runs below one
+flit per cycle. The documents do not yet state the longest ring that keeps the full block rate.
+
+Port budgets
+------------
+
+The budget of every port, and its derivation, are in the timing constraints (section Shard port
+budgets). Each is the delay outside the shard, counted from the mean clock arrival of the port's
+clock at the shard's registers. An input budget of B ps means that the data must reach the pin no
+later than B after the clock edge reaches those registers. An output budget of B ps leaves B of
+the cycle, up to the next such edge, to the outside. Every minimum is 0. The budgets assume that a
+``BUFx4_ASAP7_75t_R`` drives each input and that each output carries 10 fF.
+
+The project's own constraints take that arrival from a register clock pin of the layout through a
+helper of the sign-off command, so they cannot be read without it. The hand-off constraints
+(``ags_shard.func.sdc`` and ``ags_shard.shift.sdc``) stand alone. Each delay in them is a number
+that counts from the clock edge at ``clk``. It is the budget plus the reference arrival for an
+input, and the budget less it for an output. The reference is the register clock pin nearest the
+mean arrival. Maximum delays take its arrival at SS and minimum delays its arrival at FF, and
+the comments of the file give the pin and both arrivals. The numbers hold only with propagated
+clocks, which the file sets.
+
+``test_mode`` and ``scan_en`` take none of the cycle outside in functional mode, where they are
+held at 0. Both resets are asynchronous and are bounded only inside the block. In scan shift every
+data port has 4,000 ps of the 10 ns cycle outside.
+
+Scan
+----
+
+The shard has full scan with ten chains, each with its own port pair. ``scan_in[t]`` and
+``scan_out[t]`` carry the chain of tile ``t`` (``t`` = 0 to 7), and bits 8 and 9 the two chains of
+the top's own logic. The chains are stitched by location, so their lengths and polarity follow the
+layout (section Figures).
+
+========================== ====================================================================
+Control                    Use
+========================== ====================================================================
+``test_mode``              Keep it high for the whole test. It holds the divider's gate open,
+                           so the AXI4-Lite registers shift on ``clk`` too, and holds the
+                           synchronized resets inactive.
+``scan_en``                High while shifting. It selects the scan inputs and opens every
+                           functional clock gate. Change it only between shift cycles.
+========================== ====================================================================
+
+Shift runs at 100 MHz (10 ns), the ``shift`` mode of sign-off. The constraints have no capture
+mode of their own (``test_mode`` high with ``scan_en`` low), so capture timing is not signed off.
+The SRAMs are on no chain, and their inputs have no test gating, so their contents can change
+while you shift. The shard has no memory test logic and comes with no test patterns. A four-state
+simulation without delays shifted a pattern through every chain of the routed netlist (checks
+beyond sign-off, section Scan shift).
+
+What rests on the SRAM's typical view
+-------------------------------------
+
+``fakeram_256x128`` comes with a typical view only, which serves every corner with the SRAM's own
+delays derated by 10% either way (timing constraints, section Margins). These figures are
+therefore estimates:
+
+- setup and hold of every path into and out of the eight SRAMs, in the top's sign-off and in the
+  flat timing, and the hold buffering on the SRAM inputs
+- the clock arrival at the SRAM clock pins, which rests on the view's pin capacitance
+- the shard's power and static drop, which count each SRAM at an estimate of its power
+
+The shard's Liberty views hold only the paths at its ports, which are all registered at the
+boundary, so none of their arcs passes through an SRAM.
+
+The kit has no layout of the SRAM either, and the shard's GDS holds ``fakeram_256x128`` as an
+empty cell. The die must supply the SRAM's layout under that cell name, with the outline and pins
+of its LEF (16.72 x 84 um, pins and supply on M4), and time the shard again with the SRAM's corner
+views once they exist.
+
+Rebuilding the views
+--------------------
+
+``make signoff`` builds both levels from a clean checkout to GDS and their views in run ``main``,
+signs off the tile and then the top, and runs the project's own checks (about two hours on 8
+threads). ``make handoff`` then gathers every view of that run into ``build/handoff/main`` and
+builds nothing in the run folders, so a view that a run lacks stops it. For another run name, give
+``SIGNOFF_RUN=name`` to the first and ``RUN=name TILE_RUN=name SHARD_RUN=name`` to the second.
+
+======================================================= =====================================================
+File                                                    Contents
+======================================================= =====================================================
+``ags_shard.lef``                                       Abstract of the shard
+``ags_shard.gds``                                       Layout, with the tiles' layout and an empty SRAM cell
+``ags_shard.v``                                         Routed netlist, with the eight ``ags_tile`` instances
+``ags_shard_slow.lib``, ``_typical.lib``, ``_fast.lib`` Timing models at SS, TT and FF, one corner a session
+``ags_shard_slow.spef``, ``_typical.spef``,             Parasitics of the top
+``_fast.spef``
+``ags_shard.func.sdc``, ``ags_shard.shift.sdc``         Constraints of each mode, port delays as numbers
+``ags_tile.*``                                          The same views of the tile (LEF, GDS, netlist,
+                                                        Liberty and SPEF at three corners, SDC of each mode)
+``manifest.csv``                                        Size, MD5 sum, run folder and commit of every file
+======================================================= =====================================================
+
+``make handoff`` reads each hand-off SDC back alone on its netlist and Liberty, and fails where
+the read warns or the file names anything outside itself. To time the shard flat inside the die,
+link ``ags_tile.v`` into each of the eight copies and read each copy's SPEF by its instance path,
+as the project's flat check does (checks beyond sign-off, section Flat timing and clock arrival).
+
+Figures
+-------
+
+The figures come from the clean-checkout ``make signoff`` of commit 411c820 (run ``main``, run
+record ``shard-signoff``), unless the last column names another run. The clock arrivals are from
+that run's sign-off report and the scan chains from its scan shift check. A release run replaces
+them here. Figures marked estimate rest on the SRAM's typical view or on its estimated power.
+
+=============================================== ========================================== ===================
+Figure                                          Value                                      Run
+=============================================== ========================================== ===================
+Outline                                         675.984 x 225.416 um
+Ring input pins, west edge                      91.1 to 102.7 um above the south edge
+Ring output pins, east edge                     2.1 to 107.1 um above the south edge
+Pass-through pins, west and east edges          158.3 to 208.8 um above the south edge
+``clk`` pin                                     337.98 um from the west edge
+Mean arrival at the top's registers, core clock 393.9, 304.2, 253.3 ps at SS, TT, FF
+Mean arrival at the top's registers, AXI clock  393.3, 305.4, 255.7 ps at SS, TT, FF
+Latest clock sink at SS, core and AXI clock     418.1 ps, 390.7 ps
+Skew over every sink, SS and FF                 54.9 ps, 35.6 ps
+Top setup WNS at SS, hold WNS at FF             +36.6 ps, +7.8 ps (estimate)
+Flat setup WNS at SS, hold WNS at FF            +16.0 ps, +8.0 ps, shift mode hold +0.7 ps
+                                                (estimate)
+Power, workload run at TT, 0.7 V                205.2 mW, each tile 14.56 mW (estimate)
+Static drop, top                                0.98% VDD, 1.05% VSS (7.32 mV) (estimate)
+Static drop, tile                               0.37% VDD, 0.51% VSS at 14.6 mW            ``tile-signoff-pass``
+Scan chains 0 to 7 (tiles)                      6,616 flops each, not inverting
+Scan chain 8 (top)                              5,188 flops, not inverting
+Scan chain 9 (top)                              5,187 flops, inverting
+=============================================== ========================================== ===================
