@@ -157,11 +157,11 @@ the cycle, up to the next such edge, to the outside. Every minimum is 0. The bud
 The project's own constraints take that arrival from a register clock pin of the layout through a
 helper of the sign-off command, so they cannot be read without it. The hand-off constraints
 (``ags_shard.func.sdc`` and ``ags_shard.shift.sdc``) stand alone. Each delay in them is a number
-that counts from the clock edge at ``clk``. It is the budget plus the reference arrival for an
-input, and the budget less it for an output. The reference is the register clock pin nearest the
-mean arrival. Maximum delays take its arrival at SS and minimum delays its arrival at FF, and
-the comments of the file give the pin and both arrivals. The numbers hold only with propagated
-clocks, which the file sets.
+that already holds the reference arrival, the budget plus that arrival for an input and the budget
+less it for an output, so the numbers hold only with propagated clocks, which the file sets. The
+reference is the register clock pin nearest the mean arrival. Maximum delays take its arrival at
+SS and minimum delays its arrival at FF, and the comments of the file give the pin, the arrivals
+and how each delay was formed.
 
 ``test_mode`` and ``scan_en`` take none of the cycle outside in functional mode, where they are
 held at 0. Both resets are asynchronous and are bounded only inside the block. In scan shift every
