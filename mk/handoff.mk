@@ -118,14 +118,27 @@ $(HANDOFF_DIR)/ags_shard_typical.spef: $(HANDOFF_WORK)/views/ags_shard_typical.s
 
 # Constraints with port delays as numbers
 # The arrivals behind the port budgets are read as sign-off reads them, one corner and mode in
-# each session: max delays come from the slow corner and min delays from the fast one.
+# each session: max delays come from the slow corner and min delays from the fast one. The same
+# sessions write the slack of every port path, setup at the slow corner and hold at the fast one,
+# which the hand-off constraints must give again.
+HANDOFF_SIDE_slow := max
+HANDOFF_SIDE_fast := min
+
 define handoff_arrival_rule
-$(HANDOFF_WORK)/$(1).$(2).$(3).arrival: $(HANDOFF_SUMS_$(1)) constraints/$(1).$(2).sdc flow/handoff/clock_arrival.tcl
+$(HANDOFF_WORK)/$(1).$(2).$(3).arrival $(HANDOFF_WORK)/$(1).$(2).$(3).project.inputs \
+  $(HANDOFF_WORK)/$(1).$(2).$(3).project.outputs &: $(HANDOFF_SUMS_$(1)) constraints/$(1).$(2).sdc flow/handoff/port_timing.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	@$$(call pnr_script,flow/handoff/clock_arrival.tcl,$(HANDOFF_WORK)/$(1).$(2).$(3).arrival.log,$$(call \
-	  layout_env,$$(HANDOFF_ODB_$(1)),constraints/$(1).$(2).sdc,$$@) FLOW_LIBS="$$(HANDOFF_LIBS_$(1)_$(3))" \
-	  FLOW_SPEF=$$(HANDOFF_RUN_$(1))/$(1)_$(3).spef SIGNOFF_MODE=$(2))
-	@sed -n 's/^arrival: /handoff: $(1) $(2) $(3): /p' $(HANDOFF_WORK)/$(1).$(2).$(3).arrival.log
+	@$$(call pnr_script,flow/handoff/port_timing.tcl,$(HANDOFF_WORK)/$(1).$(2).$(3).project.log,$$(call \
+	  layout_env,$$(HANDOFF_ODB_$(1)),constraints/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).$(3).project) \
+	  FLOW_ARRIVALS=$(HANDOFF_WORK)/$(1).$(2).$(3).arrival FLOW_SIDE=$(HANDOFF_SIDE_$(3)) \
+	  FLOW_LIBS="$$(HANDOFF_LIBS_$(1)_$(3))" FLOW_SPEF=$$(HANDOFF_RUN_$(1))/$(1)_$(3).spef SIGNOFF_MODE=$(2))
+	@sed -n 's/^arrival: /handoff: $(1) $(2) $(3): /p' $(HANDOFF_WORK)/$(1).$(2).$(3).project.log
+
+$(HANDOFF_WORK)/$(1).$(2).$(3).handoff.inputs $(HANDOFF_WORK)/$(1).$(2).$(3).handoff.outputs &: \
+  $(HANDOFF_WORK)/$(1).$(2).sdc flow/handoff/port_timing.tcl
+	@$$(call pnr_script,flow/handoff/port_timing.tcl,$(HANDOFF_WORK)/$(1).$(2).$(3).handoff.log,$$(call \
+	  layout_env,$$(HANDOFF_ODB_$(1)),$(HANDOFF_WORK)/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).$(3).handoff) \
+	  FLOW_SIDE=$(HANDOFF_SIDE_$(3)) FLOW_LIBS="$$(HANDOFF_LIBS_$(1)_$(3))" FLOW_SPEF=$$(HANDOFF_RUN_$(1))/$(1)_$(3).spef)
 endef
 
 # Check a hand-off SDC alone
@@ -151,8 +164,11 @@ $(HANDOFF_WORK)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).$(2).slow.arrival $(HANDOFF_
 	  --fast $(HANDOFF_WORK)/$(1).$(2).fast.arrival --run $$(HANDOFF_RUN_$(1)) -o $$@
 
 $(HANDOFF_DIR)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).$(2).sdc $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/ags_tile_slow.lib \
-  flow/handoff/check_sdc.tcl
+  flow/handoff/check_sdc.tcl flow/handoff/compare_ports.py \
+  $(foreach corner,slow fast,$(foreach side,project handoff,$(foreach kind,inputs outputs,$(HANDOFF_WORK)/$(1).$(2).$(corner).$(side).$(kind))))
 	@$$(call handoff_check_sdc,$$<,$(HANDOFF_DIR)/$(1).v,$(1),$$(HANDOFF_CHECK_LIBS_$(1)),$(HANDOFF_WORK)/$(1).$(2).check.log)
+	@for corner in slow fast; do $(PYTHON) flow/handoff/compare_ports.py --label "$(1) $(2) $$$$corner" \
+	  --project $(HANDOFF_WORK)/$(1).$(2).$$$$corner.project --handoff $(HANDOFF_WORK)/$(1).$(2).$$$$corner.handoff || exit 1; done
 	@cp $$< $$@
 	@$$(call handoff_made,$$@,$$(HANDOFF_RUN_$(1)))
 endef
@@ -171,7 +187,7 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES)
 	  done; } > $@.new
 	@mv $@.new $@
 
-# Check of a hand-off SDC on a small case, which must pass, and on two bad copies, which must fail
+# Checks of the hand-off SDC on small cases, which must pass, and on bad copies, which must fail
 HANDOFF_TEST := build/handoff/test
 
 handoff-test:
@@ -181,4 +197,9 @@ handoff-test:
 	  if ( $(call handoff_check_sdc,tests/cases/handoff_sdc_$$case.sdc,tests/cases/handoff_sdc.v,handoff_case,$(SLOW_LIBS),$(HANDOFF_TEST)/$$case.log) ); then \
 	    echo "handoff-test: tests/cases/handoff_sdc_$$case.sdc passed the check"; exit 1; fi; \
 	  echo "handoff-test: tests/cases/handoff_sdc_$$case.sdc fails the check, as it must"; done
+	@$(PYTHON) flow/handoff/compare_ports.py --label good --project tests/cases/handoff_ports \
+	  --handoff tests/cases/handoff_ports
+	@if $(PYTHON) flow/handoff/compare_ports.py --label bad --project tests/cases/handoff_ports \
+	  --handoff tests/cases/handoff_ports_bad; then echo "handoff-test: tests/cases/handoff_ports_bad passed the comparison"; exit 1; fi
+	@echo "handoff-test: tests/cases/handoff_ports_bad fails the comparison, as it must"
 	@echo "handoff-test: passed"

@@ -11,6 +11,8 @@ HELPER = re.compile(r"source\s+\S*/sdc\.tcl")
 REFERENCE = re.compile(r"set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]")
 OBJECTS = re.compile(r"set\s+(\w+)\s+(\[get_ports\s.*\])")
 DELAY = re.compile(r"(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(?:(-max|-min)\s+)?(-?[0-9.]+)\s+(.+)")
+UNLATCHED = re.compile(r"set_max_delay\s.*-ignore_clock_latency\s.*-from\s+\[get_ports\s+\{?([\w\s*\[\]]+?)\}?\]\s.*")
+PORTS = re.compile(r"\[get_ports\s+\{?([\w\s\[\]]+?)\}?\]")
 SIGNOFF_BLOCK = re.compile(r"if\s+\{.*SIGNOFF_MODE.*\}\s+\{")
 LEFTOVER = re.compile(r"\$|\{\*\}|at_mean_arrival|mean_clock_arrival|::env|^\s*(source|if|proc|set)\b")
 
@@ -23,10 +25,10 @@ def read_arrivals(path):
     arrivals = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
-        if len(fields) != 5:
+        if len(fields) != 7:
             fail(f"{path}: unreadable line '{line}'")
-        clock, pin, early, late, mean = fields
-        arrivals[clock] = {"pin": pin, "early": float(early), "late": float(late), "mean": float(mean)}
+        clock, pin, *times = fields
+        arrivals[clock] = dict(zip(("early", "late", "mean", "source_early", "source_late"), map(float, times)), pin=pin)
     if not arrivals:
         fail(f"{path} holds no clock")
     return arrivals
@@ -56,17 +58,24 @@ def arrival_comment(slow, fast, source_run):
             "the reference arrival for an input, or minus it for an output. The reference is the "
             "register clock pin nearest the mean arrival, taken late for input max and output min and "
             "early otherwise, as the timer takes a reference pin. Max delays use the SS arrival and min "
-            "delays the FF arrival, the corners of setup and hold at sign-off. Reference arrivals in ps:")
+            "delays the FF arrival, the corners of setup and hold at sign-off. A clock generated on an "
+            "inner pin brings that pin's arrival into every port delay on it, so its delays count from "
+            "there, with the other side's source arrival where the timer gives the source path back as "
+            "reconvergence credit, but not for an input whose paths all ignore the clock latency. "
+            "Outputs get no such credit against their own launching register, so "
+            "they are pessimistic by up to the reference's early to late spread. Arrivals in ps:")
     lines = ["# Port delays against the clock tree"]
     lines += textwrap.wrap(text, 98, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False)
     for corner, arrivals in (("SS", slow), ("FF", fast)):
         for clock, arrival in arrivals.items():
             lines.append(f"#   {clock} at {corner}: early {arrival['early']:.3f}, late {arrival['late']:.3f}"
                          f" (mean of all registers {arrival['mean']:.3f}) at {arrival['pin']}")
+            if arrival["source_early"] or arrival["source_late"]:
+                lines.append(f"#     source pin early {arrival['source_early']:.3f}, late {arrival['source_late']:.3f}")
     return lines
 
 
-def numeric_delay(command, clock, side, budget, objects, slow, fast):
+def numeric_delay(command, clock, side, budget, objects, slow, fast, unlatched):
     if clock not in slow or clock not in fast:
         fail(f"no arrival of {clock} at both corners")
     sides = [side] if side else ["-max", "-min"]
@@ -75,7 +84,13 @@ def numeric_delay(command, clock, side, budget, objects, slow, fast):
         arrival = slow[clock] if each == "-max" else fast[clock]
         late = (command == "set_input_delay") == (each == "-max")
         reference = arrival["late"] if late else arrival["early"]
-        value = budget + reference if command == "set_input_delay" else budget - reference
+        ports = PORTS.fullmatch(objects)
+        if command == "set_input_delay" and each == "-max" and ports and set(ports.group(1).split()) <= unlatched:
+            value = budget + reference
+        elif command == "set_input_delay":
+            value = budget + reference - arrival["source_early" if late else "source_late"]
+        else:
+            value = budget - reference + arrival["source_late" if late else "source_early"]
         written.append(f"{command} -clock {clock} {each} {value:.3f} {objects}")
     return written
 
@@ -93,6 +108,11 @@ def convert(text, slow, fast, source_run, generator_note):
     references = {}
     objects = {}
     in_signoff_block = False
+    unlatched = set()
+    for line, _ in lines:
+        match = UNLATCHED.fullmatch(line.strip())
+        if match:
+            unlatched |= set(match.group(1).split())
     for line, written in lines[1:]:
         stripped = line.strip()
         if in_signoff_block and stripped == "}":
@@ -130,7 +150,7 @@ def convert(text, slow, fast, source_run, generator_note):
             if variable not in references:
                 fail(f"{variable} is no clock reference in '{stripped}'")
             out += numeric_delay(command, references[variable], side, float(budget),
-                                 substitute(targets, objects), slow, fast)
+                                 substitute(targets, objects), slow, fast, unlatched)
             continue
         if in_signoff_block:
             written = "\n".join(part[2:] if part.startswith("  ") else part for part in written.split("\n"))
