@@ -58,12 +58,14 @@ def arrival_comment(slow, fast, source_run):
             "the reference arrival for an input, or minus it for an output. The reference is the "
             "register clock pin nearest the mean arrival, taken late for input max and output min and "
             "early otherwise, as the timer takes a reference pin. Max delays use the SS arrival and min "
-            "delays the FF arrival, the corners of setup and hold at sign-off. A clock generated on an "
-            "inner pin brings that pin's arrival into every port delay on it, so its delays count from "
-            "there, with the other side's source arrival where the timer gives the source path back as "
-            "reconvergence credit, but not for an input whose paths all ignore the clock latency. "
-            "Outputs get no such credit against their own launching register, so "
-            "they are pessimistic by up to the reference's early to late spread. Arrivals in ps:")
+            "delays the FF arrival, the corners of setup and hold at sign-off. ")
+    if any(arrival["source_early"] or arrival["source_late"] for arrival in [*slow.values(), *fast.values()]):
+        text += ("A clock generated on an inner pin brings that pin's arrival into every port delay on it, "
+                 "so its delays count from there, with the other side's source arrival where the timer "
+                 "gives the source path back as reconvergence credit, but not for an input whose paths "
+                 "all ignore the clock latency. ")
+    text += ("Outputs get no reconvergence credit against their own launching register, so they are "
+             "pessimistic by up to the reference's early to late spread. Arrivals in ps:")
     lines = ["# Port delays against the clock tree"]
     lines += textwrap.wrap(text, 98, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False)
     for corner, arrivals in (("SS", slow), ("FF", fast)):
