@@ -58,6 +58,9 @@ step layout_checks_ci make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci
 # Flat timing and clock checks across the hierarchy, on a small case and its bad copies
 step flat_test make flat-test
 
+# Hand-off constraint checks on a small case and its bad copies
+step handoff_test make handoff-test
+
 # Four-state reset check, and its own test on a copy without the sequencer's reset
 step reset_xcheck make reset-xcheck
 step reset_xcheck_test make reset-xcheck-selftest
