@@ -65,9 +65,9 @@ stage_sum = mkdir -p $(dir $(1)) && { echo $(2); cat $(2); } | md5sum > $(1).new
 # The clock tree, routing and final settings and hooks sit apart from those of the floorplan and
 # placement, so that a change of them leaves placement as it is.
 SHARD_TREE_INPUTS := flow/ags_shard/route.mk flow/ags_shard/pre_cts.tcl flow/ags_shard/post_cts.tcl \
-  flow/common/built_tree_sdc.tcl
+  flow/common/built_tree_sdc.tcl flow/ags_shard/port_hold.tcl tools/repair_settings.tcl
 SHARD_ROUTE_INPUTS := flow/ags_shard/pre_global_route.tcl flow/ags_shard/post_detail_route.tcl \
-  tools/routed_repair.tcl
+  tools/routed_repair_shard.tcl
 SHARD_FINAL_INPUTS := flow/ags_shard/pre_final_report.tcl $(TILE_GDS)
 SHARD_LATE_INPUTS := $(SHARD_TREE_INPUTS) $(SHARD_ROUTE_INPUTS) $(SHARD_FINAL_INPUTS)
 SHARD_FLOW_INPUTS := $(SHARD_NETLIST) $(SHARD_SDC) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) \
@@ -252,7 +252,7 @@ shard-views: $(SHARD_VIEWS) $(SHARD_RESULTS)/6_final.gds
 # Whole sign-off of one run of the top, with the tile's run that it takes its views from
 # The tile's own whole sign-off must have passed on the same GDS and RTL (make tile-signoff).
 shard-signoff: $(SHARD_FINAL).def $(SHARD_RESULTS)/6_final.gds
-	signoff run signoff/ags_shard.toml -D run=$(RUN) -D tile_run=$(TILE_RUN) --record --out build/signoff/ags_shard_full \
+	signoff run signoff/ags_shard.toml -D run=$(RUN) -D tile_run=$(TILE_RUN) $(signoff_flags) --out build/signoff/ags_shard_full \
 	  -j $(NUM_CORES)
 
 # Static drop estimate of the routed top, fed only where the die's straps land, as at sign-off
@@ -267,3 +267,20 @@ shard-ir-estimate: $(SHARD_RESULTS)/6_final.odb
 	  shard_layout_env,$<,$(SHARD_SDC),$(SHARD_DIR)/ir_estimate) FLOW_VSRC=$(SHARD_DIR)/ir_estimate/VDD.vsrc \
 	  FLOW_SPEF=$(SHARD_RESULTS)/6_final.spef FLOW_TILE_MW=$(TILE_MW) SIGNOFF_MODE=func)
 	@grep -A9 "IR report" $(SHARD_DIR)/ir_estimate.log
+
+# Cells by kind at each stage
+# Counts the synthesized netlist and every saved stage of a run, from placement to the final
+# layout, so that the record can say where the cells that repair and the clock tree add come from.
+# It builds nothing: a missing stage stops it.
+SHARD_KIND_STAGES := synth=1_synth placed=3_place tree=4_cts global_route=5_1_grt routed=5_route final=6_final
+
+.PHONY: shard-cell-kinds
+shard-cell-kinds:
+	@rm -f $(SHARD_DIR)/cell_kinds.csv
+	@echo "stage,tap,macro,port_buffer,clock_tree,hold_sram,hold_port,hold_tile,hold_register,slew_load,timing_buffer,logic,total_without_taps_and_macros" > $(SHARD_DIR)/cell_kinds.csv
+	@for entry in $(SHARD_KIND_STAGES); do \
+	  $(call pnr_script,scripts/cell_kinds.tcl,$(SHARD_DIR)/cell_kinds.log,env CELL_KINDS_STAGE=$${entry%%=*} \
+	    CELL_KINDS_ODB=$(SHARD_RESULTS)/$${entry#*=}.odb CELL_KINDS_OUT=$(SHARD_DIR)/cell_kinds.csv) || exit 1; \
+	  grep "^$${entry%%=*}:" $(SHARD_DIR)/cell_kinds.log | tail -1; \
+	done
+	@column -t -s, $(SHARD_DIR)/cell_kinds.csv

@@ -116,6 +116,7 @@ estimate_parasitics -placement
 
 # Time the ports against the tree
 source [file join [file dirname [info script]] .. common built_tree_sdc.tcl]
+source [file join [file dirname [info script]] port_hold.tcl]
 estimate_parasitics -placement
 
 # Report the SRAM clock arrivals

@@ -10,6 +10,7 @@ read_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
 
 # Time the ports against the tree
 source [file join [file dirname [info script]] .. common built_tree_sdc.tcl]
+source [file join [file dirname [info script]] port_hold.tcl]
 read_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
 
 # Bar the platform's cells from repair
@@ -17,5 +18,5 @@ read_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair on extracted wires and route the changes
-source [file join [file dirname [info script]] .. .. tools routed_repair.tcl]
+source [file join [file dirname [info script]] .. .. tools routed_repair_shard.tcl]
 check_placement -verbose

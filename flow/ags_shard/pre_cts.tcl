@@ -1,6 +1,7 @@
 # Shard clock tree set-up
 
 source [file join [file dirname [info script]] util.tcl]
+source [file join [file dirname [info script]] .. .. tools repair_settings.tcl]
 
 # Estimate clock wires on M5
 # The tree routes on M4 to M7, so the platform's average clock wire would make the builder add

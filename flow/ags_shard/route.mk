@@ -15,7 +15,12 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/ags_shard/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 5
+
+# Hold margin
+# Hold is repaired only at ends that miss this margin (tools/repair_settings.tcl), so the margin
+# alone keeps room between the flow's timing and sign-off's. The input ports get more
+# (port_hold.tcl).
+export HOLD_SLACK_MARGIN = 8
 
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_global_route.tcl
@@ -24,7 +29,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/post_detail_route.tcl
 export PROJECT_RCX_RULES = $(RCX_RULES)
 export ROUTED_SETUP_MARGIN = 3
-export ROUTED_HOLD_MARGIN = 3
+export ROUTED_HOLD_MARGIN = 8
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_final_report.tcl
