@@ -219,5 +219,9 @@ tile-views: $(TILE_VIEWS) $(TILE_RESULTS)/6_final.gds
 	@ls -l $(TILE_VIEWS) $(TILE_DIR)/ags_tile_slow.spef $(TILE_DIR)/ags_tile_fast.spef $(TILE_RESULTS)/6_final.gds
 
 # Whole sign-off of one run, one at a time on this machine
+# The run judges its main figures against runs/signoff.csv. SIGNOFF_RECORD=1 writes them there
+# instead, after a change that moves them; SIGNOFF_RELEASE=1 adds the release bars.
+signoff_flags = $(if $(filter 1,$(SIGNOFF_RECORD)),--record) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+
 tile-signoff: $(TILE_FINAL).def $(TILE_RESULTS)/6_final.gds
-	signoff run signoff/ags_tile.toml -D run=$(RUN) --record --out build/signoff/ags_tile_full -j $(NUM_CORES)
+	signoff run signoff/ags_tile.toml -D run=$(RUN) $(signoff_flags) --out build/signoff/ags_tile_full -j $(NUM_CORES)
