@@ -298,6 +298,7 @@ synthesized tile.
 Dimension                    Derivation                                       Value
 ============================ ================================================ =====================
 Tile cell area               26,000 cells at about 0.11 um2 with scan flops   2,900 um2
+Top's own logic              units in the table below                         about 31,000 cells
 Tile core                    cell area at 58%                                 5,000 um2, 57 x 88 um
 Channel between tiles        at most 10 um, hard placement blockage           10 um
 West and east columns        port registers and chain ends                    15 um each
@@ -305,6 +306,30 @@ Die width                    8 x 57 + 7 x 10 + 2 x 15                         55
 Strip height                 SRAM height (84 um) plus routing                 95 um
 Die height                   strip + tile + 5 um margin                       188 um (2.96:1)
 ============================ ================================================ =====================
+
+Top's own logic. The first plan gave the top about 16,000 cells of its own. The STATS merge and
+the ring's queues follow from the protocol and are larger than that plan allowed, so the planned
+size is about 31,000 cells. The table gives each unit as synthesized for the routed top (run
+``main``, 31,159 cells of logic without the macros). Synthesis maps many flops to a cell with an
+inverted output alone and puts an inverter behind it, which it names at the top level. These are
+2,240 of the 2,421 cells there.
+
+=============================== ========= ========= =================================================
+Unit                            Cells     Flops     Main contents
+=============================== ========= ========= =================================================
+STATS merge                     15,713    4,323     pair store (2,048 flops), merge delay lines (864)
+Ring receiver                   3,025     1,550     receive FIFO, credit return, header decode
+Ring transmitter                2,939     1,197     transmit queue, choice of message, credits
+Feed engines (4)                1,682     772       chunk buffers kept full in both tiles of a pair
+Local stores and SRAM wrappers  1,180     552       SRAM input and output registers
+Row statistics return           917       356       statistics beats to the south port
+Remote buffer                   787       331       write and read control of the four remote SRAMs
+AXI4-Lite registers             722       154       control and status registers
+Forwarder                       603       298       flit pipeline from the west to the east end
+Pass-through                    528       528       west and east port registers
+Sequencer, load port, resets    642       303       pass control, load bus, synchronizers
+Top level                       2,421     19        flop output inverters, block counters
+=============================== ========= ========= =================================================
 
 Tile outline. The tile's core is sized by ``flow/ags_tile/core_size.py`` from the synthesized
 netlist, so that the placed cells, taps included, fill 58% of the rows. The netlist of run ``main``
