@@ -11,7 +11,7 @@ JOBS ?= 8
 # sign-off by level
 SIGNOFF_LEVELS := ags_tile ags_shard
 
-.PHONY: help bench mutants early ci signoff
+.PHONY: help bench mutants early ci signoff release
 
 help:
 	@echo "make ci          checks that run on every change (the README's test command)"
@@ -19,6 +19,7 @@ help:
 	@echo "make model       Murphi models of the ring and the sequencer (outside CI)"
 	@echo "make model-test  reference model unit tests"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make release     make signoff with the release bars, then make handoff"
 
 bench:
 	signoff run signoff/ags_shard.toml --only lock,design,bench --out $(BUILD)/signoff/bench_ags_shard
@@ -46,6 +47,11 @@ signoff:
 	$(MAKE) -k signoff-checks $(signoff_at) || status=1; \
 	echo "make signoff: run $(SIGNOFF_RUN) $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# Release: the whole sign-off with its release bars, then the hand-off views of the same run
+release:
+	@$(MAKE) signoff SIGNOFF_RELEASE=1
+	@$(MAKE) handoff RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 
 .PHONY: signoff-checks
 signoff-checks: reset-xcheck scan-shift-tile scan-shift-shard layout-checks flat
