@@ -1,18 +1,19 @@
 name,figure,value
 ags_shard,bench_block_cycles,2048
-ags_shard,cell_area_um2,8470.13
+ags_shard,cell_area_um2,7296.74
 ags_shard,core_area_um2,150274
 ags_shard,die_area_um2,152378
+ags_shard,die_aspect,2.99883
 ags_shard,excepted_endpoints,32
 ags_shard,exceptions,8
-ags_shard,hold_slack_ns,0.007805
+ags_shard,hold_slack_ns,0.004442
 ags_shard,max_delays_ns,0.889
 ags_shard,period_ns,0.889
-ags_shard,power_mw,205.182
-ags_shard,setup_slack_ns,0.036574
+ags_shard,power_mw,204.357
+ags_shard,setup_slack_ns,0.037012
 ags_shard,synth_cells,31159
 ags_shard,timed_endpoints,54339
-ags_shard,wire_length_um,749410
+ags_shard,wire_length_um,741856
 ags_tile,bench_block_cycles,2048
 ags_tile,cell_area_um2,4972.07
 ags_tile,core_area_um2,7757.03
