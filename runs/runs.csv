@@ -34,3 +34,7 @@ tile-signoff-pass,signoff,1.3,0.0,0.7,0,0,4972.1
 shard-routed-first,signoff,29.8,0.0,1.1,0,0,8428.8
 shard-grid-r2,route,28.7,0.0,8.0,0,0,8795.3
 shard-signoff,signoff,36.6,0.0,7.8,0,0,8470.1
+shard-cells-xa,route,25.9,0.0,9.2,0,-,8071.9
+shard-cells-xb,route,32.5,0.0,3.7,0,-,7486.4
+shard-cells-xc,route,33.4,0.0,8.1,0,-,7556.0
+shard-cells-c2,signoff,37.0,0.0,4.4,0,0,7296.7
