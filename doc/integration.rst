@@ -161,7 +161,12 @@ that already holds the reference arrival, the budget plus that arrival for an in
 less it for an output, so the numbers hold only with propagated clocks, which the file sets. The
 reference is the register clock pin nearest the mean arrival. Maximum delays take its arrival at
 SS and minimum delays its arrival at FF, and the comments of the file give the pin, the arrivals
-and how each delay was formed.
+and how each delay was formed. The AXI clock's delays also count from its generated clock's own
+source arrival. ``make handoff`` times both levels with each hand-off SDC and with the project's
+constraints: every input endpoint agrees within 0.002 ps, and no output comes out better. Outputs
+come out worse by up to 54 ps at the top (15 ps in the tile), because a number cannot carry the
+credit that the timer gives a path whose clock shares its tree with the reference pin, so the
+hand-off SDC is pessimistic at the outputs.
 
 ``test_mode`` and ``scan_en`` take none of the cycle outside in functional mode, where they are
 held at 0. Both resets are asynchronous and are bounded only inside the block. In scan shift every
