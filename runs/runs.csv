@@ -38,3 +38,4 @@ shard-cells-xa,route,25.9,0.0,9.2,0,-,8071.9
 shard-cells-xb,route,32.5,0.0,3.7,0,-,7486.4
 shard-cells-xc,route,33.4,0.0,8.1,0,-,7556.0
 shard-cells-c2,signoff,37.0,0.0,4.4,0,0,7296.7
+release-1.0,signoff,37.0,0.0,4.4,0,0,7296.7
