@@ -76,21 +76,21 @@ delays, so shift timing is left to the sign-off's shift mode.
 Results
 -------
 
-Figures of the routed top of ``make signoff`` (run ``main`` from a clean checkout, the same layout
-as run ``r2``) with the routed tile of the same run, recorded in ``runs/shard-signoff.rst``:
+Figures of the release run (``make release`` on a clean checkout of commit 4dd5e9f, run ``main``),
+recorded in ``runs/release-1.0.rst``:
 
 =========================== ===================================================================
 Check                       Result
 =========================== ===================================================================
-Flat timing                 setup +16.0 ps at SS, hold +8.0 ps at FF (functional); shift mode
-                            +136.2 and +0.7 ps
-Clock across the hierarchy  skew 54.9 ps at SS and 35.6 ps at FF; neighbour skew at most
-                            16.3 ps at SS and 18.6 ps at FF; insertion 418.1 ps, 390.7 ps
+Flat timing                 setup +16.0 ps at SS, hold +8.1 ps at FF (functional); shift mode
+                            +262.6 and +8.1 ps
+Clock across the hierarchy  skew 57.0 ps at SS and 36.4 ps at FF; neighbour skew at most
+                            16.7 ps at SS and 19.1 ps at FF; insertion 421.4 ps, 391.9 ps
                             through the divider
-Tile utilization            59.0% placed, 64.6% final
+Tile utilization            59.0% placed (within 57% to 60%), 64.6% final
 Channels between tiles      seven channels of 9.84 um, no cells
 Hold buffers                6.57% of the tile's cell area (4,024 cells)
-SLVT share                  tile 13.8%, top 7.1%, whole shard 12.5%
+SLVT share                  tile 13.8%, top 5.5%, whole shard 12.5%
 Pass-through latency        10 flops on every one of the 264 bits
 Scan shift                  tile 6,616 flops; top eight tile chains of 6,616, and 5,188 and
                             5,187 (inverting) of its own; every chain passes

@@ -249,10 +249,10 @@ as the project's flat check does (checks beyond sign-off, section Flat timing an
 Figures
 -------
 
-The figures come from the clean-checkout ``make signoff`` of commit 411c820 (run ``main``, run
-record ``shard-signoff``), unless the last column names another run. The clock arrivals are from
-that run's sign-off report and the scan chains from its scan shift check. A release run replaces
-them here. Figures marked estimate rest on the SRAM's typical view or on its estimated power.
+The figures come from the release run, ``make release`` on a clean checkout of commit 4dd5e9f
+(run ``main``, run record ``release-1.0``), unless the last column names another run. The clock
+arrivals are from that run's sign-off report and the scan chains from its scan shift check.
+Figures marked estimate rest on the SRAM's typical view or on its estimated power.
 
 =============================================== ========================================== ===================
 Figure                                          Value                                      Run
@@ -262,14 +262,14 @@ Ring input pins, west edge                      91.1 to 102.7 um above the south
 Ring output pins, east edge                     2.1 to 107.1 um above the south edge
 Pass-through pins, west and east edges          158.3 to 208.8 um above the south edge
 ``clk`` pin                                     337.98 um from the west edge
-Mean arrival at the top's registers, core clock 393.9, 304.2, 253.3 ps at SS, TT, FF
-Mean arrival at the top's registers, AXI clock  393.3, 305.4, 255.7 ps at SS, TT, FF
-Latest clock sink at SS, core and AXI clock     418.1 ps, 390.7 ps
-Skew over every sink, SS and FF                 54.9 ps, 35.6 ps
-Top setup WNS at SS, hold WNS at FF             +36.6 ps, +7.8 ps (estimate)
-Flat setup WNS at SS, hold WNS at FF            +16.0 ps, +8.0 ps, shift mode hold +0.7 ps
+Mean arrival at the top's registers, core clock 397.2, 307.1, 256.0 ps at SS, TT, FF
+Mean arrival at the top's registers, AXI clock  395.9, 307.9, 258.1 ps at SS, TT, FF
+Latest clock sink at SS, core and AXI clock     421.4 ps, 391.9 ps
+Skew over every sink, SS and FF                 57.0 ps, 36.4 ps
+Top setup WNS at SS, hold WNS at FF             +37.0 ps, +4.4 ps (estimate)
+Flat setup WNS at SS, hold WNS at FF            +16.0 ps, +8.1 ps, shift mode hold +8.1 ps
                                                 (estimate)
-Power, workload run at TT, 0.7 V                205.2 mW, each tile 14.56 mW (estimate)
+Power, workload run at TT, 0.7 V                204.4 mW, each tile 14.56 mW (estimate)
 Static drop, top                                0.98% VDD, 1.05% VSS (7.32 mV) (estimate)
 Static drop, tile                               0.37% VDD, 0.51% VSS at 14.6 mW            ``tile-signoff-pass``
 Scan chains 0 to 7 (tiles)                      6,616 flops each, not inverting
