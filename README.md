@@ -9,62 +9,88 @@ partials that travel behind the block. It is hardened in ASAP7 at 1.125 GHz (889
 copies of one logic-only tile, `ags_tile`, under the top level `ags_shard`, which holds eight
 `fakeram_256x128` SRAMs.
 
-![Routed shard](runs/shard-signoff.png)
+![Shard floorplan: tiles, channels, SRAMs and the strip's units](doc/shard-floorplan.png)
 
-Both levels are signed off. One `make signoff` from a clean checkout built the tile and the top
-to GDS and their hand-off views, and gave SIGNOFF PASS for `ags_tile` and for `ags_shard`; the
-project's own checks of flat timing, clock skew and insertion across the hierarchy, layout
-targets, scan shift and four-state start all pass (`runs/shard-signoff.rst`). In that run the
-tile's utilization check stopped on a DEF that make signoff did not yet build; with that fixed,
-the checks were run again on the same build and all passed. `signoff/pending` is empty.
+The picture is drawn from the release run's final DEF by `make shard-picture-doc`
+(`scripts/shard_picture.py`), without wires; the routed layout is in `runs/release-1.0.png`.
 
-## RTL freeze
+## Release 1.0
 
-The RTL is frozen at commit 170d49b ("Cut a matched STATS as soon as a header stands behind its
-short payload"), the last change to `rtl/`. The routed layouts and sign-off runs below were built
-from it. A later change to `rtl/` needs a reason from a report, a review or a failing test, named
-in its commit message.
+This is release 1.0 of the design at commit 4dd5e9f ("Record where the top's added cells come
+from and the repair change that halves them"). One `make release` on a clean checkout of that
+commit, with an empty build folder and 8 threads, built both levels to GDS, gave SIGNOFF PASS with
+the release bars for `ags_tile` and for `ags_shard`, with every goal and the record judged, passed
+every check of the project's own, and built the hand-off views in 106 minutes
+(`runs/release-1.0.rst`). `signoff/pending` is empty. Later commits change only documents and run
+records. The RTL is frozen at commit 170d49b, the last change to `rtl/`; a later change to it needs
+a reason from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures come from the run records in `runs/`; each row names the run. Timing of the top rests on
-the SRAM's typical-only view (derated by 10% either way), so its SRAM paths are estimates.
+Every figure below comes from the release run on commit 4dd5e9f (`runs/release-1.0.rst`), named
+release in the run column; `shard-cells` is `runs/shard-cells.rst`. Timing of the top rests on
+the SRAM's typical-only view (derated by 10% either way), so its SRAM paths and its power are
+estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Block time | at most 2,048 cycles | 2,048 | bench run `workload` |
-| Tile size | about 26,000 cells, ceiling 52,000 | 24,993 at synthesis | `tile-signoff-pass` |
-| Top size, own logic | about 16,000, ceiling 32,000 planned (48,000 allowed) | 31,133 logic cells at synthesis | `shard-signoff` |
-| Cells, every level | about 224,000 | 231,061 | `shard-signoff` |
-| Tile setup at SS, 889 ps, 5% OCV, 27 ps | 0 or more | +1.3 ps (sign-off) | `tile-signoff-pass` |
-| Tile hold at FF, 8 ps | 0 or more | +0.7 ps (sign-off) | `tile-signoff-pass` |
-| Top setup at SS | 0 or more | +36.6 ps, TNS 0 (sign-off) | `shard-signoff` |
-| Top hold at FF | 0 or more | +7.8 ps (sign-off) | `shard-signoff` |
-| Flat setup at SS, hold at FF | 0 or more | +16.0 ps and +8.0 ps (shift mode +136.2 and +0.7 ps) | `shard-signoff` |
-| Skew across the hierarchy | within 100 ps, neighbouring tiles 25 ps | 54.9 ps at SS, 35.6 ps at FF; neighbours at most 18.6 ps | `shard-signoff` |
-| Insertion across the hierarchy | at most 595 ps, 714 ps divided | 418.1 ps, 390.7 ps divided (latest sink, SS) | `shard-signoff` |
-| Clock-pin slew at TT | at most 60 ps | tile 31.9 ps, top 27.8 ps | `tile-signoff-pass`, `shard-signoff` |
-| Tile utilization | 58% | 59.0% placed, 64.6% routed | `tile-signoff-pass` |
-| Channels between tiles | at most 10 um, no cells | 9.84 um, no cells | `shard-signoff` |
-| Hold buffers | under 8% of tile cell area | 6.57% | `tile-signoff-pass` |
-| SLVT share | at most 32% of cells | tile 13.8%, top 7.1%, whole shard 12.5% | `shard-signoff` |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.51%, top 1.05% | `tile-signoff-pass`, `shard-signoff` |
-| Pass-through latency | at most 11, equal for every bit | 10 flops on all 264 bits (netlists) | `shard-signoff` |
-| Scan chains | one per tile, two at the top, each shifts | 8 x 6,616, 5,188 and 5,187 flops, all pass | `shard-signoff` |
-| Port budgets, uncertainty, derates | as locked | pass at both levels | `shard-signoff` |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.72% and 99.33% | `shard-signoff` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30, 19 of 20; top 28 of 30, 16 of 20 | `shard-signoff` |
-| DRC, LVS | no class of error beyond a stock block's | 0 at both levels | `shard-signoff` |
+| Block time | at most 2,048 cycles | 2,048 | bench run `workload`, release |
+| Tile size | about 26,000 cells, ceiling 52,000 | 24,993 at synthesis | release |
+| Top size, own logic | about 31,000 (specification, Floorplan), ceiling 32,000 (48,000 allowed) | 31,133 logic cells at synthesis; 45,625 placed, with 14,466 added by layout | release; `shard-cells` |
+| Cells, every level | about 224,000 | 231,061 | release |
+| Tile die | at most 8,250 um2 | 8,103.2 um2 (72.144 x 112.32 um) | release |
+| Top die | at most 154,500 um2 | 152,378 um2 (675.984 x 225.416 um) | release |
+| Top aspect, width over height | 2.7 to 3.3 | 3.00 | release |
+| Tile utilization | 58%, held to 57% to 60% at placement | 59.0% placed, 64.6% routed | release |
+| Channels between tiles | at most 10 um, no cells | 9.84 um, no cells | release |
+| Tile setup at SS, 889 ps, 5% OCV, 27 ps | 0 or more | +1.3 ps | release |
+| Tile hold at FF, 8 ps | 0 or more | +0.7 ps | release |
+| Top setup at SS | 0 or more | +37.0 ps, TNS 0 | release |
+| Top hold at FF | 0 or more | +4.4 ps (estimate, into an SRAM) | release |
+| Flat setup at SS, hold at FF | 0 or more | +16.0 ps and +8.1 ps (shift mode +262.6 and +8.1 ps) | release |
+| Skew across the hierarchy | within 100 ps, neighbouring tiles 25 ps | 57.0 ps at SS, 36.4 ps at FF; neighbours at most 19.1 ps | release |
+| Insertion across the hierarchy | at most 595 ps, 714 ps divided | 421.4 ps, 391.9 ps divided (latest sink, SS) | release |
+| Clock-pin slew at TT | at most 60 ps | tile 31.9 ps, top 29.1 ps | release |
+| Hold buffers | under 8% of tile cell area | 6.57% | release |
+| SLVT share | at most 32% of cells | tile 13.8%, top 5.5%, whole shard 12.5% | release |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.51%, top 1.05% (estimate) | release |
+| Power, workload at TT | none | 204.4 mW, each tile 14.56 mW (estimate) | release |
+| Pass-through latency | at most 11, equal for every bit | 10 flops on all 264 bits (netlists) | release |
+| Scan chains | one per tile, two at the top, each shifts | 8 x 6,616, 5,188 and 5,187 flops, all pass | release |
+| Port budgets, uncertainty, derates | as locked | pass at both levels | release |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.72% and 99.33% | release |
+| Mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 19 of 20; top 28 of 30, 16 of 20 | release |
+| DRC, LVS | no class of error beyond a stock block's | 0 at both levels | release |
+
+## Hand-off
+
+`make handoff` (after `make signoff`, or as part of `make release`) writes every view of both
+levels to `build/handoff/main`, with a manifest of each file's size, MD5 sum, run and commit. No
+view is committed. The integration guide, `doc/integration.rst`, tells how to place the shard and
+use them.
+
+| Level | Views |
+| --- | --- |
+| `ags_shard` | LEF abstract, GDS (with the tiles), routed netlist, Liberty at SS, TT and FF, SPEF at SS, TT and FF, SDC of the functional and the shift mode |
+| `ags_tile` | LEF abstract, GDS, routed netlist, Liberty at SS, TT and FF, SPEF at SS, TT and FF, SDC of both modes |
+
+Each timing view is written in a session with one corner loaded, from constraints without a
+driving cell on the clock. Each hand-off SDC stands alone: its port delays are numbers that hold
+the reference clock arrival, and `make handoff` reads each one back on its netlist and Liberty and
+holds its port timing to the project's constraints.
 
 ## What is open
 
-- Nothing fails. The thinnest margins are the tile's chain inputs (setup +1.3 ps at SS, hold
-  +0.7 ps at FF) and the flat hold of the shift mode at one AXI input port (+0.7 ps).
-- The SRAM has a typical view only, derated by 10% either way, so the top's SRAM paths are
-  estimates.
+- Nothing fails, and `signoff/pending` is empty.
+- The SRAM has a typical view only, derated by 10% either way, so the top's SRAM paths, its power
+  and its static drop are estimates. The top's thinnest hold is such a path (+4.4 ps at FF, into
+  a remote SRAM's data input).
+- The tile's chain inputs close with thin margins, setup +1.3 ps at SS and hold +0.7 ps at FF.
 - Mutant survivors that no test at the ports can see are listed in `doc/verification.rst`.
 - The top's static drop is fed where the die's straps above M9 are assumed to land, every 50 um
   (specification, Floorplan); the die's real grid must match or better that.
+- The hand-off SDC's output delays are pessimistic by the reconvergence credit that a number
+  cannot carry, up to 54 ps at the top.
 
 ## Running it
 
@@ -77,10 +103,12 @@ the early sign-off of both levels; and the tests of the project's own checks on 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the checks above, about 15 minutes on 12 cores |
-| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off of each, and the checks below (about two hours on 8 threads) |
-| `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), its sign-off |
-| `make shard-final`, `make shard-views`, `make shard-signoff` | the top to GDS, its netlist and SPEF, its sign-off |
+| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off of each against `runs/signoff.csv`, and the checks below (under two hours on 8 threads); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
+| `make release` | `make signoff` with the release bars, then `make handoff` |
 | `make handoff` | every hand-off view of both levels, with SDC that stand alone and a manifest, in `build/handoff/RUN` |
+| `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its views, its sign-off |
+| `make shard-final`, `make shard-views`, `make shard-signoff` | the top to GDS, its netlist and SPEF, its sign-off |
+| `make shard-cell-kinds` | the top's cells by kind at each stage of a run |
 | `make flat` | flat timing at SS and FF, and clock skew and insertion across the hierarchy |
 | `make -k layout-checks` | tile utilization, channels, hold-buffer share, SLVT share, pass-through latency |
 | `make scan-shift-tile`, `make scan-shift-shard` | four-state shift through every scan chain of the routed netlists |
@@ -90,8 +118,8 @@ the early sign-off of both levels; and the tests of the project's own checks on 
 
 Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check takes `TILE_RUN` and
 `SHARD_RUN`. The checks' own tests on bad inputs are `make flat-test`, `make layout-checks-test`,
-`make scan-shift-test` and `make reset-xcheck-selftest`. Build outputs go to `build/`, which may be
-a link to a cache folder.
+`make scan-shift-test`, `make handoff-test` and `make reset-xcheck-selftest`. Build outputs go to
+`build/`, which may be a link to a cache folder.
 
 ## Tools
 
@@ -99,16 +127,17 @@ a link to a cache folder.
   `signoff/ags_tile.toml`); only SIGNOFF PASS is signed off. Misses stand in `signoff/pending`.
 - The implementation tools for synthesis, place and route, simulation and equivalence are named,
   with their versions and the steps they run, in `tools/README.rst`.
-- OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys and KLayout, as
-  installed on the machine.
+- OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys and KLayout (with its
+  Python module), as installed on the machine.
 - Python 3 with pytest and numpy for the reference model; rumur for the Murphi models.
 
 ## Documents
 
 | Document | Contents |
 | --- | --- |
-| `doc/spec.rst` | the specification: schedule, arithmetic bit for bit, tile interface, clocks, floorplan |
+| `doc/spec.rst` | the specification: schedule, arithmetic bit for bit, tile interface, clocks, floorplan and sizes |
 | `doc/interface.rst` | ports, registers, resets, ring link and ordering rules |
+| `doc/integration.rst` | placing the shard on the die: outline, supply, clock, resets, ring rules, budgets, scan, views |
 | `doc/timing.rst` | constraints by mode and the derivation of every port budget |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/models.rst` | the Murphi models, what they check and leave out |
