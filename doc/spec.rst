@@ -290,22 +290,26 @@ Floorplan
 ---------
 
 The eight tiles sit in one row along the north, tile 0 at the west. The top's logic and SRAMs form
-a strip along the south under the whole row. The table gives the first sizes, derived from the
-planned cell counts before synthesis. The outline as built is derived after it from the
-synthesized tile.
+a strip along the south under the whole row. The table gives the sizes as built, which replace the
+first estimates from the planned cell counts (a 57 x 88 um tile and a 556 x 188 um die). Each is
+derived in the paragraphs after it.
 
-============================ ================================================ =====================
+============================ ================================================ =======================
 Dimension                    Derivation                                       Value
-============================ ================================================ =====================
-Tile cell area               26,000 cells at about 0.11 um2 with scan flops   2,900 um2
+============================ ================================================ =======================
+Tile cell area               placed cells and taps of the synthesized tile    4,575 um2
 Top's own logic              units in the table below                         about 31,000 cells
-Tile core                    cell area at 58%                                 5,000 um2, 57 x 88 um
-Channel between tiles        at most 10 um, hard placement blockage           10 um
-West and east columns        port registers and chain ends                    15 um each
-Die width                    8 x 57 + 7 x 10 + 2 x 15                         556 um
-Strip height                 SRAM height (84 um) plus routing                 95 um
-Die height                   strip + tile + 5 um margin                       188 um (2.96:1)
-============================ ================================================ =====================
+Tile core                    cell area at 58%, rounded up to rows and sites   7,757 um2,
+                                                                              70.416 x 110.16 um
+Tile die                     core plus 0.864 um west and east, 1.08 um        8,103 um2,
+                             south and north                                  72.144 x 112.32 um
+Channel between tiles        10 um, rounded down to the 0.192 um track grid   9.840 um
+West and east columns        15 um, rounded down to the same grid             14.976 um each
+Die width                    2 x 14.976 + 7 x 81.984 + 72.144                 675.984 um
+Strip height                 SRAM height (84 um) plus routing, from the       108.096 um
+                             route estimate
+Die height                   strip + tile + 5 um margin                       225.416 um (3.00:1)
+============================ ================================================ =======================
 
 Top's own logic. The first plan gave the top about 16,000 cells of its own. The STATS merge and
 the ring's queues follow from the protocol and are larger than that plan allowed, so the planned
