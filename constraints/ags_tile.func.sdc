@@ -31,13 +31,15 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival core_clk]
 
 # Neighbour chains, west in and east out
-# The minimum input delay is the 25 ps neighbour skew, charged here and nowhere else.
+# The outputs must hold each bit 20 ps past the mean clock at every corner, and the inputs take
+# that as credit against the 25 ps neighbour skew. The inputs get 300 ps of the cycle, the
+# outputs 200 ps.
 set chain_in [get_ports {pt_in_* rc_in_* cs_in_*}]
 set chain_out [get_ports {pt_out_* rc_out_* cs_out_*}]
-set_input_delay {*}$outside -max 662 $chain_in
-set_input_delay {*}$outside -min -25 $chain_in
+set_input_delay {*}$outside -max 562 $chain_in
+set_input_delay {*}$outside -min -5 $chain_in
 set_output_delay {*}$outside -max 662 $chain_out
-set_output_delay {*}$outside -min 0 $chain_out
+set_output_delay {*}$outside -min -20 $chain_out
 
 # Local feed and row statistics, south
 set south_in [get_ports {feed_valid feed_data* rs_req rs_ready}]

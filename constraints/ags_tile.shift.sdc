@@ -30,9 +30,9 @@ set outside [at_mean_arrival core_clk]
 set chain_in [get_ports {pt_in_* rc_in_* cs_in_*}]
 set chain_out [get_ports {pt_out_* rc_out_* cs_out_*}]
 set_input_delay {*}$outside -max 4000 $chain_in
-set_input_delay {*}$outside -min -25 $chain_in
+set_input_delay {*}$outside -min -5 $chain_in
 set_output_delay {*}$outside -max 4000 $chain_out
-set_output_delay {*}$outside -min 0 $chain_out
+set_output_delay {*}$outside -min -20 $chain_out
 
 # Local feed and row statistics, south
 set south_in [get_ports {feed_valid feed_data* rs_req rs_ready}]

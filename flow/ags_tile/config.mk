@@ -48,9 +48,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # The tree's own skew is bounded, or the builder spends it on setup and the chain registers drift
-# apart from the mean arrival that the port budgets count from. LVT buffers and a 40 ps slew aim
-# keep the insertion near 200 ps at SS.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 40 \
+# apart from the mean arrival that the port budgets count from. The larger LVT buffers keep the
+# insertion under 200 ps at SS; with the stock list it was 248 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ags_tile/pre_cts.tcl
 
@@ -68,8 +68,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_tile/pre_global_route.tcl
 # Repair after detailed routing, on the platform's extraction rules
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_tile/post_detail_route.tcl
 export PROJECT_RCX_RULES = $(RCX_RULES)
-export ROUTED_SETUP_MARGIN = 3
-export ROUTED_HOLD_MARGIN = 3
+# Sign-off must read at least 5 ps at each level, and read 1 to 2 ps less than this repair.
+export ROUTED_SETUP_MARGIN = 7
+export ROUTED_HOLD_MARGIN = 8
 
 # Fill
 # The fill cells come on make's command line, because the platform appends the decap cells of

@@ -1,5 +1,8 @@
 # Tile repair after the clock tree
 
+# Repair settings of the tile
+source [file join [file dirname [info script]] .. .. tools repair_settings_tile.tcl]
+
 # Estimate the wires
 # The constraints pick the reference register for the port budgets by the arrivals that they
 # see, so the wires come first.
@@ -9,12 +12,6 @@ estimate_parasitics -placement
 # Time the ports against the tree
 source [file join [file dirname [info script]] .. common built_tree_sdc.tcl]
 estimate_parasitics -placement
-
-# Bar RVT buffers from repair
-# A chain input needs about 64 ps of hold delay at FF and may spend at most about 145 ps at SS.
-# With the derates an RVT buffer is 2.2 times slower at SS than at FF, LVT 2.05 and SLVT 1.9, so
-# hold cells in RVT leave no window.
-set_dont_use [get_lib_cells BUF*_ASAP7_75t_R]
 
 # Repair setup and hold
 repair_timing_helper

@@ -12,10 +12,9 @@ read_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
 source [file join [file dirname [info script]] .. common built_tree_sdc.tcl]
 read_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
 
-# Bar the platform's cells and RVT buffers from repair, as after the tree
+# Bar the platform's cells from repair
 # No step of the routing stage sets the platform's list, so its hold cells would come in.
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use [get_lib_cells BUF*_ASAP7_75t_R]
 
 # Repair on extracted wires and route the changes
 # The chain inputs leave a window of a few ps between hold at FF and setup at SS, narrower than
