@@ -56,7 +56,7 @@ tile_flow = $(MAKE) --no-print-directory -C $(TILE_WORK) -f $(FLOW_HOME)/Makefil
 
 .PHONY: tile-synth tile-floorplan tile-gp tile-place tile-def tile-checks tile-check-floorplan tile-timing \
   tile-image tile-equivalence tile-early tile-ci tile-cts tile-grt tile-route tile-final tile-gds \
-  tile-image-final tile-views tile-signoff
+  tile-image-final tile-views tile-signoff tile-chain-ports tile-cell-kinds
 
 tile-synth: $(TILE_NETLIST)
 
@@ -72,7 +72,7 @@ $(TILE_DIR)/floorplan.mk: $(TILE_NETLIST) flow/ags_tile/core_size.py
 # them, of the floorplan size or of a layout script clears the results of every stage instead.
 TILE_FLOW_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_DIR)/floorplan.mk \
   $(filter-out %.py,$(wildcard flow/ags_tile/*)) flow/ags_tile/core_size.py \
-  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/built_tree_sdc.tcl tools/routed_repair.tcl
+  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/built_tree_sdc.tcl tools/routed_repair.tcl tools/repair_settings_tile.tcl
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_FLOW_INPUTS)
 	rm -rf $(TILE_RESULTS) $(TILE_DIR)/*.def $(TILE_DIR)/*.v
@@ -168,6 +168,26 @@ $(TILE_FINAL).def: $(TILE_LOGS)/6_report.log flow/common/write_layout.tcl
 
 tile-final: $(TILE_FINAL).def
 	@$(call tile_report,final,$(TILE_RESULTS)/6_final.odb,FLOW_SPEF=$(TILE_RESULTS)/6_final.spef)
+
+# Chain-port slacks and the hold cells behind the chain inputs, on the routed tile
+tile-chain-ports: $(TILE_LOGS)/6_report.log
+	@$(call pnr_script,scripts/chain_ports.tcl,$(TILE_DIR)/chain_ports.log,$(call \
+	  layout_env,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC),$(TILE_DIR)/chain_ports) FLOW_SPEF=$(TILE_RESULTS)/6_final.spef)
+	@cat $(TILE_DIR)/chain_ports/chain_ports.txt
+
+# Cells by kind at each stage, as for the top
+# It builds nothing: a missing stage stops it.
+TILE_KIND_STAGES := synth=1_synth placed=3_place tree=4_cts global_route=5_1_grt routed=5_route final=6_final
+
+tile-cell-kinds:
+	@rm -f $(TILE_DIR)/cell_kinds.csv
+	@echo "stage,tap,macro,port_buffer,clock_tree,hold_sram,hold_port,hold_tile,hold_register,slew_load,timing_buffer,logic,total_without_taps_and_macros" > $(TILE_DIR)/cell_kinds.csv
+	@for entry in $(TILE_KIND_STAGES); do \
+	  $(call pnr_script,scripts/cell_kinds.tcl,$(TILE_DIR)/cell_kinds.log,env CELL_KINDS_STAGE=$${entry%%=*} \
+	    CELL_KINDS_ODB=$(TILE_RESULTS)/$${entry#*=}.odb CELL_KINDS_OUT=$(TILE_DIR)/cell_kinds.csv) || exit 1; \
+	  grep "^$${entry%%=*}:" $(TILE_DIR)/cell_kinds.log | tail -1; \
+	done
+	@column -t -s, $(TILE_DIR)/cell_kinds.csv
 
 tile-gds: $(TILE_RESULTS)/6_final.gds
 	@echo "gds: $<"
