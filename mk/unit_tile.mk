@@ -35,14 +35,15 @@ $(TILE_BUILD)/unit:
 $(eval $(call tile_bench,fp_add,tb_fp_add,$(TILE_ARITH) tests/unit/tb_fp_add.sv,))
 $(eval $(call tile_bench,fp_mul,tb_fp_mul,$(TILE_ARITH) tests/unit/tb_fp_mul.sv,))
 $(eval $(call tile_bench,exp2,tb_exp2,$(TILE_ARITH) tests/unit/tb_exp2.sv,))
-$(eval $(call tile_bench,pair_merge,tb_pair_merge,$(TILE_ARITH) rtl/ags_pair_merge.sv tests/unit/tb_pair_merge.sv,))
+$(eval $(call tile_bench,pair_merge,tb_pair_merge,$(TILE_ARITH) rtl/ags_clock_gate.sv rtl/ags_pair_merge.sv \
+  tests/unit/tb_pair_merge.sv,$(TILE_MODEL)))
 $(eval $(call tile_bench,chunk4,tb_chunk,$(TILE_CHUNK) tests/unit/tb_chunk.sv,-GLANES=4))
 $(eval $(call tile_bench,chunk8,tb_chunk,$(TILE_CHUNK) tests/unit/tb_chunk.sv,-GLANES=8))
 $(eval $(call tile_bench,chunk16,tb_chunk,$(TILE_CHUNK) tests/unit/tb_chunk.sv,-GLANES=16))
 $(foreach lanes,4 8 16,$(eval $(call tile_bench,tile$(lanes),tb_tile_chain,$(TILE_RTL) tests/unit/tb_tile_chain.sv,\
   --assert -GLANES=$(lanes) $(TILE_MODEL))))
 
-$(foreach lanes,4 8 16,$(TILE_BUILD)/unit/tile$(lanes)/tb): $(TILE_WAIVER)
+$(foreach lanes,4 8 16,$(TILE_BUILD)/unit/tile$(lanes)/tb) $(TILE_BUILD)/unit/pair_merge/tb: $(TILE_WAIVER)
 
 TILE_UNIT_BENCHES := fp_add fp_mul exp2 pair_merge chunk4 chunk8 chunk16
 

@@ -184,6 +184,8 @@ module ags_stats_merge
   ags_pair_merge u_pair_merge (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .scan_en   (scan_en),
     .in_valid  (operand_valid),
     .in_a      (operand_a),
     .in_b      (operand_b),

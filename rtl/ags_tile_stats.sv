@@ -55,15 +55,6 @@ module ags_tile_stats (
   end
 
   // Score x = mul(raw, SCALE)
-  logic [31:0] score;
-
-  ags_fp_mul u_scale (
-    .clk     (clk),
-    .a       (raw_score),
-    .b       (scale),
-    .product (score)
-  );
-
   logic       scale_valid_line [FP_MUL_LATENCY];
   logic [3:0] scale_index_line [FP_MUL_LATENCY];
   logic [1:0] scale_row_line [FP_MUL_LATENCY];
@@ -82,7 +73,34 @@ module ags_tile_stats (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the multiplier and its tags while a score is inside
+  logic scale_busy;
+  logic multiply_clk;
+
+  always_comb begin
+    scale_busy = raw_valid;
+    for (int k = 0; k < FP_MUL_LATENCY - 1; k++) begin
+      scale_busy = scale_busy || scale_valid_line[k];
+    end
+  end
+
+  ags_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (scale_busy || gate_open),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  logic [31:0] score;
+
+  ags_fp_mul u_scale (
+    .clk     (multiply_clk),
+    .a       (raw_score),
+    .b       (scale),
+    .product (score)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     scale_index_line[0] <= raw_index;
     scale_row_line[0] <= raw_row;
     scale_positive_line[0] <= raw_positive;
@@ -223,6 +241,8 @@ module ags_tile_stats (
   ags_pair_merge u_merge (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (engine_valid),
     .in_a      (engine_a),
     .in_b      (engine_b),

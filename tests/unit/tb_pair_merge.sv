@@ -25,6 +25,8 @@ module tb_pair_merge;
   ags_pair_merge dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_a      (in_a),
     .in_b      (in_b),
