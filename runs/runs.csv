@@ -39,3 +39,4 @@ shard-cells-xb,route,32.5,0.0,3.7,0,-,7486.4
 shard-cells-xc,route,33.4,0.0,8.1,0,-,7556.0
 shard-cells-c2,signoff,37.0,0.0,4.4,0,0,7296.7
 release-1.0,signoff,37.0,0.0,4.4,0,0,7296.7
+tile-clock-gating,placement,30.5,0.0,-2.7,0.0966,-,4624.8
