@@ -64,8 +64,11 @@ $(TILE_NETLIST): $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl
 	@$(call synthesize,ags_tile,$(TILE_DIR)/synth,$(TILE_SOURCES),LANES=$(LANES),,$(TILE_SDC),rst_n)
 	@grep -E "^(cells|registers|area|worst slack)" $(TILE_DIR)/synth/results.txt
 
+# The outline is frozen, so the netlist sets the utilization, not the die.
+TILE_DIE ?= 72.144 112.320
+
 $(TILE_DIR)/floorplan.mk: $(TILE_NETLIST) flow/ags_tile/core_size.py
-	$(PYTHON) flow/ags_tile/core_size.py $(TILE_NETLIST) $@ $(CELL_LEFS)
+	$(PYTHON) flow/ags_tile/core_size.py $(if $(TILE_DIE),--die $(TILE_DIE)) $(TILE_NETLIST) $@ $(CELL_LEFS)
 
 # Netlist and constraints for the stock flow
 # The flow is told not to rebuild these two (-o), so it cannot see them change. A change of
