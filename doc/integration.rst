@@ -142,7 +142,15 @@ sections Ring link and Forwarding and computing):
 The receive FIFO holds 8 flits, and the credit round trip through the boundary registers of both
 ends is 6 cycles, so a link runs at one flit per cycle. Register stages that the die adds on a link
 and on its credit return use up the 2 cycles that are left, and beyond them the link runs below one
-flit per cycle. The documents do not yet state the longest ring that keeps the full block rate.
+flit per cycle.
+
+A ring keeps the full block rate of one block every 2,048 cycles with at most 28 shards, when every
+link uses its whole 2-cycle allowance on the forward path and every shard computes every block. The
+limit comes from the injection rule above: the STATS of a block must pass the controller again
+within two block times, 4,096 cycles, and the ring of 28 shards needs 4,062. Each further shard
+adds 46 cycles for its STATS merge and 2 for its link. The derivation and the runs that measured
+these latencies are in the specification (section Ring length). With a longer ring you must lower
+the block rate, because the controller then waits for the STATS.
 
 Port budgets
 ------------
