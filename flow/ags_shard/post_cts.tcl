@@ -61,9 +61,11 @@ proc ::shard_leaf_nets {} {
 }
 
 # Give each SRAM clock pin a leaf buffer of its own
-# The buffer copies the nearest leaf buffer of the register tree and shares its input, so the
-# SRAM sees the arrival of the registers around it. Hung on a leaf net directly, the SRAM's pin
-# and wire slowed that leaf's edges past the clock slew limit.
+# The buffer shares the input of the nearest leaf buffer of the register tree, so the SRAM sees the
+# arrival of the registers around it. Hung on a leaf net directly, the SRAM's pin and wire slowed
+# that leaf's edges past the clock slew limit. The buffer is a BUFx12f, whatever the leaf's size,
+# because the SRAM's clock pin alone is a heavier load than most leaves; a copy of a BUFx4 leaf
+# clocked an SRAM 24 ps after the latest register.
 set block [ord::get_db_block]
 set leaves [::shard_leaf_nets]
 puts "register tree leaf nets: [llength $leaves]"
@@ -89,7 +91,7 @@ foreach entry $::shard_sram_clocks {
       set parent [$pin getNet]
     }
   }
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   foreach pin [$buffer getITerms] {

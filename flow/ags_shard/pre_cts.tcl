@@ -19,3 +19,15 @@ foreach name [::shard_instances_of fakeram_256x128] {
   $iterm disconnect
 }
 puts "SRAM clock pins taken off the clock net: [llength $::shard_sram_clocks]"
+
+# Strengthen the clock gates
+# As in the tile: the RTL's ICGx1 RVT gates slow the gated branches, which the tree then balances
+# every other register against.
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+    incr gates
+  }
+}
+puts "clock gates strengthened: $gates"
