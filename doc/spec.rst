@@ -324,7 +324,8 @@ Clock tree targets
 Every register of the shard, in the top and in the tiles, and every SRAM clock pin, has one
 insertion target, at most 595 ps, and at most 714 ps through the divider. The skew across the
 whole hierarchy must stay within 100 ps, and neighbouring tiles within 25 ps. The tile charges
-that 25 ps once, as hold margin on its chain inputs only.
+that 25 ps once, on its chain inputs, which are credited with the 20 ps that every chain output
+must hold past its clock (Timing constraints, Tile port budgets).
 
 The tile's own tree is about 195 ps at SS. Its timing view carries that delay as the clock pin's
 clock-tree path, which the top's tree builder counts, so the top reaches each tile's clock pin

@@ -24,6 +24,19 @@ Every clock has a setup uncertainty of 27 ps and a hold uncertainty of 8 ps. On-
 (``fakeram_256x128``) has a typical view only, so its own delays get 10% either way. Every input is
 driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
 
+The SRAM's view also gives a single hold time, 50 ps, for every corner, so a hold check at an SRAM
+input is only an estimate. The top's repair times the SRAM inputs with 15 ps of hold uncertainty
+in place of 8 ps (``flow/ags_shard/port_hold.tcl``). Sign-off does not see that setting. The
+7 ps on top come from three parts:
+
+- sign-off must read at least +5 ps at every hold check;
+- the view's hold time may be off by as much as its delays, 10% of 50 ps, which is 5 ps;
+- at the worst SRAM input of release 1.0 (``u_remote_sram_3``, ``wd_in[4]``), sign-off read
+  4.4 ps less than the flow's final report (+4.4 against +8.8 ps).
+
+That asks the flow for 5 + 5 + 4.4 = 14.4 ps of slack against the clock's 8 ps. The repair's 8 ps
+margin on top of the 15 ps uncertainty gives 15 ps.
+
 A port budget is the delay outside the block, counted from the mean clock arrival at the block's
 registers. The SDC gets that reference from the sign-off helper: ``at_mean_arrival`` gives
 ``-clock CLOCK`` before the clock tree is built and adds ``-reference_pin`` after it, so a budget
@@ -50,28 +63,60 @@ Setup of the capturing flop                 31 ps      ``SDFHx2`` LVT
 Total                                       143 ps
 =========================================== ========== ===========================================
 
-The usable cycle is the period less the setup uncertainty, 889 - 27 = 862 ps. Each tile gets
-200 ps for its own side of the hop, which leaves room for a chain flop some 20 um inside its edge.
-The external delay of a port is the usable cycle less that side:
+The usable cycle is the period less the setup uncertainty, 889 - 27 = 862 ps. It is shared out
+as follows at SS:
 
-- Chain inputs: ``set_input_delay -max`` 862 - 200 = 662 ps. It covers the neighbour's 200 ps, the
-  channel and the rest of the cycle.
-- Chain outputs: ``set_output_delay -max`` 662 ps, by the same split.
+=========================================== ========== ===========================================
+Share of the hop                            Budget     Constraint
+=========================================== ========== ===========================================
+Launching tile, flop to its output pin      200 ps     ``set_output_delay -max`` 662 ps
+Channel                                     1 ps
+Receiving tile, input pin to its flop       300 ps     ``set_input_delay -max`` 562 ps
+Neighbour skew                              25 ps      held by the top's clock trunk
+Reserve                                     336 ps
+Total                                       862 ps
+=========================================== ========== ===========================================
 
-Both sides and the channel take 200 + 200 + 10 = 410 ps of the 862 ps, so 452 ps are left for the
-skew between neighbouring tiles and for the difference between a tile's view and the flat layout.
-The top's clock trunk holds the neighbour skew to 25 ps.
+The launching side needs 84 ps by the table above, but the pass-through register sits in the
+chain column at the west edge and its output wire crosses the tile, so its worst output takes
+180 ps. The receiving side gets the larger share, because each of its hold cells costs about
+twice its FF delay at SS. The reserve covers the difference between a tile's timing view and
+the flat layout.
 
 Hold is where the neighbour skew matters. A tile whose clock arrives 25 ps after its west
-neighbour's sees the neighbour's flop change 25 ps earlier than its own clock suggests. That skew
-is charged once, on the receiving side: the chain inputs have ``set_input_delay -min`` of -25 ps,
-which credits nothing of the neighbour's clock to output, and the chain outputs have
-``set_output_delay -min`` of 0. Charging it on the outputs as well would pad each of the 465
-chain bits of an edge twice, once in each tile. At the fast corner the input buffer gives about 12 ps
-against a need of 25 + 8 + 4 (hold time) = 37 ps. That estimate leaves out the derate spread on
-the tile's own clock tree, which gets no pessimism credit against the reference register that the
-port budgets count from. The routed tile needed about 64 ps at the fast corner, and the hold
-buffers came to 6.5% of its cell area (``runs/tile-chain-inputs.rst``).
+neighbour's sees the neighbour's flop change 25 ps earlier than its own clock suggests. The
+neighbour's own clock to output and port buffer delay that change, by about 40 ps at FF. The
+budgets split this as follows:
+
+- Chain outputs have ``set_output_delay -min`` of -20 ps. Every chain output must hold its old
+  value for 20 ps after the tile's mean clock arrival, at every corner, and the tile's repair
+  treats that as a hold check.
+- Chain inputs have ``set_input_delay -min`` of 20 - 25 = -5 ps. The receiving tile is credited
+  with the 20 ps that the launching tile guarantees and charged with the whole neighbour skew.
+
+At FF, a chain bit then reaches the receiving flop no earlier than 20 + 0 - 25 = -5 ps after the
+receiving tile's mean clock arrival, plus its own input path, which is what the receiving tile's
+hold check assumes. The reserve for hold is the part of the launching side's delay above 20 ps
+(12.6 ps at the worst of the 465 chain outputs of the release 1.1 tile) and the 8 ps hold margin
+of the tile's last repair. Flat timing of the routed shard, which times every hop on both tiles'
+real layouts, is the proof (Checks, Flat timing).
+
+The release 1.0 budgets gave each side 200 ps, credited nothing of the neighbour's clock to
+output, and charged the skew as an input minimum of -25 ps. Each chain input then needed about
+64 ps of hold delay at FF, the window between setup at SS and hold at FF was a few ps wide, and
+the routed tile closed at +1.3 ps setup and +0.7 ps hold (``runs/tile-chain-inputs.rst``). The
+chain-port figures of both layouts come from ``make tile-chain-ports``:
+
+=========================================== ============= =============
+Chain ports, routed tile                    Release 1.0   Release 1.1
+=========================================== ============= =============
+Inputs, worst setup slack at SS             +3.0 ps       +92.8 ps
+Inputs, worst hold slack at FF              +2.0 ps       +8.1 ps
+Outputs, worst setup slack at SS            +25.9 ps      +20.2 ps
+Outputs, least clock to output at FF        27.9 ps       32.6 ps
+Hold cells behind the chain inputs          2,430         983
+Their area                                  201.7 um2     95.7 um2
+=========================================== ============= =============
 
 The other tile ports leave the south edge towards the strip of the top level, where each is
 registered. The local feed (``feed_*``) and the row statistics (``rs_*``) meet the feed engine and
@@ -83,8 +128,8 @@ their wires stand before it, and it gets 50 ps:
 ======================================================== ========= ========= ==========
 Ports                                                    Input     Output    Minimum
 ======================================================== ========= ========= ==========
-``pt_in_*``, ``rc_in_*``, ``cs_in_*`` (west)             662 ps              -25 ps
-``pt_out_*``, ``rc_out_*``, ``cs_out_*`` (east)                    662 ps    0
+``pt_in_*``, ``rc_in_*``, ``cs_in_*`` (west)             562 ps              -5 ps
+``pt_out_*``, ``rc_out_*``, ``cs_out_*`` (east)                    662 ps    -20 ps
 ``feed_valid``, ``feed_data``, ``rs_req``, ``rs_ready``  430 ps              0
 ``feed_take``, ``rs_valid``, ``rs_data``                           430 ps    0
 ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``       430 ps              0
