@@ -61,6 +61,9 @@ step flat_test make flat-test
 # Hand-off constraint checks on a small case and its bad copies
 step handoff_test make handoff-test
 
+# Clock-gating report on a small case, and its failure on an unreadable activity line
+step clock_gating_test make clock-gating-test
+
 # Four-state reset check, and its own test on a copy without the sequencer's reset
 step reset_xcheck make reset-xcheck
 step reset_xcheck_test make reset-xcheck-selftest
