@@ -150,29 +150,36 @@ settings to set beside these.
 After
 -----
 
-The figures after the change come from the next sign-off power run of the tile, which was not
-part of this work. Fill in the table from ``make clock-gating`` on that run.
+The figures after the change come from ``make clock-gating TILE_RUN=main`` on the tile's release
+1.1 record run (``make tile-signoff RUN=main SIGNOFF_RECORD=1``, layout of commit a761e58, whose
+clock gates are swapped to ``ICGx3`` LVT before the tree).
 
-=================================== ============== ==========================================
-Figure                              Release 1.0    After (next sign-off power run, to be filled)
-=================================== ============== ==========================================
-Tile power, TT, workload            14.56 mW
-Flops behind a clock gate           2,880 (43.5%)
-Ungated flop power                  6.212 mW
-Merge flop power, all stages        2.42 mW
-Score multiplier flop power         0.592 mW
-=================================== ============== ==========================================
+=================================== ============== ==============
+Figure                              Release 1.0    Release 1.1
+=================================== ============== ==============
+Tile power, TT, workload            14.56 mW       10.11 mW
+Clock tree buffers, their power     2.44 mW        1.69 mW
+Clock tree share of tile power      16.8%          16.7%
+Flops behind a clock gate           2,880 (43.5%)  4,986 (75.4%)
+Ungated flop power                  6.212 mW       3.181 mW
+Merge flop power, all stages        2.42 mW        0.28 mW
+Score multiplier flop power         0.592 mW       0.057 mW
+Clock gates                         61             80
+=================================== ============== ==============
+
+The merge's gates are open 6.2% of the cycles for its operand, lead and delay-line stages and
+11.5% for its adders, exp2 and multiplier, whose gates stay open while a beat is in any of their
+three stages. The score multiplier's gate is open 3.3% of the cycles. The tile's power fell by
+4.4 mW. About 0.7 mW of that came from the release's layout changes, measured on the ungated
+netlist (13.86 mW in a sign-off power run of this work that was not kept). The other 3.7 mW are
+more than the 2.8 mW estimated above, because the tree's buffers below each closed gate stop as
+well.
 
 Not checked here
 ----------------
 
-Timing was read only at placement, with ideal clocks. Synthesis's own estimate before any repair
-fell from -49.8 to -115.7 ps, on the score multiplier's first stage. After placement and repair no
-end of that stage is among the 500 worst, and the multiplier's worst end has 40.9 ps
-(``u_stats.u_scale.full[46]``). The new gates' enables must meet their setup at the gate, which
-sits earlier in the clock tree than the flops, and the tile's setup slack at SS after routing in
-release 1.0 is only +1.3 ps, so the next layout run must show that both still close after the
-clock tree and routing.
-Gate-level simulation, the scan shift on a netlist with the new gates and the power after the
-change were not run. The top's STATS merge is gated by the same change, and its power was not
-estimated here.
+Timing of the new gates' enables was read after routing and at sign-off only as part of the
+whole tile: setup +28.9 ps at SS and hold +7.1 ps at FF in the release 1.1 record run. The scan
+shift of the new netlist passed (``make scan-shift-tile``, release 1.1 layout), and so did the
+gate-level runs of that sign-off. The top's STATS merge is gated by the same change. Its power is
+part of the top's own cells and was not separated.
