@@ -67,7 +67,7 @@ stage_sum = mkdir -p $(dir $(1)) && { echo $(2); cat $(2); } | md5sum > $(1).new
 SHARD_TREE_INPUTS := flow/ags_shard/route.mk flow/ags_shard/pre_cts.tcl flow/ags_shard/post_cts.tcl \
   flow/common/built_tree_sdc.tcl flow/ags_shard/port_hold.tcl tools/repair_settings.tcl
 SHARD_ROUTE_INPUTS := flow/ags_shard/pre_global_route.tcl flow/ags_shard/post_detail_route.tcl \
-  tools/routed_repair_shard.tcl
+  flow/ags_shard/port_buffers.tcl tools/routed_repair_shard.tcl
 SHARD_FINAL_INPUTS := flow/ags_shard/pre_final_report.tcl $(TILE_GDS)
 SHARD_LATE_INPUTS := $(SHARD_TREE_INPUTS) $(SHARD_ROUTE_INPUTS) $(SHARD_FINAL_INPUTS)
 SHARD_FLOW_INPUTS := $(SHARD_NETLIST) $(SHARD_SDC) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) \

@@ -1,5 +1,18 @@
 # Shard repair after detailed routing
 
+# Buffer the inputs that placement left bare
+# Only the nets that a new buffer splits lose their wires and are routed again.
+global_route -start_incremental
+source [file join [file dirname [info script]] port_buffers.tcl]
+detailed_placement
+foreach net $::port_buffer_nets {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 20
+
 # Extract the routed wires
 # The constraints pick the reference register for the port budgets by the arrivals that they
 # see, so the wires come first.
