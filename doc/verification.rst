@@ -357,6 +357,12 @@ tile's merge         final adder, stuck at 0            tile 0 from the empty pa
                                                         It only writes accumulator 0, which the reset has
                                                         filled with arbitrary values anyway, and the first
                                                         chunk of a row starts from +0 without reading it.
+``ags_pair_merge``,  ``take_valid[5]`` stuck at 1 (the  The gate of delay-line stage 5 and of the exp2 unit
+tile 4's merge, top  valid of the beat that delay-line  then stays open on idle cycles as well. Every beat
+draw                 stage 5 takes)                     still moves one stage a cycle, so no output changes;
+                                                        only power does. Sign-off's proof that nothing
+                                                        changes did not finish on the whole top, so it
+                                                        counts as a survivor (release 1.1).
 ==================== ================================== =====================================================
 
 A draw with seed 2 leaves survivors of the same kinds: the rounding of a tile merge's multiplier,

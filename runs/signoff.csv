@@ -1,29 +1,29 @@
 name,figure,value
 ags_shard,bench_block_cycles,2048
-ags_shard,cell_area_um2,7296.74
+ags_shard,cell_area_um2,7256.51
 ags_shard,core_area_um2,150274
 ags_shard,die_area_um2,152378
 ags_shard,die_aspect,2.99883
 ags_shard,excepted_endpoints,32
 ags_shard,exceptions,8
-ags_shard,hold_slack_ns,0.004442
+ags_shard,hold_slack_ns,0.006668
 ags_shard,max_delays_ns,0.889
 ags_shard,period_ns,0.889
-ags_shard,power_mw,204.357
-ags_shard,setup_slack_ns,0.037012
-ags_shard,synth_cells,31159
-ags_shard,timed_endpoints,54339
-ags_shard,wire_length_um,741856
+ags_shard,power_mw,165.292
+ags_shard,setup_slack_ns,0.047416
+ags_shard,synth_cells,31286
+ags_shard,timed_endpoints,54375
+ags_shard,wire_length_um,769942
 ags_tile,bench_block_cycles,2048
-ags_tile,cell_area_um2,4972.07
+ags_tile,cell_area_um2,4848.14
 ags_tile,core_area_um2,7757.03
 ags_tile,die_area_um2,8103.21
 ags_tile,excepted_endpoints,0
 ags_tile,exceptions,4
-ags_tile,hold_slack_ns,0.000684
+ags_tile,hold_slack_ns,0.007073
 ags_tile,period_ns,0.889
-ags_tile,power_mw,14.5564
-ags_tile,setup_slack_ns,0.001278
-ags_tile,synth_cells,24993
-ags_tile,timed_endpoints,27583
-ags_tile,wire_length_um,150532
+ags_tile,power_mw,10.112
+ags_tile,setup_slack_ns,0.028878
+ags_tile,synth_cells,25551
+ags_tile,timed_endpoints,27602
+ags_tile,wire_length_um,149380
