@@ -1,6 +1,6 @@
 name,figure,value
 ags_shard,bench_block_cycles,2048
-ags_shard,cell_area_um2,7256.51
+ags_shard,cell_area_um2,7256.58
 ags_shard,core_area_um2,150274
 ags_shard,die_area_um2,152378
 ags_shard,die_aspect,2.99883
@@ -9,11 +9,11 @@ ags_shard,exceptions,8
 ags_shard,hold_slack_ns,0.006668
 ags_shard,max_delays_ns,0.889
 ags_shard,period_ns,0.889
-ags_shard,power_mw,165.292
+ags_shard,power_mw,165.293
 ags_shard,setup_slack_ns,0.047416
 ags_shard,synth_cells,31286
 ags_shard,timed_endpoints,54375
-ags_shard,wire_length_um,769942
+ags_shard,wire_length_um,769943
 ags_tile,bench_block_cycles,2048
 ags_tile,cell_area_um2,4848.14
 ags_tile,core_area_um2,7757.03
