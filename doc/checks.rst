@@ -76,21 +76,21 @@ delays, so shift timing is left to the sign-off's shift mode.
 Results
 -------
 
-Figures of the release run (``make release`` on a clean checkout of commit 4dd5e9f, run ``main``),
-recorded in ``runs/release-1.0.rst``:
+Figures of the release run (``make release`` on a clean checkout of commit 1ea15f3, run ``main``),
+recorded in ``runs/release-1.1.rst``:
 
 =========================== ===================================================================
 Check                       Result
 =========================== ===================================================================
-Flat timing                 setup +16.0 ps at SS, hold +8.1 ps at FF (functional); shift mode
-                            +262.6 and +8.1 ps
-Clock across the hierarchy  skew 57.0 ps at SS and 36.4 ps at FF; neighbour skew at most
-                            16.7 ps at SS and 19.1 ps at FF; insertion 421.4 ps, 391.9 ps
+Flat timing                 setup +24.0 ps at SS, hold +8.1 ps at FF (functional); shift mode
+                            +219.3 and +8.1 ps
+Clock across the hierarchy  skew 32.5 ps at SS and 30.9 ps at FF; neighbour skew at most
+                            12.3 ps at SS and 11.9 ps at FF; insertion 398.8 ps, 385.9 ps
                             through the divider
-Tile utilization            59.0% placed (within 57% to 60%), 64.6% final
+Tile utilization            59.6% placed (within 57% to 60%), 63.0% final
 Channels between tiles      seven channels of 9.84 um, no cells
-Hold buffers                6.57% of the tile's cell area (4,024 cells)
-SLVT share                  tile 13.8%, top 5.5%, whole shard 12.5%
+Hold buffers                2.96% of the tile's cell area (1,602 cells)
+SLVT share                  tile 8.0%, top 6.5%, whole shard 7.8%
 Pass-through latency        10 flops on every one of the 264 bits
 Scan shift                  tile 6,616 flops; top eight tile chains of 6,616, and 5,188 and
                             5,187 (inverting) of its own; every chain passes

@@ -172,7 +172,7 @@ SS and minimum delays its arrival at FF, and the comments of the file give the p
 and how each delay was formed. The AXI clock's delays also count from its generated clock's own
 source arrival. ``make handoff`` times both levels with each hand-off SDC and with the project's
 constraints: every input endpoint agrees within 0.002 ps, and no output comes out better. Outputs
-come out worse by up to 54 ps at the top (15 ps in the tile), because a number cannot carry the
+come out worse by up to 38 ps at the top (17 ps in the tile), because a number cannot carry the
 credit that the timer gives a path whose clock shares its tree with the reference pin, so the
 hand-off SDC is pessimistic at the outputs.
 
@@ -257,8 +257,8 @@ as the project's flat check does (checks beyond sign-off, section Flat timing an
 Figures
 -------
 
-The figures come from the release run, ``make release`` on a clean checkout of commit 4dd5e9f
-(run ``main``, run record ``release-1.0``), unless the last column names another run. The clock
+The figures come from the release run, ``make release`` on a clean checkout of commit 1ea15f3
+(run ``main``, run record ``release-1.1``), unless the last column names another run. The clock
 arrivals are from that run's sign-off report and the scan chains from its scan shift check.
 Figures marked estimate rest on the SRAM's typical view or on its estimated power.
 
@@ -270,16 +270,16 @@ Ring input pins, west edge                      91.1 to 102.7 um above the south
 Ring output pins, east edge                     2.1 to 107.1 um above the south edge
 Pass-through pins, west and east edges          158.3 to 208.8 um above the south edge
 ``clk`` pin                                     337.98 um from the west edge
-Mean arrival at the top's registers, core clock 397.2, 307.1, 256.0 ps at SS, TT, FF
-Mean arrival at the top's registers, AXI clock  395.9, 307.9, 258.1 ps at SS, TT, FF
-Latest clock sink at SS, core and AXI clock     421.4 ps, 391.9 ps
-Skew over every sink, SS and FF                 57.0 ps, 36.4 ps
-Top setup WNS at SS, hold WNS at FF             +37.0 ps, +4.4 ps (estimate)
-Flat setup WNS at SS, hold WNS at FF            +16.0 ps, +8.1 ps, shift mode hold +8.1 ps
+Mean arrival at the top's registers, core clock 384.5, 292.2, 240.2 ps at SS, TT, FF
+Mean arrival at the top's registers, AXI clock  389.1, 295.5, 243.2 ps at SS, TT, FF
+Latest clock sink at SS, core and AXI clock     398.8 ps, 385.9 ps
+Skew over every sink, SS and FF                 32.5 ps, 30.9 ps
+Top setup WNS at SS, hold WNS at FF             +47.4 ps, +6.7 ps
+Flat setup WNS at SS, hold WNS at FF            +24.0 ps, +8.1 ps, shift mode hold +8.1 ps
                                                 (estimate)
-Power, workload run at TT, 0.7 V                204.4 mW, each tile 14.56 mW (estimate)
-Static drop, top                                0.98% VDD, 1.05% VSS (7.32 mV) (estimate)
-Static drop, tile                               0.37% VDD, 0.51% VSS at 14.6 mW            ``tile-signoff-pass``
+Power, workload run at TT, 0.7 V                165.3 mW, each tile 10.11 mW (estimate)
+Static drop, top                                0.79% VDD, 0.82% VSS (5.71 mV) (estimate)
+Static drop, tile                               0.41% VDD, 0.60% VSS at 10.1 mW
 Scan chains 0 to 7 (tiles)                      6,616 flops each, not inverting
 Scan chain 8 (top)                              5,188 flops, not inverting
 Scan chain 9 (top)                              5,187 flops, inverting

@@ -11,56 +11,73 @@ copies of one logic-only tile, `ags_tile`, under the top level `ags_shard`, whic
 
 ![Shard floorplan: tiles, channels, SRAMs and the strip's units](doc/shard-floorplan.png)
 
-The picture is drawn from the release run's final DEF by `make shard-picture-doc`
-(`scripts/shard_picture.py`), without wires; the routed layout is in `runs/release-1.0.png`.
+The picture is drawn from the final DEF of the release 1.1 layout by `make shard-picture-doc`
+(`scripts/shard_picture.py`), without wires; the routed layout is in `runs/release-1.1.png`.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the design at commit 4dd5e9f ("Record where the top's added cells come
-from and the repair change that halves them"). One `make release` on a clean checkout of that
-commit, with an empty build folder and 8 threads, built both levels to GDS, gave SIGNOFF PASS with
-the release bars for `ags_tile` and for `ags_shard`, with every goal and the record judged, passed
-every check of the project's own, and built the hand-off views in 106 minutes
-(`runs/release-1.0.rst`). `signoff/pending` is empty. Later commits change only documents and run
-records. The RTL is frozen at commit 170d49b, the last change to `rtl/`; a later change to it needs
-a reason from a report, a review or a failing test, named in its commit message.
+This is release 1.1 of the design at commit 1ea15f3, the commit that renewed the sign-off record
+of both levels. One `make release` on a clean checkout of that commit, with an empty build folder
+and home folder, on 8 threads of the machine's 15 cores, built both levels to GDS, gave SIGNOFF PASS with the release bars for `ags_tile` and for
+`ags_shard`, with every goal and the record judged, passed every check of the project's own, and
+built the hand-off views in 96 minutes (`runs/release-1.1.rst`). `signoff/pending`
+is empty. Later commits change only documents and run records.
+
+Release 1.1 changes no function. It gates the clocks of the tile's statistics merge and score
+multiplier, which hold their values on most cycles (`runs/tile-clock-gating.rst`), gives the tile
+new chain-port budgets (timing constraints, section Tile port budgets), repairs the tile only
+where it fails (`runs/tile-cells.rst`), and opens at least 5 ps of margin at every level. The RTL
+changed once since release 1.0, at commit 21c440b, for the clock gating; a later change to `rtl/`
+needs a reason from a report, a review or a failing test, named in its commit message.
+
+| Release | Design commit | Run record | Tile power | Shard power |
+| --- | --- | --- | --- | --- |
+| 1.1 | 1ea15f3 | `runs/release-1.1.rst` | 10.11 mW | 165.3 mW |
+| 1.0 | 4dd5e9f | `runs/release-1.0.rst` | 14.56 mW | 204.4 mW |
+
+Either release rebuilds from its commit: check it out and run `make release`.
 
 ## Targets and results
 
-Every figure below comes from the release run on commit 4dd5e9f (`runs/release-1.0.rst`), named
-release in the run column; `shard-cells` is `runs/shard-cells.rst`. Timing of the top rests on
-the SRAM's typical-only view (derated by 10% either way), so its SRAM paths and its power are
-estimates.
+Every figure below comes from the release run on commit 1ea15f3 (`runs/release-1.1.rst`), named
+release in the run column, with release 1.0's figure beside it. `tile-cells` is
+`runs/tile-cells.rst` and `gating` is `runs/tile-clock-gating.rst`. Timing of the top rests on the
+SRAM's typical-only view (derated by 10% either way, and its inputs repaired for 7 ps more hold),
+so its SRAM paths and its power are estimates.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Block time | at most 2,048 cycles | 2,048 | bench run `workload`, release |
-| Tile size | about 26,000 cells, ceiling 52,000 | 24,993 at synthesis | release |
-| Top size, own logic | about 31,000 (specification, Floorplan), ceiling 32,000 (48,000 allowed) | 31,133 logic cells at synthesis; 45,625 placed, with 14,466 added by layout | release; `shard-cells` |
-| Cells, every level | about 224,000 | 231,061 | release |
-| Tile die | at most 8,250 um2 | 8,103.2 um2 (72.144 x 112.32 um) | release |
-| Top die | at most 154,500 um2 | 152,378 um2 (675.984 x 225.416 um) | release |
-| Top aspect, width over height | 2.7 to 3.3 | 3.00 | release |
-| Tile utilization | 58%, held to 57% to 60% at placement | 59.0% placed, 64.6% routed | release |
-| Channels between tiles | at most 10 um, no cells | 9.84 um, no cells | release |
-| Tile setup at SS, 889 ps, 5% OCV, 27 ps | 0 or more | +1.3 ps | release |
-| Tile hold at FF, 8 ps | 0 or more | +0.7 ps | release |
-| Top setup at SS | 0 or more | +37.0 ps, TNS 0 | release |
-| Top hold at FF | 0 or more | +4.4 ps (estimate, into an SRAM) | release |
-| Flat setup at SS, hold at FF | 0 or more | +16.0 ps and +8.1 ps (shift mode +262.6 and +8.1 ps) | release |
-| Skew across the hierarchy | within 100 ps, neighbouring tiles 25 ps | 57.0 ps at SS, 36.4 ps at FF; neighbours at most 19.1 ps | release |
-| Insertion across the hierarchy | at most 595 ps, 714 ps divided | 421.4 ps, 391.9 ps divided (latest sink, SS) | release |
-| Clock-pin slew at TT | at most 60 ps | tile 31.9 ps, top 29.1 ps | release |
-| Hold buffers | under 8% of tile cell area | 6.57% | release |
-| SLVT share | at most 32% of cells | tile 13.8%, top 5.5%, whole shard 12.5% | release |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.51%, top 1.05% (estimate) | release |
-| Power, workload at TT | none | 204.4 mW, each tile 14.56 mW (estimate) | release |
-| Pass-through latency | at most 11, equal for every bit | 10 flops on all 264 bits (netlists) | release |
-| Scan chains | one per tile, two at the top, each shifts | 8 x 6,616, 5,188 and 5,187 flops, all pass | release |
-| Port budgets, uncertainty, derates | as locked | pass at both levels | release |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.72% and 99.33% | release |
-| Mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 19 of 20; top 28 of 30, 16 of 20 | release |
-| DRC, LVS | no class of error beyond a stock block's | 0 at both levels | release |
+| Target | Specification | Release 1.1 | Release 1.0 | Run |
+| --- | --- | --- | --- | --- |
+| Block time | at most 2,048 cycles | 2,048 | 2,048 | bench run `workload`, release |
+| Tile size | about 26,000 cells, ceiling 52,000 | 25,551 at synthesis | 24,993 | release |
+| Top size, own logic | about 31,000 (specification, Floorplan), ceiling 32,000 (48,000 allowed) | 31,261 logic cells at synthesis; 44,737 placed | 31,133; 45,625 | release |
+| Cells, every level | about 224,000 | 235,653 | 231,061 | release |
+| Tile die | at most 8,250 um2 | 8,103.2 um2 (72.144 x 112.32 um) | same | release |
+| Top die | at most 154,500 um2 | 152,378 um2 (675.984 x 225.416 um) | same | release |
+| Top aspect, width over height | 2.7 to 3.3 | 3.00 | 3.00 | release |
+| Tile utilization | 58%, held to 57% to 60% at placement | 59.6% placed, 63.0% routed | 59.0%, 64.6% | release |
+| Tile cell area after routing | at most 4,850 um2 (release 1.1) | 4,848.1 um2 | 4,972.1 um2 | release; `tile-cells` |
+| Channels between tiles | at most 10 um, no cells | 9.84 um, no cells | same | release |
+| Tile setup at SS, 889 ps, 5% OCV, 27 ps | +5 ps or more (release 1.1) | +28.9 ps | +1.3 ps | release |
+| Tile hold at FF, 8 ps | +5 ps or more (release 1.1) | +7.1 ps | +0.7 ps | release |
+| Top setup at SS | +5 ps or more (release 1.1) | +47.4 ps, TNS 0 | +37.0 ps | release |
+| Top hold at FF | +5 ps or more (release 1.1) | +6.7 ps (at a ring FIFO register; SRAM inputs not among the ten worst) | +4.4 ps | release |
+| Flat setup at SS, hold at FF | +5 ps or more (release 1.1) | +24.0 ps and +8.1 ps (shift mode +219.3 and +8.1 ps) | +16.0, +8.1 ps | release |
+| Skew across the hierarchy | within 100 ps, neighbouring tiles 25 ps | 32.5 ps at SS, 30.9 ps at FF; neighbours at most 12.3 ps | 57.0, 36.4, 19.1 ps | release |
+| Insertion across the hierarchy | at most 595 ps, 714 ps divided | 398.8 ps, 385.9 ps divided (latest sink, SS) | 421.4, 391.9 ps | release |
+| Clock-pin slew at TT | at most 60 ps | tile 25.1 ps, top 28.0 ps | 31.9, 29.1 ps | release |
+| Hold buffers | under 8% of tile cell area | 2.96% | 6.57% | release |
+| SLVT share | at most 32% of cells | tile 8.0%, top 6.5%, whole shard 7.8% | 13.8%, 5.5%, 12.5% | release |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.60%, top 0.82% (estimate) | 0.51%, 1.05% | release |
+| Power, workload at TT | at most 200.0 mW (release 1.1) | 165.3 mW, each tile 10.11 mW (estimate) | 204.4, 14.56 mW | release; `gating` |
+| Pass-through latency | at most 11, equal for every bit | 10 flops on all 264 bits (netlists) | same | release |
+| Scan chains | one per tile, two at the top, each shifts | 8 x 6,616, 5,188 and 5,187 flops, all pass | same | release |
+| Port budgets, uncertainty, derates | as locked | pass at both levels | pass | release |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.72% and 99.33% | 100/100, 99.72/99.33% | release |
+| Mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 20 of 20; top 28 of 30, 15 of 20 | 27/30, 19/20; 28/30, 16/20 | release |
+| DRC, LVS | no class of error beyond a stock block's | 0 at both levels | 0 | release |
+
+Release 1.1 also asks that the hold-buffer share, the SLVT share, the skew and the insertion be
+no worse than release 1.0's. All are better but the top's SLVT share (see What is open).
 
 ## Hand-off
 
@@ -82,15 +99,31 @@ holds its port timing to the project's constraints.
 ## What is open
 
 - Nothing fails, and `signoff/pending` is empty.
+- The top's SLVT share is 6.5% of its cells, against 5.5% in release 1.0, the one figure of this
+  release that is worse than release 1.0's. The whole shard's share fell from 12.5% to 7.8%, and
+  the limit is 32%. The top has 2,894 SLVT cells against 2,500, 264 more of them in the STATS
+  merge, whose pipeline the clock gating now gates as in the tile, and 92 more in the ring
+  receiver. Two attempts were made. Setup repair on failing paths only, as in the tile, gave
+  2,674 SLVT cells but left +4.1 ps of setup in the flow's final report, under the 5 ps margin.
+  Barring SLVT cells from the top's repair gave 495 SLVT cells (about 1.1%) with +28.0 ps of
+  setup in the flow and flat timing, skew and insertion no worse than release 1.1's, but that
+  run came after the release run had started, has no sign-off of its own, and is not in this
+  release. It is the change for the next one.
 - The SRAM has a typical view only, derated by 10% either way, so the top's SRAM paths, its power
-  and its static drop are estimates. The top's thinnest hold is such a path (+4.4 ps at FF, into
-  a remote SRAM's data input).
-- The tile's chain inputs close with thin margins, setup +1.3 ps at SS and hold +0.7 ps at FF.
-- Mutant survivors that no test at the ports can see are listed in `doc/verification.rst`.
+  and its static drop are estimates. The top's repair gives the SRAM inputs 7 ps more hold to
+  cover that view (timing constraints, section Margins).
+- The top's record in `runs/signoff.csv` was first written on the layout before the port-buffer
+  ECO of commit 06beb0e, and the release run judged the top's record against it. A record run on
+  the closing layout renewed it afterwards (commit 4b9da77), with three figures moving by under
+  0.01% (`runs/release-1.1.rst`).
+- Mutant survivors that no test at the ports can see are listed in `doc/verification.rst`, one of
+  them new in the clock gating of the merge.
 - The top's static drop is fed where the die's straps above M9 are assumed to land, every 50 um
   (specification, Floorplan); the die's real grid must match or better that.
 - The hand-off SDC's output delays are pessimistic by the reconvergence credit that a number
-  cannot carry, up to 54 ps at the top.
+  cannot carry, up to 38 ps at the top.
+- The ring length of 28 shards (specification, Ring length) rests on bench runs of one shard; no
+  run measures a ring of several.
 
 ## Running it
 
@@ -102,13 +135,16 @@ the early sign-off of both levels; and the tests of the project's own checks on 
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the checks above, about 15 minutes on 12 cores |
+| `make ci` | the checks above, about 15 minutes on 12 threads |
 | `make signoff` | both levels from a clean checkout to GDS and views, the sign-off of each against `runs/signoff.csv`, and the checks below (under two hours on 8 threads); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
 | `make release` | `make signoff` with the release bars, then `make handoff` |
 | `make handoff` | every hand-off view of both levels, with SDC that stand alone and a manifest, in `build/handoff/RUN` |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its views, its sign-off |
 | `make shard-final`, `make shard-views`, `make shard-signoff` | the top to GDS, its netlist and SPEF, its sign-off |
-| `make shard-cell-kinds` | the top's cells by kind at each stage of a run |
+| `make shard-cell-kinds`, `make tile-cell-kinds` | each level's cells by kind at each stage of a run |
+| `make tile-chain-ports` | slack of the tile's chain ports at each corner, and the hold cells behind its chain inputs |
+| `make clock-gating` | share of the tile's flops behind a clock gate, each gate's enable rate and flop power, from a sign-off power run |
+| `make ring-hop` | ring-port latencies of one shard from two bench runs (about 20 minutes to build) |
 | `make flat` | flat timing at SS and FF, and clock skew and insertion across the hierarchy |
 | `make -k layout-checks` | tile utilization, channels, hold-buffer share, SLVT share, pass-through latency |
 | `make scan-shift-tile`, `make scan-shift-shard` | four-state shift through every scan chain of the routed netlists |
@@ -118,7 +154,7 @@ the early sign-off of both levels; and the tests of the project's own checks on 
 
 Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check takes `TILE_RUN` and
 `SHARD_RUN`. The checks' own tests on bad inputs are `make flat-test`, `make layout-checks-test`,
-`make scan-shift-test`, `make handoff-test` and `make reset-xcheck-selftest`. Build outputs go to
+`make scan-shift-test`, `make handoff-test`, `make clock-gating-test` and `make reset-xcheck-selftest`. Build outputs go to
 `build/`, which may be a link to a cache folder.
 
 ## Tools
