@@ -18,10 +18,11 @@ The picture is drawn from the final DEF of the release 1.1 layout by `make shard
 
 This is release 1.1 of the design at commit 1ea15f3, the commit that renewed the sign-off record
 of both levels. One `make release` on a clean checkout of that commit, with an empty build folder
-and home folder, on 8 threads of the machine's 15 cores, built both levels to GDS, gave SIGNOFF PASS with the release bars for `ags_tile` and for
-`ags_shard`, with every goal and the record judged, passed every check of the project's own, and
-built the hand-off views in 96 minutes (`runs/release-1.1.rst`). `signoff/pending`
-is empty. Later commits change only documents and run records.
+and home folder, on 8 threads of the machine's 15 cores, built both levels to GDS, gave SIGNOFF
+PASS with the release bars for `ags_tile` and for `ags_shard`, with every goal and the record
+judged, passed every check of the project's own, and built the hand-off views in 96 minutes
+(`runs/release-1.1.rst`). `signoff/pending` is empty. Later commits change only documents, run
+records and the top's sign-off record, which a record run on the same layout renewed.
 
 Release 1.1 changes no function. It gates the clocks of the tile's statistics merge and score
 multiplier, which hold their values on most cycles (`runs/tile-clock-gating.rst`), gives the tile
