@@ -135,7 +135,7 @@ What was run and what was not
 -----------------------------
 
 ``make ci`` passed on a clean clone of commit 4c4c214 with an empty home folder (16 passed, 23
-minutes on 4 threads while a sign-off run shared the machine). The later commits change the top's
-routed ECO, the record and documents.
+minutes on 4 threads while a sign-off run shared the machine), and again on a clean clone of
+commit f19ff3b, which holds this record (16 passed, 13 minutes on 12 threads of 15 cores).
 Not run: the Murphi models (``make model``), which are outside CI and unchanged. ``make ring-hop``
 ran on the development build only (specification, Ring length).
