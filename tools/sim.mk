@@ -9,3 +9,6 @@ FOUR_STATE_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --seed 1
 
 # Scan shift of a netlist: the same four states and cell models, on at most four threads
 SCAN_SHIFT_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --seed 1 --threads 4 --build-threads 4
+
+# Unit benches of single modules: four states, one seed
+UNIT_SIM = $(SIM_EXE) sim --timescale 1ns/1ps --seed 1
