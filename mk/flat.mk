@@ -8,7 +8,7 @@ FLAT_ESTIMATE ?=
 FLAT_THREADS ?= 4
 FLAT_DIR ?= build/flat/$(SHARD_RUN)
 FLAT_TILE_DIR = build/flow/ags_tile/$(TILE_RUN)
-FLAT_SHARD_DIR = build/flow_shard/$(SHARD_RUN)
+FLAT_SHARD_DIR ?= build/flow_shard/$(SHARD_RUN)
 
 # Design and its views, with % for the corner (slow or fast)
 FLAT_TOP ?= ags_shard
@@ -47,6 +47,12 @@ FLAT_INSERTION ?= 595
 FLAT_DIVIDED_INSERTION ?= 714
 # Top drivers that may stay without parasitics, such as unused input ports and tie cells
 FLAT_UNANNOTATED_TOP ?= 20
+
+# Least setup and hold slack, and the figures of a reference run (a summary's .json) whose skew
+# and insertion this run must keep within FLAT_WITHIN ps
+FLAT_MARGIN ?= 0
+FLAT_REFERENCE ?=
+FLAT_WITHIN ?= 2
 
 # Reasons that a bad input must give, for the tests
 FLAT_EXPECT ?=
@@ -90,7 +96,9 @@ $(FLAT_DIR)/estimate/ags_shard.placed.spef: flat-force
 flat_check = $(PYTHON) scripts/flat_check.py --run $(FLAT_DIR) --checks $(1) --summary $(FLAT_DIR)/$(2).txt \
   --title "$(FLAT_TITLE)" --skew $(FLAT_SKEW) --neighbour $(FLAT_NEIGHBOUR_SKEW) \
   --insertion $(FLAT_INSERTION) --divided $(FLAT_DIVIDED_INSERTION) \
-  --unannotated-top $(FLAT_UNANNOTATED_TOP) $(if $(FLAT_EXPECT),--expect-fail $(FLAT_EXPECT))
+  --unannotated-top $(FLAT_UNANNOTATED_TOP) --margin $(FLAT_MARGIN) \
+  $(if $(FLAT_REFERENCE),--reference $(FLAT_REFERENCE) --within $(FLAT_WITHIN)) \
+  $(if $(FLAT_EXPECT),--expect-fail $(FLAT_EXPECT))
 
 # Check setup at SS and hold at FF in both modes
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/figures.txt)
@@ -139,6 +147,15 @@ flat-test:
 	@$(flat_bad) spef $(FLAT_CASE)/small_shard.spef --net clk --scale-resistance 45000 --out $(FLAT_TEST)/inputs/insertion_slow.spef
 	@cp $(FLAT_CASE)/small_shard.spef $(FLAT_TEST)/inputs/insertion_fast.spef
 	@$(call flat_test,insertion,insertion$(flat_comma)divided,FLAT_TOP_SPEF=$(FLAT_TEST)/inputs/insertion_%.spef)
+
+	@# A setup and hold margin above the good case's hold slack of 7.8 ps
+	@$(call flat_test,margin,hold,FLAT_MARGIN=10)
+
+	@# Skew and insertion held to the good case's own figures, then to a copy with one skew 3 ps lower
+	@$(call flat_test,reference,,FLAT_REFERENCE=$(FLAT_TEST)/good/summary.json)
+	@$(flat_bad) figures $(FLAT_TEST)/good/summary.json --key skew_slow --add -3 --out $(FLAT_TEST)/inputs/moved.json
+	@$(call flat_test,moved,moved,FLAT_REFERENCE=$(FLAT_TEST)/inputs/moved.json)
+	@$(call flat_test,no_reference,reference,FLAT_REFERENCE=$(FLAT_TEST)/inputs/none.json)
 
 	@# A slow data net inside the tile
 	@$(flat_bad) spef $(FLAT_CASE)/small_tile.spef --net middle_d --scale-capacitance 2000 --out $(FLAT_TEST)/inputs/setup.spef

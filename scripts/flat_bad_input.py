@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bad inputs for the flat timing tests
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -83,6 +84,16 @@ def change_spef(args):
     Path(args.out).write_text("\n".join(lines) + "\n")
 
 
+def change_figures(args):
+    """A copy of a run's figures with one of them moved."""
+    figures = json.loads(Path(args.figures).read_text())
+    if not isinstance(figures.get(args.key), (int, float)):
+        sys.exit(f"bad input: no figure {args.key} in {args.figures}")
+    figures[args.key] = round(figures[args.key] + args.add, 1)
+    Path(args.out).write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
+    print(f"bad input: {args.key} moved by {args.add:+g} to {figures[args.key]:g}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
@@ -107,6 +118,13 @@ def main():
     spef.add_argument("--break-syntax", action="store_true")
     spef.add_argument("--out", required=True)
     spef.set_defaults(run=change_spef)
+
+    figures = commands.add_parser("figures")
+    figures.add_argument("figures")
+    figures.add_argument("--key", required=True)
+    figures.add_argument("--add", type=float, required=True)
+    figures.add_argument("--out", required=True)
+    figures.set_defaults(run=change_figures)
 
     args = parser.parse_args()
     args.run(args)

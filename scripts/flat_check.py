@@ -17,6 +17,7 @@ class Check:
         self.rows = []
         self.paths = []
         self.reasons = {}
+        self.figures = {}
 
     def row(self, name, where, figure, limit="", ok=True):
         self.rows.append((name, where, str(figure), limit, "pass" if ok else "FAIL"))
@@ -129,7 +130,7 @@ def inputs(check, root, folders, unannotated_top):
             check.fail("unannotated", f"{label}: {counted[label]} drivers in the top, listed in {folder / 'unannotated.txt'}")
 
 
-def timing(check, root, folders):
+def timing(check, root, folders, margin):
     """Setup at the slow corner and hold at the fast corner, in every mode."""
     for label, figures in folders.items():
         if figures is None:
@@ -138,8 +139,9 @@ def timing(check, root, folders):
         name = "setup" if corner == "slow" else "hold"
         worst = figures[f"{name}_wns"][0]
         slack = number(worst)
-        ok = slack is not None and slack >= 0
-        check.row(f"{name} WNS", label, f"{worst} ps (TNS {figures[name + '_tns'][0]})", ">= 0", ok)
+        ok = slack is not None and slack >= margin
+        check.figures[f"{name}_{mode}"] = slack
+        check.row(f"{name} WNS", label, f"{worst} ps (TNS {figures[name + '_tns'][0]})", f">= {margin:g}", ok)
         if not ok:
             check.fail(name, f"{label}: worst {name} slack {worst} ps")
         _, paths = read_figures(root / f"{corner}_{mode}")
@@ -199,6 +201,7 @@ def clock(check, root, folders, limits):
         low = min(core, key=core.get)
         high = max(core, key=core.get)
         skew = core[high] - core[low]
+        check.figures[f"skew_{corner}"] = round(skew, 1)
         check.row("core_clk skew, every sink", label, f"{skew:.1f} ps", f"<= {limits.skew:g}", skew <= limits.skew)
         if skew > limits.skew:
             check.fail("skew", f"{label}: {skew:.1f} ps from {low} to {high}")
@@ -206,6 +209,8 @@ def clock(check, root, folders, limits):
         # Insertion at the slow corner, the latest arrival of each clock
         insertion = core[high]
         divided_insertion = max(divided.values())
+        check.figures[f"insertion_{corner}"] = round(insertion, 1)
+        check.figures[f"divided_{corner}"] = round(divided_insertion, 1)
         limited = corner == "slow"
         check.row("core_clk insertion, latest", label, f"{insertion:.1f} ps",
                   f"<= {limits.insertion:g}" if limited else "", not limited or insertion <= limits.insertion)
@@ -248,6 +253,31 @@ def clock(check, root, folders, limits):
                       f"<= {limits.neighbour:g}", largest <= limits.neighbour)
 
 
+# Clock figures held to a reference run, with their names in the summary
+COMPARED = (("skew_slow", "core_clk skew", "slow func"), ("skew_fast", "core_clk skew", "fast func"),
+            ("insertion_slow", "core_clk insertion", "slow func"), ("divided_slow", "axi_clk insertion", "slow func"))
+
+
+def compare(check, reference_path, within):
+    """Skew and insertion against those of a reference run, each within a bound either way."""
+    try:
+        reference = json.loads(Path(reference_path).read_text())
+    except (OSError, ValueError) as error:
+        check.fail("reference", f"cannot read the reference figures {reference_path}: {error}")
+        return
+    for key, name, label in COMPARED:
+        now, before = check.figures.get(key), reference.get(key)
+        if now is None or not isinstance(before, (int, float)):
+            check.fail("reference", f"{label}: no {name} {'in this run' if now is None else 'in ' + reference_path}")
+            continue
+        moved = now - before
+        ok = abs(moved) <= within
+        check.row(f"{name}, against reference", label, f"{now:.1f} ps (reference {before:.1f}, {moved:+.1f})",
+                  f"within {within:g}", ok)
+        if not ok:
+            check.fail("moved", f"{label}: {name} {now:.1f} ps against {before:.1f} ps in {reference_path}")
+
+
 def write_summary(check, path, title, estimate):
     heading = ("check", "session", "figure", "limit")
     widths = [max(len(row[column]) for row in check.rows + [heading]) for column in range(4)]
@@ -284,6 +314,9 @@ def main():
     parser.add_argument("--insertion", type=float, required=True)
     parser.add_argument("--divided", type=float, required=True)
     parser.add_argument("--unannotated-top", type=int, required=True)
+    parser.add_argument("--margin", type=float, default=0.0, help="least setup and hold slack, ps")
+    parser.add_argument("--reference", default="", help="figures of a reference run, for skew and insertion")
+    parser.add_argument("--within", type=float, default=2.0, help="largest move from the reference, ps")
     parser.add_argument("--expect-fail", default="",
                         help="reasons that a bad input must give, all of them and no others")
     args = parser.parse_args()
@@ -311,11 +344,14 @@ def main():
 
     inputs(check, root, folders, args.unannotated_top)
     if "timing" in checks:
-        timing(check, root, folders)
+        timing(check, root, folders, args.margin)
     if "clock" in checks:
         clock(check, root, folders, args)
+        if args.reference:
+            compare(check, args.reference, args.within)
 
     print(write_summary(check, args.summary, args.title, estimate), end="")
+    Path(args.summary).with_suffix(".json").write_text(json.dumps(check.figures, indent=1, sort_keys=True) + "\n")
     found = set(check.reasons)
     if args.expect_fail:
         expected = set(args.expect_fail.split(","))
