@@ -5,13 +5,16 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo "usage: $0 --sim COMMAND --out DIR [--rtl DIR] [--platform DIR] [--drop FILE:TEXT --expect-unknown]" >&2
+    echo "usage: $0 --sim COMMAND --out DIR [--design FILE] [--rtl DIR] [--bench FILE] [--platform DIR]" \
+        "[--drop FILE:TEXT --expect-unknown]" >&2
     exit 2
 }
 
 sim=""
 out=""
+design=design.json
 rtl=rtl
+bench=tb/ags_reset_xcheck_tb.sv
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 drop=""
 expect_unknown=0
@@ -19,7 +22,9 @@ while [ $# -gt 0 ]; do
     case $1 in
         --sim) sim=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
-        --rtl) rtl=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
+        --rtl) rtl=${2%/}; shift 2 ;;
+        --bench) bench=$2; shift 2 ;;
         --platform) platform=$2; shift 2 ;;
         --drop) drop=$2; shift 2 ;;
         --expect-unknown) expect_unknown=1; shift ;;
@@ -36,12 +41,13 @@ fail() {
 # Kit models of the SRAM and the clock gate, read where they lie
 sram_model=$platform/verilog/fakeram_256x128.v
 cell_models=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-for file in "$sram_model" "$cell_models" tb/ags_reset_xcheck_tb.sv design.json; do
+for file in "$sram_model" "$cell_models" "$bench" "$design"; do
     [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$out" || fail "cannot make $out"
 
 # Copy the RTL without one reset line, for the check's own test
+copy=$rtl
 if [ -n "$drop" ]; then
     file=${drop%%:*}
     text=${drop#*:}
@@ -50,21 +56,32 @@ if [ -n "$drop" ]; then
     [ -n "$line" ] || fail "no line '$text' in $rtl/$file"
     sed -i "${line}d" "$out/rtl/$file"
     echo "reset-xcheck: $file without line $line ($text)"
-    rtl=$out/rtl
+    copy=$out/rtl
 fi
 
 # File list: the design's RTL in its order, the models, the testbench
-python3 - "$rtl" "$out/files.f" "$sram_model" "$cell_models" <<'EOF' || fail "cannot write the file list"
+# Every file of the design must lie in the RTL folder, so that a patched copy is read whole and
+# nothing of rtl/ slips in beside it.
+python3 - "$design" "$rtl" "$copy" "$out/files.f" "$sram_model" "$cell_models" "$bench" <<'EOF' \
+    || fail "cannot write the file list"
 import json
+import os
 import sys
-rtl, listing, sram, cells = sys.argv[1:]
-files = json.load(open("design.json"))["files"]
-lines = [rtl + "/" + name[len("rtl/"):] if name.startswith("rtl/") else name for name in files]
-lines += [sram, "-v " + cells, "tb/ags_reset_xcheck_tb.sv"]
+design, rtl, copy, listing, sram, cells, bench = sys.argv[1:]
+files = json.load(open(design))["files"]
+outside = [name for name in files if os.path.dirname(os.path.normpath(name)) != os.path.normpath(rtl)]
+if outside:
+    sys.exit(f"reset-xcheck: {len(outside)} files of {design} lie outside {rtl}, {outside[0]} among them")
+lines = [os.path.join(copy, os.path.basename(name)) for name in files]
+missing = [line for line in lines if not os.path.isfile(line)]
+if missing:
+    sys.exit(f"reset-xcheck: no file {missing[0]}")
+lines += [sram, "-v " + cells, bench]
 open(listing, "w").write("\n".join(lines) + "\n")
+print(f"reset-xcheck: {len(files)} files of {design} from {copy}, bench {bench}")
 EOF
 
-echo "reset-xcheck: simulating $rtl in four states, log in $out/sim.log"
+echo "reset-xcheck: simulating $copy in four states, log in $out/sim.log"
 $sim -f "$out/files.f" --top ags_reset_xcheck_tb > "$out/sim.log" 2>&1
 status=$?
 unknown=$(grep -c "is unknown" "$out/sim.log")
