@@ -26,6 +26,8 @@ BENCHES = {"tile": ("ags_scan_tile_tb", "tb/scan/ags_scan_tile_tb.sv"),
 SHIFTER = "tb/scan/ags_scan_shifter.sv"
 CELL_BENCH = ("ags_scan_cells_tb", "tb/scan/ags_scan_cells_tb.sv")
 REASONS = ("broken", "unknown", "early", "length", "polarity", "crossed", "pattern")
+STORAGE = re.compile(r"^(DFF|SDF|DHL|DLL)")
+COMPARE_REASONS = ("broken", "count", "tile", "added", "unscanned")
 
 
 class CannotRun(Exception):
@@ -679,10 +681,69 @@ def command_test(arguments):
     return 0
 
 
+def command_compare(arguments):
+    """Chains of a changed netlist against its reference: the tile chains as they were, the top's own
+    chains longer by exactly the added flops, and no storage cell left off the scan."""
+    folder = Path(arguments.out)
+    traced = {}
+    for role, path in (("reference", arguments.reference), ("changed", arguments.netlist)):
+        say(f"tracing the {role} netlist {path}")
+        module, _, chains, problems, _ = trace_design(path, arguments.platform, folder / "models", arguments.block,
+                                                      arguments.sram)
+        unscanned = sum(1 for instance in module.instances
+                        if STORAGE.match(instance.cell) and not SCAN_FLOP.match(instance.cell))
+        traced[role] = (chains, problems, unscanned)
+    before, before_problems, before_unscanned = traced["reference"]
+    after, after_problems, after_unscanned = traced["changed"]
+    found = {}
+    for role, problems in (("reference", before_problems), ("changed", after_problems)):
+        broken = [f"chain {chain['chain']} {chain['problem']}" for chain in traced[role][0] if chain["problem"]]
+        if problems or broken:
+            found.setdefault("broken", []).append(f"the {role} netlist: {(problems + broken)[0]}")
+    if len(before) != len(after):
+        found.setdefault("count", []).append(f"{len(after)} chains against {len(before)}")
+    for old, new in zip(before, after):
+        if old["problem"] or new["problem"]:
+            continue
+        grown = new["length"] - old["length"]
+        say(f"chain {new['chain']}: {old['length']} to {new['length']} flops ({grown:+d}), "
+            f"{'inverting' if new['inverting'] else 'not inverting'}"
+            f"{' through ' + ', '.join(new['blocks']) if new['blocks'] else ''}")
+        if (old["blocks"] or new["blocks"]) and (old["blocks"], old["length"], old["inverting"]) != (
+                new["blocks"], new["length"], new["inverting"]):
+            found.setdefault("tile", []).append(f"chain {new['chain']} through {new['blocks']} changed from "
+                                                f"{old['length']} to {new['length']} flops")
+    own_before = sum(len(chain["flops"]) for chain in before)
+    own_after = sum(len(chain["flops"]) for chain in after)
+    say(f"scan flops of this level: {own_before} to {own_after}, expected {arguments.added:+d}")
+    if own_after - own_before != arguments.added and "broken" not in found:
+        found.setdefault("added", []).append(f"{own_after - own_before:+d} scan flops of this level, "
+                                             f"expected {arguments.added:+d}")
+    say(f"storage cells off the scan: {before_unscanned} to {after_unscanned}")
+    if after_unscanned != before_unscanned:
+        found.setdefault("unscanned", []).append(f"{after_unscanned} storage cells that are not scan flops, "
+                                                 f"{before_unscanned} in the reference")
+    for reason, messages in sorted(found.items()):
+        for message in messages:
+            say(f"compare: {reason}: {message}")
+    if arguments.expect_fail:
+        expected = set(arguments.expect_fail.split(","))
+        if set(found) != expected:
+            say(f"FAIL: the bad input gave {sorted(found)}, not {sorted(expected)}")
+            return 1
+        say(f"PASS: the bad input failed {sorted(expected)} as it must")
+        return 0
+    if found:
+        say(f"FAIL: the chains differ from the reference's beyond the added flops ({', '.join(sorted(found))})")
+        return 1
+    say(f"PASS: every chain as in the reference, {arguments.added:+d} scan flops of this level")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a netlist")
     commands = parser.add_subparsers(dest="command", required=True)
-    for name in ("run", "trace", "defect", "test"):
+    for name in ("run", "trace", "defect", "test", "compare"):
         command = commands.add_parser(name)
         command.add_argument("--netlist", required=True)
         command.add_argument("--platform", required=True)
@@ -697,10 +758,15 @@ def main():
             command.add_argument("--cases", required=True)
         if name == "defect":
             command.add_argument("--name", required=True)
+        if name == "compare":
+            command.add_argument("--reference", required=True, help="netlist before the change")
+            command.add_argument("--added", type=int, required=True, help="scan flops that the change adds")
+            command.add_argument("--expect-fail", default="", help=f"reasons that a bad input must give, of "
+                                                                   f"{', '.join(COMPARE_REASONS)}")
     arguments = parser.parse_args()
     try:
-        return {"run": command_run, "trace": command_trace, "defect": command_defect, "test": command_test}[
-            arguments.command](arguments)
+        return {"run": command_run, "trace": command_trace, "defect": command_defect, "test": command_test,
+                "compare": command_compare}[arguments.command](arguments)
     except (CannotRun, OSError, KeyError, ValueError) as error:
         say(f"FAIL: cannot run: {error}")
         return 1
