@@ -1,6 +1,7 @@
 # Layout targets that the sign-off command does not measure
 # Use: make -k layout-checks TILE_RUN=main SHARD_RUN=close, make layout-checks-test, and
-# make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci on the files that CI builds.
+# make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci on the files that CI builds. LAYOUT_SHARD and
+# SHARD_STAGE name another top's files, as make eco-layout-checks does.
 
 TILE_RUN ?= main
 SHARD_RUN ?= close
@@ -8,8 +9,8 @@ LAYOUT_BUILD ?= $(BUILD)/layout_checks
 
 # Routed top once its run has one, else the placed top
 SHARD_STAGE ?= $(if $(wildcard build/flow_shard/$(SHARD_RUN)/ags_shard.final.def),final,placed)
-LAYOUT_TILE = build/flow/ags_tile/$(TILE_RUN)/ags_tile
-LAYOUT_SHARD = build/flow_shard/$(SHARD_RUN)/ags_shard
+LAYOUT_TILE ?= build/flow/ags_tile/$(TILE_RUN)/ags_tile
+LAYOUT_SHARD ?= build/flow_shard/$(SHARD_RUN)/ags_shard
 
 layout_lefs = $(foreach lef,$(CELL_LEFS) $(SRAM_LEF) $(1),--lef $(lef))
 layout_liberty = $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --lef $(SRAM_LEF)
