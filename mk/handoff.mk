@@ -1,11 +1,24 @@
 # Hand-off views
 # Use: make handoff RUN=name TILE_RUN=name SHARD_RUN=name. Every view of both levels goes to
 # build/handoff/RUN, copied or written from the routed databases of the tile's run TILE_RUN and the
-# top's run SHARD_RUN. Nothing in those run folders is built again, so a missing file stops the
-# target: build the runs first (make signoff, or the levels' -views and -final targets).
+# top's run SHARD_RUN. The top is that of release 1.2, the ECO's database in build/eco/SHARD_RUN,
+# whose abstract must keep the outline and pins of the release 1.1 top in build/flow_shard/SHARD_RUN.
+# HANDOFF_TOP=base hands off the release 1.1 top itself. Nothing in the run folders is built again,
+# so a missing file stops the target: build the runs first (make signoff, or the levels' -views
+# and -final targets and the eco- targets).
 
 SHARD_RUN ?= main
-SHARD_VIEW_DIR ?= build/flow_shard/$(SHARD_RUN)
+HANDOFF_TOP ?= eco
+HANDOFF_BASE_DIR ?= build/flow_shard/$(SHARD_RUN)
+ifeq ($(HANDOFF_TOP),eco)
+SHARD_VIEW_DIR ?= build/eco/$(SHARD_RUN)
+HANDOFF_REFERENCE_LEF = $(HANDOFF_WORK)/reference/ags_shard.lef
+else ifeq ($(HANDOFF_TOP),base)
+SHARD_VIEW_DIR ?= $(HANDOFF_BASE_DIR)
+HANDOFF_REFERENCE_LEF =
+else
+$(error HANDOFF_TOP is eco or base)
+endif
 HANDOFF_DIR = build/handoff/$(RUN)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
@@ -29,6 +42,8 @@ HANDOFF_SOURCES_ags_tile = $(addprefix $(TILE_VIEW_DIR)/,$(HANDOFF_TILE_VIEWS)) 
   $(TILE_VIEW_DIR)/results/asap7/ags_tile/base/6_final.gds
 HANDOFF_SOURCES_ags_shard = $(addprefix $(SHARD_VIEW_DIR)/,$(HANDOFF_SHARD_VIEWS)) $(HANDOFF_ODB_ags_shard) \
   $(SHARD_VIEW_DIR)/results/asap7/ags_shard/base/6_final.gds
+HANDOFF_ODB_reference = $(HANDOFF_BASE_DIR)/results/asap7/ags_shard/base/6_final.odb
+HANDOFF_SOURCES_reference = $(HANDOFF_ODB_reference)
 
 # Sums of each level's sources
 # The top's views also read the tile's, so they follow both sums.
@@ -49,7 +64,7 @@ handoff_commit = $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" |
 handoff_made = mkdir -p $(HANDOFF_WORK)/made && for file in $(1); do \
   echo "$(2),$(handoff_commit)" > $(HANDOFF_WORK)/made/$$(basename $$file); done
 
-.PHONY: handoff handoff-test
+.PHONY: handoff handoff-test handoff-abstract-test
 
 handoff: $(HANDOFF_DIR)/manifest.csv
 	@column -s, -t $<
@@ -78,16 +93,29 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SHARD_VIEWS) ags_shard.gds) &: $(HANDOFF_S
 	@echo "handoff: top views of $(SHARD_VIEW_DIR)"
 
 # Abstract of the top
-# The session writes the netlist too, which must equal the one that the run holds.
-$(HANDOFF_DIR)/ags_shard.lef: $(HANDOFF_SUMS_ags_shard) flow/common/write_views.tcl
+# The session writes the netlist too, which must equal the one that the run holds. The release 1.2
+# abstract must then have the outline and pins of the release 1.1 abstract, written the same way
+# from the base database, because the die places both alike.
+$(HANDOFF_DIR)/ags_shard.lef: $(HANDOFF_SUMS_ags_shard) flow/common/write_views.tcl $(HANDOFF_REFERENCE_LEF) \
+  $(if $(HANDOFF_REFERENCE_LEF),scripts/compare_abstract.py)
 	@mkdir -p $(HANDOFF_WORK)/abstract
 	@$(call pnr_script,flow/common/write_views.tcl,$(HANDOFF_WORK)/abstract/abstract.log,$(call \
 	  shard_layout_env,$(HANDOFF_ODB_ags_shard),,$(abspath $(HANDOFF_WORK)/abstract)) FLOW_DESIGN=ags_shard FLOW_VIEW=abstract)
 	@cmp $(HANDOFF_WORK)/abstract/ags_shard.v $(SHARD_VIEW_DIR)/ags_shard.v || \
 	  { echo "handoff: the netlist of $(SHARD_VIEW_DIR) is not that of its database"; exit 1; }
+	$(if $(HANDOFF_REFERENCE_LEF),@$(PYTHON) scripts/compare_abstract.py --reference $(HANDOFF_REFERENCE_LEF) \
+	  --abstract $(HANDOFF_WORK)/abstract/ags_shard.lef --report $(HANDOFF_WORK)/abstract/compare.txt)
 	@cp $(HANDOFF_WORK)/abstract/ags_shard.lef $@
 	@$(call handoff_made,$@,$(SHARD_VIEW_DIR))
 	@echo "handoff: $@"
+
+# Abstract of the release 1.1 top, the reference of the comparison
+$(HANDOFF_WORK)/reference/ags_shard.lef: $(HANDOFF_WORK)/reference.sources.md5 $(HANDOFF_SUMS_ags_tile) \
+  flow/common/write_views.tcl
+	@mkdir -p $(@D)
+	@$(call pnr_script,flow/common/write_views.tcl,$(@D)/abstract.log,$(call \
+	  shard_layout_env,$(HANDOFF_ODB_reference),,$(abspath $(@D))) FLOW_DESIGN=ags_shard FLOW_VIEW=abstract)
+	@echo "handoff: release 1.1 abstract $@ from $(HANDOFF_BASE_DIR)"
 
 # Timing models of the top, one corner in each session
 # As for the tile, the constraints lose set_driving_cell, which the model would count into every
@@ -203,3 +231,17 @@ handoff-test:
 	  --handoff tests/cases/handoff_ports_bad; then echo "handoff-test: tests/cases/handoff_ports_bad passed the comparison"; exit 1; fi
 	@echo "handoff-test: tests/cases/handoff_ports_bad fails the comparison, as it must"
 	@echo "handoff-test: passed"
+
+# Abstract comparison on small cases: a changed abstract with the same outline and pins passes, one
+# with other pins or size fails for each difference, and an abstract cut short cannot be read
+HANDOFF_ABSTRACT_CASES := tests/cases/handoff_abstract
+handoff_compare = $(PYTHON) scripts/compare_abstract.py --reference $(HANDOFF_ABSTRACT_CASES)/reference.lef
+
+handoff-abstract-test:
+	@$(handoff_compare) --abstract $(HANDOFF_ABSTRACT_CASES)/changed_good.lef
+	@$(handoff_compare) --abstract $(HANDOFF_ABSTRACT_CASES)/changed_bad.lef --expect-fail size,missing,extra,direction,use,shape
+	@for case in changed_cut absent; do \
+	  if $(handoff_compare) --abstract $(HANDOFF_ABSTRACT_CASES)/$$case.lef; then \
+	    echo "handoff-abstract-test: $$case.lef passed the comparison"; exit 1; fi; \
+	  echo "handoff-abstract-test: $$case.lef cannot be compared, as it must"; done
+	@echo "handoff-abstract-test: passed"
