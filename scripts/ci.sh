@@ -29,6 +29,7 @@ step() {
 
 # Pin the thread counts, so that runs repeat exactly
 cores=${CI_CORES:-12}
+flow_cores=${CI_FLOW_CORES:-8}
 
 # Reference model and its committed cases
 step model_test make model-test
@@ -37,15 +38,21 @@ step model_test make model-test
 step bench_ags_shard signoff run signoff/ags_shard.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/bench_ags_shard
 step bench_ags_tile signoff run signoff/ags_tile.toml --only lock,design,bench,coverage -j "$cores" --out build/ci/bench_ags_tile
 
+# Release 1.2: the patched copy of the RTL and testbench, the testbench on it and its four-state start
+step eco_src make eco-src
+step bench_ags_shard_eco signoff run signoff/ags_shard_eco.toml --only lock,design,bench -j "$cores" --out build/signoff/ci_eco_bench
+step eco_reset_xcheck make eco-reset-xcheck
+
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
-step tile_flow make tile-ci RUN=ci NUM_CORES=8
+step tile_flow make tile-ci RUN=ci NUM_CORES="$flow_cores"
 
 # Scan shift through the tile's stitched chain, and the check's own test on defective copies
 step scan_shift_tile make scan-shift-tile TILE_RUN=ci SCAN_TILE_STAGE=gp
 step scan_shift_test make scan-shift-test TILE_RUN=ci SCAN_TILE_STAGE=gp
+step scan_compare_test make scan-compare-test TILE_RUN=ci SCAN_TILE_STAGE=gp
 
 # Top synthesized with the tile as a hardened block, then its early sign-off on that netlist
-step shard_synth make shard-synth RUN=ci NUM_CORES=8
+step shard_synth make shard-synth RUN=ci NUM_CORES="$flow_cores"
 step shard_early signoff run signoff/ags_shard.toml -D run=ci --early build/flow_shard/ci/synth/ags_shard.v -j "$cores" --out build/ci/early_ags_shard
 
 # The top's floorplan check must reject its bad layout
@@ -58,8 +65,9 @@ step layout_checks_ci make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci
 # Flat timing and clock checks across the hierarchy, on a small case and its bad copies
 step flat_test make flat-test
 
-# Hand-off constraint checks on a small case and its bad copies
+# Hand-off constraint checks and the abstract comparison on small cases and their bad copies
 step handoff_test make handoff-test
+step handoff_abstract_test make handoff-abstract-test
 
 # Clock-gating report on a small case, and its failure on an unreadable activity line
 step clock_gating_test make clock-gating-test
