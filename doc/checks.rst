@@ -4,8 +4,8 @@ Checks beyond sign-off
 The sign-off command judges each level on its own and times the top through the tile's timing
 view. The project's own checks below cover what it leaves out: timing and clock arrival across
 the hierarchy, the layout targets of the specification that it does not measure, the scan chains
-and a four-state start. ``make signoff`` runs them all after both sign-off runs, and CI runs each
-check's test on its bad inputs. Every check exits non-zero on a miss, and also on a missing file,
+and a four-state start. ``make signoff`` runs them all on the tile and the release 1.2 top after
+the sign-off runs (section Release 1.2 top), and CI runs each check's test on its bad inputs. Every check exits non-zero on a miss, and also on a missing file,
 an unparsed line or a failed tool run.
 
 =========================== ======================================= =========================================
@@ -27,8 +27,8 @@ Four-state start            no control output unknown after reset   ``make reset
 =========================== ======================================= =========================================
 
 Each command takes ``TILE_RUN`` and ``SHARD_RUN``, the flow runs whose files it reads. The tests
-on bad inputs are ``make flat-test``, ``make layout-checks-test``, ``make scan-shift-test`` and
-``make reset-xcheck-selftest``.
+on bad inputs are ``make flat-test``, ``make layout-checks-test``, ``make scan-shift-test``,
+``make scan-compare-test`` and ``make reset-xcheck-selftest``.
 
 Flat timing and clock arrival
 -----------------------------
@@ -73,10 +73,64 @@ start. A marked pseudo-random pattern goes into each chain, and each output must
 exactly the chain's length, with no unknown bit once the chain is flushed. The simulation has no
 delays, so shift timing is left to the sign-off's shift mode.
 
+Release 1.2 top
+---------------
+
+Release 1.2 changes the routed release 1.1 top by an ECO that adds the ``LOST_COUNT`` register. The
+ECO starts from the release 1.1 top of run ``RUN`` in ``build/flow_shard/RUN`` and writes its own
+top, with the same files, to ``build/eco/RUN``. Its RTL is the patched copy in ``build/eco/src/rtl``
+(``make eco-src``), never ``rtl/``. The tile is the same in both releases. Once the ECO's layout and
+views are built (``make eco-final eco-views RUN=main``), you run every check of the top on it with::
+
+    make -k eco-checks RUN=main TILE_RUN=main
+
+=========================== ============================= ==================================================
+Check                       Command                       Reads
+=========================== ============================= ==================================================
+Flat timing, clock          ``make eco-flat``             the ECO's final netlist and SPEF, and the release
+                                                          1.1 top's for its clock figures
+Layout targets              ``make eco-layout-checks``    the ECO's final DEF and netlist, and the tile
+Scan shift                  ``make eco-scan-shift``       the ECO's final netlist
+Scan chains against 1.1     ``make eco-scan-compare``     the final netlists of both releases
+Four-state start            ``make eco-reset-xcheck``     ``designs/ags_shard_eco.json``, the patched RTL
+                                                          and the patched testbench
+=========================== ============================= ==================================================
+
+Release 1.2 holds the flat setup slack at SS and the hold slack at FF, in both modes, to at least
+5 ps in place of 0. Its clock must also stay where release 1.1 put it. ``make eco-flat`` first
+measures the clock arrival of the release 1.1 top of the same run (into
+``build/flat_eco/RUN/release_1.1``), then times the ECO's top and fails where the skew over every
+sink at SS or FF, or the latest core or AXI clock sink at SS, moved by more than 2 ps from those
+figures. Only the figures of the release 1.1 run are used, and a run that leaves none fails the
+comparison.
+
+The counter's 16 flops are stitched into one of the top's two chains, so two chain lengths differ
+from release 1.1's. The scan shift check takes every length from the netlist it simulates and needs
+no change. ``make eco-scan-compare`` traces both releases' chains and fails unless the tile chains
+are exactly as before, the top's own chains hold exactly 16 scan flops more, and no storage cell is
+added outside the scan (the eight flops of the reset synchronizers stay off it in both releases).
+
+The four-state start reads the file list of the release 1.2 design description and fails if any of
+its files lies outside the patched copy, so that no file of ``rtl/`` is read in place of a patched
+one.
+
+Each target passes variables to the check that it runs, which you can also give yourself, for
+example ``make flat FLAT_SHARD_DIR=build/eco/main FLAT_DIR=build/flat_eco/main FLAT_MARGIN=5``,
+``make layout-checks LAYOUT_SHARD=build/eco/main/ags_shard SHARD_STAGE=final``, ``make
+scan-shift-shard SCAN_SHARD_NETLIST=build/eco/main/ags_shard.final.v`` or ``make reset-xcheck
+XCHECK_DESIGN=designs/ags_shard_eco.json XCHECK_RTL=build/eco/src/rtl``. ``ECO_CHECK_DIR`` and
+``ECO_BASE_DIR`` name the two tops' folders. With ``ECO_CHECK_DIR`` set to a release 1.1 top, every
+check but the scan comparison runs as on that top, and the comparison fails because no flop is
+added.
+
+The tests of the new parts are in ``make flat-test`` (a margin above the small case's hold slack,
+and a reference whose skew is 3 ps lower or missing) and ``make scan-compare-test`` (the tile against
+itself with 16 flops expected, and a copy with a cut chain).
+
 Results
 -------
 
-Figures of the release run (``make release`` on a clean checkout of commit 1ea15f3, run ``main``),
+Figures of the release 1.1 run (``make release`` on a clean checkout of commit 1ea15f3, run ``main``),
 recorded in ``runs/release-1.1.rst``:
 
 =========================== ===================================================================

@@ -228,11 +228,23 @@ views once they exist.
 Rebuilding the views
 --------------------
 
-``make signoff`` builds both levels from a clean checkout to GDS and their views in run ``main``,
-signs off the tile and then the top, and runs the project's own checks (about two hours on 8
-threads). ``make handoff`` then gathers every view of that run into ``build/handoff/main`` and
-builds nothing in the run folders, so a view that a run lacks stops it. For another run name, give
-``SIGNOFF_RUN=name`` to the first and ``RUN=name TILE_RUN=name SHARD_RUN=name`` to the second.
+``make signoff`` builds the tile, the release 1.1 top and the release 1.2 top from a clean checkout
+to GDS and their views in run ``main``. Release 1.2 is an ECO on the routed release 1.1 top that
+adds the ``LOST_COUNT`` register, so its layout is in ``build/eco/main`` beside the release 1.1 top
+in ``build/flow_shard/main``. The target signs off the tile and then the release 1.2 top, and runs
+the project's own checks on them. ``make handoff`` then gathers every view of that run into
+``build/handoff/main`` and builds nothing in the run folders, so a view that a run lacks stops it.
+For another run name, give ``SIGNOFF_RUN=name`` to the first and ``RUN=name TILE_RUN=name
+SHARD_RUN=name`` to the second.
+
+The top's views are those of release 1.2, copied from the ECO's run folder or written from its
+database (``build/eco/main/results/asap7/ags_shard/base/6_final.odb``). The tile's views are
+unchanged. Before the top's abstract is handed off it is compared with the release 1.1 abstract,
+written the same way from the release 1.1 database of the same run. The macro, its class and size,
+and every pin with its direction, use and shapes must be equal, so the release 1.2 shard takes the
+place of the release 1.1 shard on the die without a change of the die's floorplan or routing. The
+comparison's lines are kept in ``work/abstract/compare.txt`` of the hand-off folder. To hand off the
+release 1.1 top instead, give ``HANDOFF_TOP=base``.
 
 ======================================================= =====================================================
 File                                                    Contents
@@ -246,7 +258,8 @@ File                                                    Contents
 ``ags_shard.func.sdc``, ``ags_shard.shift.sdc``         Constraints of each mode, port delays as numbers
 ``ags_tile.*``                                          The same views of the tile (LEF, GDS, netlist,
                                                         Liberty and SPEF at three corners, SDC of each mode)
-``manifest.csv``                                        Size, MD5 sum, run folder and commit of every file
+``manifest.csv``                                        Size, MD5 sum, run folder and commit of every file,
+                                                        ``build/eco/main`` for the top's
 ======================================================= =====================================================
 
 ``make handoff`` reads each hand-off SDC back alone on its netlist and Liberty, and fails where
