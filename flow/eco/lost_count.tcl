@@ -76,7 +76,7 @@ proc add_cell {name master location connections} {
 }
 
 proc gate {name master location inputs} {
-  set net [new_net $name]
+  set net [new_net ${name}_out]
   add_cell $name $master $location [concat $inputs [list Y $net]]
   return $net
 }
@@ -87,7 +87,7 @@ proc patch_d {flop master inputs_of_old} {
   set old [$d getNet]
   set location [pin_location $flop D]
   set name "eco_[regsub -all {[^A-Za-z0-9]+} [lindex [split $flop {$}] 0] _]d"
-  set net [new_net $name]
+  set net [new_net ${name}_out]
   $d disconnect
   set connections [concat [string map [list OLD $old] $inputs_of_old] [list Y $net]]
   add_cell $name $master $location $connections
@@ -97,10 +97,11 @@ proc patch_d {flop master inputs_of_old} {
 
 # Sources of the new logic
 # Each register's QN is the complement of its RTL value. The reset synchronizers' QN is high
-# while the reset is asserted.
+# while the reset is asserted, and test mode holds the synchronized resets inactive.
 set event_n [pin_net {u_core_events.events_seen[3]$_DFF_P_} QN]
-set core_reset [pin_net {u_core_reset_sync.second$_DFF_PN0_} QN]
-set axi_reset [pin_net {u_axi_reset_sync.second$_DFF_PN0_} QN]
+set core_reset_sync [pin_net {u_core_reset_sync.second$_DFF_PN0_} QN]
+set axi_reset_sync [pin_net {u_axi_reset_sync.second$_DFF_PN0_} QN]
+set test_mode [port_net test_mode]
 set arready_n [pin_net {u_axi_regs.axi_arready$_SDFF_PP0_} QN]
 set awready_n [pin_net {u_axi_regs.axi_awready$_SDFF_PP0_} QN]
 set wready_n [pin_net {u_axi_regs.axi_wready$_SDFF_PP0_} QN]
@@ -245,12 +246,16 @@ for {set bit 1} {$bit < 16} {incr bit} {
 }
 
 # Next count, cleared by the core reset
-set reset [gate eco_lost_reset BUFx2_ASAP7_75t_R $counter_place [list A $core_reset]]
+set test_off [gate eco_test_off INVx1_ASAP7_75t_R $counter_place [list A $test_mode]]
+set reset [gate eco_lost_reset AND2x2_ASAP7_75t_R $counter_place [list A $core_reset_sync B $test_off]]
 for {set bit 0} {$bit < 16} {incr bit} {
   set same [gate "eco_lost_same_$bit" XNOR2x1_ASAP7_75t_R $counter_place [list A $count_n($bit) B $carry_n($bit)]]
   set next [gate "eco_lost_next_$bit" NOR2x1_ASAP7_75t_R $counter_place [list A $reset B $same]]
   [$flop($bit) findITerm D] connect $next
 }
+
+# AXI reset as the registers see it
+set axi_reset [gate eco_axi_reset AND2x2_ASAP7_75t_R $read_place [list A $axi_reset_sync B $test_off]]
 
 # Read decode: a read taken out of reset, at word 10 (LOST_COUNT) or word 0 (ID)
 set ready_out_of_reset [gate eco_read_ready NOR2x1_ASAP7_75t_R $read_place [list A $arready_n B $axi_reset]]
@@ -366,11 +371,10 @@ repair_timing -setup -setup_margin 7 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 
 # Take in the repair's cells
+# Every cell that is not held is new, and repair may have removed some of the first ones.
+set ::new_insts {}
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![dict exists $new_names [$inst getName]]} {
-    lappend ::new_insts $inst
-    dict set new_names [$inst getName] 1
-  }
+  if {![$inst isDoNotTouch]} { lappend ::new_insts $inst }
 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
