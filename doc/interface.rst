@@ -286,7 +286,7 @@ cycle return the old value to the read; the write takes effect after that cycle.
 ====== =============== ====== ============ ============================================================
 Offset Name            Access Reset        Fields
 ====== =============== ====== ============ ============================================================
-0x000  ID              RO     0x41475301   Block identity and version
+0x000  ID              RO     0x41475302   Block identity and version (0x41475301 before release 1.2)
 0x004  CTRL            WO     0            Bit 0 START: writing 1 starts a pass. Reads as zero.
 0x008  STATUS          RO     0            Bit 0 BUSY. Bit 1 LOAD_READY. Bit 2 RING_IN_UP
                                            (``ring_in_tx_up`` seen high). Bit 3 RING_OUT_UP
@@ -302,12 +302,19 @@ Offset Name            Access Reset        Fields
 0x020  CUT_COUNT       RO     0            Bits 15:0: messages dropped by the header-inside-payload
                                            rule, saturating
 0x024  BLOCKS_DONE     RO     0            Bits 15:0: blocks computed in the current or last pass
+0x028  LOST_COUNT      RO     0            Bits 15:0: STATS that this shard declared lost, saturating.
+                                           From release 1.2.
 ====== =============== ====== ============ ============================================================
 
 ``OWN_ID``, ``SCALE`` and ``BLOCK_COUNT`` are latched by the core at ``CTRL.START``. Writing them
-during a pass changes nothing until the next start. ``LOAD_COUNT``, ``CUT_COUNT``, ``BLOCKS_DONE``
-and ``STATUS`` are copies of core state and are not cleared by an AXI reset alone; they follow the
-core within two core cycles.
+during a pass changes nothing until the next start. ``LOAD_COUNT``, ``CUT_COUNT``, ``BLOCKS_DONE``,
+``LOST_COUNT`` and ``STATUS`` are copies of core state and are not cleared by an AXI reset alone;
+they follow the core within two core cycles.
+
+``LOST_COUNT`` steps once for each event that sets ``ERROR.STATS_LOST``, that is, for each STATS
+that this shard sends with ``lost`` set by its own declaration (see Lost STATS). A STATS that
+arrives with ``lost`` already set counts nothing here. A core reset clears the count. Release 1.1
+and earlier answer ``SLVERR`` at 0x028. Software tells the two register maps apart by ``ID``.
 
 Crossing rules. A core event that the AXI domain records (an error bit, a counter step) is held in
 the core until the next ``axi_clk`` edge, so a one-cycle event is never lost. A ``CTRL.START`` write

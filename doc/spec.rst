@@ -336,6 +336,33 @@ register tree that the clock port reaches through buffers alone, never behind a 
 that it is clocked with the registers around it. The flat timing check measures every sink of
 the hierarchy against these limits.
 
+Lost STATS count
+----------------
+
+From release 1.2 the shard counts in ``LOST_COUNT`` the STATS that it declares lost (interface
+description, sections Lost STATS and Registers). The counted event is the ring transmitter's
+``lost_event``: a STATS header sent with ``lost`` set by this shard's own declaration, the pulse
+that also sets ``ERROR.STATS_LOST``. A STATS that arrives with ``lost`` set and leaves merged with
+it is not this shard's declaration and is not counted.
+
+The pulse is registered where the core events converge (``ags_core_events``), and the count steps on
+the next core edge, the same edge on which the event's pending bit is set. An AXI read that finds
+``ERROR.STATS_LOST`` set therefore also finds the count that includes it. Two events cannot fall in one
+core cycle. Each is the header flit of a STATS message, the transmitter sends one flit a cycle, and
+a STATS message is a header and eight payload flits, so two events are at least nine cycles apart.
+The count therefore steps by one at most. At 65,535 it stops and stays until a core reset, which
+clears it. An AXI reset leaves it as it is.
+
+The AXI registers read the count directly, as they read ``CUT_COUNT``. It changes only on core
+edges, and every AXI edge is a core edge, so the path is a timed single-cycle path between the two
+clocks (section Clocks and resets) and a read returns the count of that edge. No step is lost across
+the crossing.
+
+The change was made on the routed release 1.1 top as an ECO. It adds the 16 counter flops, their
+incrementer and saturation, the decode of word 10 for reads and writes, and the new ``ID`` value,
+in 174 cells (release 1.2 sign-off run). The frozen release 1.1 RTL is not changed. The patch that
+the ECO implements is kept beside it and applied to a copy (README, Release 1.2).
+
 Floorplan
 ---------
 

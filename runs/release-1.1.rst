@@ -27,11 +27,6 @@ antenna, rebuilt and faults have nothing to judge: the configuration freezes not
 no antenna rules, no view is committed and the project lists no fault of its own. The tile's
 levels check has no block below it, and its macros check no macro.
 
-For comparison of run times: a repeat of release 1.0's ``make release`` on a fresh clone of
-commit 086656c, with an empty build folder and home folder and the same 8 threads of 15 cores,
-gave the same verdicts and figures as ``runs/release-1.0.rst`` in 154 minutes, against the 106
-recorded there. That repeat was not made in this work and is quoted as given.
-
 Layouts and record
 ------------------
 
