@@ -53,7 +53,13 @@ ECO_INPUTS := flow/eco/lost_count.tcl flow/ags_shard/port_hold.tcl $(SHARD_SDC) 
 
 eco_flow = $(subst WORK_HOME=$(SHARD_WORK),WORK_HOME=$(ECO_WORK),$(subst -o $(SHARD_RESULTS)/1_2_yosys.v -o $(SHARD_RESULTS)/1_2_yosys.sdc,,$(shard_flow)))
 
-.PHONY: eco-layout eco-final eco-views eco-image-final eco-signoff
+.PHONY: eco eco-layout eco-final eco-views eco-image-final eco-signoff
+
+# The whole ECO from committed files: the tile and the release 1.1 top, the patched RTL's synthesis
+# and the ECO's layout, final report, GDS and views
+eco:
+	$(MAKE) tile-views tile-final shard-views shard-final RUN=$(RUN) TILE_RUN=$(TILE_RUN)
+	$(MAKE) eco-synth eco-layout eco-final eco-views eco-image-final RUN=$(RUN) TILE_RUN=$(TILE_RUN)
 
 $(ECO_DIR)/sums/eco.sum: flow-always
 	@$(call stage_sum,$@,$(ECO_INPUTS),$(ECO_WORK)/results $(ECO_WORK)/logs $(ECO_DIR)/ags_shard.*)
