@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
 # Abstract comparison of two releases
 import argparse
-import re
 import sys
 from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
 REASONS = ("macro", "size", "class", "missing", "extra", "direction", "use", "shape")
 
-# Statements read for their content, and those that a pin or macro may hold without bearing on the
-# comparison. Anything else is a line that the script does not understand, which fails the run.
+# Statements that the header, the macro or a pin may hold without bearing on the comparison. Any
+# statement that the script does not read or skip fails the run.
 HEADER_SKIPPED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID"}
 MACRO_SKIPPED = {"FOREIGN", "ORIGIN", "SYMMETRY", "SITE", "PROPERTY", "EEQ", "SOURCE"}
 PIN_SKIPPED = {"SHAPE", "MUSTJOIN", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "PROPERTY"}
@@ -69,8 +68,8 @@ def read_abstract(path):
     for words, line in statements(path):
         where = f"{path}:{line}"
         head = words[0]
-        if block == "skip":
-            if words == ["END"] or head == "END" and len(words) == 2 and words[1] == "UNITS":
+        if block == "units":
+            if words == ["END", "UNITS"]:
                 block = None
             continue
         if head == "END" and len(words) == 1:
@@ -98,7 +97,7 @@ def read_abstract(path):
                 raise Unreadable(f"{where}: unexpected '{' '.join(words)}' in a PORT")
             continue
         if head == "UNITS":
-            block = "skip"
+            block = "units"
         elif head == "MACRO" and macro is None:
             macro = {"name": words[1], "class": None, "size": None, "pins": {}}
             macros[words[1]] = macro
