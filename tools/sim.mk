@@ -12,3 +12,6 @@ SCAN_SHIFT_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --seed 1 --thread
 
 # Unit benches of single modules: four states, one seed
 UNIT_SIM = $(SIM_EXE) sim --timescale 1ns/1ps --seed 1
+
+# The shard's testbench outside sign-off: two states from zero, one seed
+BENCH_SIM = $(SIM_EXE) sim --timescale 1ns/1ps --seed 1 --x-initial 0
