@@ -166,7 +166,7 @@
      reg_read(REG_ERROR, value);
      if ((value & must) != must || (value & ~may & 32'h7F) != 0)
        fail($sformatf("%s: ERROR reads %h, expected the bits %h and no others than %h", what, value, must, may));
-@@ -516,6 +661,95 @@
+@@ -516,6 +661,111 @@
        fail($sformatf("%s: ERROR reads %h with bits above 6", what, value));
      reg_write(REG_ERROR, value);
      reg_expect(REG_ERROR, 32'h0, '1, " (ERROR after clearing)");
@@ -210,6 +210,15 @@
 +  int lost_reader_reads = 0;
 +  int lost_reader_changes = 0;
 +
++  task automatic start_lost_reader();
++    lost_reader_on = 1'b1;
++    lost_reader_reads = 0;
++    lost_reader_changes = 0;
++    fork
++      lost_count_reader();
++    join_none
++  endtask
++
 +  task automatic lost_count_reader();
 +    logic [31:0] value;
 +    logic [31:0] last;
@@ -241,20 +250,27 @@
 +      fail($sformatf("%s: LOST_COUNT never stepped while it was read in the traffic", what));
 +  endtask
 +
-+  // A forwarded BLOCK whose STATS this shard declares lost in a short upstream reset
-+  task automatic lost_in_partner_reset(shard_case item, int src, string what);
-+    ring_message block = item.messages[0].copy();
-+    ring_message lost = new();
-+    block.flits[0] = header_flit(TYPE_BLOCK, src, 0, 1);
-+    upstream.push(block);
++  // Forwarded BLOCKs whose STATS this shard declares lost in one short upstream reset, all in the
++  // same cycle when both slots wait
++  task automatic lost_in_partner_reset(shard_case item, int src, int blocks, string what);
++    ring_message block;
++    ring_message lost;
++    for (int b = 0; b < blocks; b++) begin
++      block = item.messages[0].copy();
++      block.flits[0] = header_flit(TYPE_BLOCK, src + b, 0, 1);
++      upstream.push(block);
++    end
 +    while (!upstream.idle())
 +      step();
 +    step(5);
-+    lost.flits.push_back(header_flit(TYPE_STATS, src, 0, 1, 1));
-+    for (int k = 0; k < STATS_FLITS; k++)
-+      lost.flits.push_back(payload_flit({32'h0, 32'hFF80_0000, 32'h0, 32'hFF80_0000}));
-+    expect_stats(lost);
-+    lost_due[lost.key()] = 1'b1;
++    for (int b = 0; b < blocks; b++) begin
++      lost = new();
++      lost.flits.push_back(header_flit(TYPE_STATS, src + b, 0, 1, 1));
++      for (int k = 0; k < STATS_FLITS; k++)
++        lost.flits.push_back(payload_flit({32'h0, 32'hFF80_0000, 32'h0, 32'hFF80_0000}));
++      expect_stats(lost);
++      lost_due[lost.key()] = 1'b1;
++    end
 +    upstream.reset_for(2);
 +    wait_link_drained(what, 3000);
 +    check_error(32'h1 << ERROR_STATS_LOST, 32'h1 << ERROR_STATS_LOST, what);
@@ -262,7 +278,7 @@
    endtask
  
    task automatic finish_pass(shard_case item, string what, int blocks = -1, int limit = 0);
-@@ -528,6 +762,7 @@
+@@ -528,6 +778,7 @@
      reg_expect(REG_BLOCKS_DONE, blocks < 0 ? pass_expected_blocks : blocks, 32'hFFFF, " (BLOCKS_DONE)");
      reg_expect(REG_CUT_COUNT, pass_expected_cuts, 32'hFFFF, " (CUT_COUNT)");
      check_error(item.must_error | pass_extra_must, item.may_error | pass_extra_may | pass_extra_must, what);
@@ -270,7 +286,7 @@
      note($sformatf("%s: pass finished, %0d merged and %0d forwarded messages checked", what, merged_received, forwarded_received));
    endtask
  
-@@ -670,7 +905,7 @@
+@@ -670,7 +921,7 @@
      logic [1:0] read_response;
      bit write_aborted;
      bit read_aborted;
@@ -279,7 +295,7 @@
  
      note("register checks");
      reg_expect(REG_ID, ID_VALUE, '1, " (ID)");
-@@ -682,6 +917,7 @@
+@@ -682,6 +933,7 @@
      reg_expect(REG_ERROR, 0, '1, " (ERROR reset)");
      reg_expect(REG_CUT_COUNT, 0, '1, " (CUT_COUNT reset)");
      reg_expect(REG_BLOCKS_DONE, 0, '1, " (BLOCKS_DONE reset)");
@@ -287,7 +303,7 @@
  
      // unlisted addresses
      foreach (unlisted[i]) begin
-@@ -695,6 +931,8 @@
+@@ -695,6 +947,8 @@
      reg_expect(REG_ID, ID_VALUE, '1, " (ID after a write)");
      reg_write(REG_LOAD_COUNT, 32'h3FF);
      reg_expect(REG_LOAD_COUNT, 0, '1, " (LOAD_COUNT after a write)");
@@ -296,20 +312,27 @@
      reg_write(REG_STATUS, 32'h1F);
      reg_expect(REG_STATUS, 32'h0E, 32'h1F, " (STATUS after a write)");
  
-@@ -1279,6 +1517,12 @@
+@@ -1034,7 +1288,9 @@
+     for (int i = 6; i < copies.size(); i++)
+       upstream.push(copies[i]);
+     expect_lost(item, item.computed_keys[0]);
++    start_lost_reader();
+     finish_pass(item, "third header");
++    stop_lost_reader("third header");
+     if (!copies[1].forwarded)
+       fail("STATS 0, arriving after its lost copy had left, was not forwarded unchanged");
+   endtask
+@@ -1279,6 +1535,9 @@
      // the cut block counts, so the pass ends with BLOCK 0 alone
      wait_pass_end("pass ended by a cut BLOCK", 6000);
  
 +    // LOST_COUNT read in the background while the lost STATS below leave
-+    lost_reader_on = 1'b1;
-+    fork
-+      lost_count_reader();
-+    join_none
++    start_lost_reader();
 +
      // STATS of the forwarded BLOCK 1 lost in a partner reset, then sent after the lost one has left
      upstream.push(blocks[1]);
      while (!upstream.idle())
-@@ -1307,6 +1551,7 @@
+@@ -1307,6 +1566,7 @@
      upstream.push(blocks[4]);
      upstream.push(stats[blocks[4].key()]);
      finish_pass(item, "pass with upstream resets", item.block_count);
@@ -317,7 +340,7 @@
      if (!stats[blocks[1].key()].forwarded)
        fail("the STATS that came after its lost copy was not forwarded unchanged");
  
-@@ -1342,6 +1587,7 @@
+@@ -1342,6 +1602,7 @@
      for (int k = 0; k < STATS_FLITS; k++)
        lost.flits.push_back(payload_flit({32'h0, 32'hFF80_0000, 32'h0, 32'hFF80_0000}));
      expect_stats(lost);
@@ -325,7 +348,7 @@
      upstream.reset_for(2);
      cut_block = other.messages[0].copy();
      cut_block.flits[0] = header_flit(TYPE_BLOCK, 249, 1, 2);
-@@ -1372,7 +1618,12 @@
+@@ -1372,7 +1633,12 @@
  
      // reset with an idle link: both links must come back with every credit
      note("core reset with an idle link");
@@ -338,16 +361,16 @@
      wait_link_up("after a core reset on an idle link");
      send_forwarded(stats_message(90, 0, 1));
      send_forwarded(stats_message(90, 1, 2));
-@@ -1554,6 +1805,8 @@
+@@ -1554,6 +1820,8 @@
      bit read_aborted;
      longint release_edges;
      startup(40, 40);
-+    lost_in_partner_reset(item, 248, "STATS lost before the AXI resets");
++    lost_in_partner_reset(item, 246, 2, "two STATS lost in one partner reset");
 +    check_lost_count("before the AXI resets", 1'b1);
      configure(item);
      load_rows(item.local_beats);
      start_pass(item);
-@@ -1604,6 +1857,7 @@
+@@ -1604,6 +1872,7 @@
      reg_read(REG_BLOCKS_DONE, value);
      if (value[15:0] < 1)
        fail("BLOCKS_DONE cleared by the AXI reset");
@@ -355,15 +378,15 @@
  
      // the pass ends with the settings that it latched
      finish_pass(item, "pass across an AXI reset");
-@@ -1619,6 +1873,7 @@
+@@ -1619,6 +1888,7 @@
            upstream.push(stray);
          end
        join
-+      lost_count_after_release("an AXI reset", 1, 5);
++      lost_count_after_release("an AXI reset", 2, 5);
        wait_link_drained("stray flit during the AXI reset", 200);
        check_error('0, '0, "event during the AXI reset");
      end
-@@ -1800,6 +2055,7 @@
+@@ -1800,6 +2070,7 @@
        forget_shard_state();
      join
      upstream.flush();
@@ -371,7 +394,7 @@
      check_error('0, 32'h1 << ERROR_CORE_RESET, "both resets in a pass");
      reg_expect(REG_OWN_ID, 0, '1, " (OWN_ID after both resets)");
      wait_link_up("after both resets");
-@@ -1902,6 +2158,8 @@
+@@ -1902,6 +2173,8 @@
      if (passthrough.checked == 0)
        fail("the pass-through bus was never checked");
      note($sformatf("pass-through: %0d cycles checked", passthrough.checked));
