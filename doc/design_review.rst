@@ -170,6 +170,70 @@ rows.
        is forwarded, and the ring controller keeps the first STATS of each block.
      - Ring model traces 4 and 6
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``LOST_COUNT`` by an ECO on the routed release 1.1 top. The counter sits in the core
+event hold and counts the transmitter's pulse for each STATS header sent with the shard's own lost
+declaration. Its hazards are listed here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Two events in one cycle. A fall of ``ring_in_tx_up`` while both slots wait declares both
+       STATS lost in the same core cycle. A counter that stepped by one on the declarations would
+       count one where ``ERROR.STATS_LOST`` stands for two.
+     - medium
+     - The count steps on the transmitter's pulse, not on the declarations. A STATS header takes a
+       whole flit cycle and a STATS has nine flits, so at most one pulse falls in a core cycle, and
+       the two STATS leave, and count, one after the other.
+     - Run ``axi_reset`` (two STATS lost in one partner reset, ``LOST_COUNT`` 2);
+       ``make eco-counter`` (the event in consecutive cycles, each counted)
+   * - E2
+     - Crossing to the AXI domain. A count kept in the AXI domain would miss a one-cycle event
+       between two AXI edges, as in R6. A count read across the crossing without timing could
+       return a value between two counts.
+     - medium
+     - The count stays in the core domain and steps on the core edge after the registered event,
+       with the pending bit of ``ERROR.STATS_LOST``. An AXI read takes the count of its own edge over
+       the timed single-cycle paths between the two synchronous clocks, as it takes ``CUT_COUNT``.
+     - Every read of ``LOST_COUNT`` judged against the bench's count, with background reads while
+       lost STATS leave in runs ``forward`` (phase 0) and ``link_reset`` (phase 1); the ECO's
+       sign-off (setup of the new paths)
+   * - E3
+     - A reset of one domain alone. A count cleared by an AXI reset loses the record of lost STATS
+       that software reads after recovering the AXI side. One that a core reset keeps counts STATS
+       of a ring state that no longer exists.
+     - medium
+     - The count is reset only by the core's synchronized reset, as ``CUT_COUNT``. An AXI reset
+       clears only the AXI registers.
+     - Runs ``link_reset`` (a count of 6 cleared by a core reset and read in the first AXI cycle
+       after it), ``axi_reset`` (a count of 2 kept through two AXI resets and read in the first AXI
+       cycle after the second), ``reset_lengths`` (both resets); ``make eco-counter``;
+       ``make eco-bench-mutants`` (a count that a core reset keeps, or that an AXI reset clears)
+   * - E4
+     - Scan of the new flops. The 16 count flops are added after the release 1.1 top was stitched.
+       Left as plain flops they are outside every chain and untested; stitched, they change the
+       length of a top chain.
+     - medium
+     - The ECO places scan flops and stitches them into one of the top's chains. The scan shift
+       check takes every chain length from the netlist that it simulates.
+     - The ECO's sign-off; ``make scan-shift-shard`` on the ECO's top (``make eco-scan-shift``)
+   * - E5
+     - Hold on the new paths. The new flops hang on existing leaves of the core clock tree. The
+       read of the count ends at an AXI register clocked through the divider's gate, later than
+       the core leaf that launches it, so a short read path can miss hold at FF.
+     - high
+     - The ECO repairs the new paths only, and they are timed with the rest at both corners.
+     - The ECO's sign-off (hold at FF in both modes)
+
 Lesser observations
 -------------------
 
