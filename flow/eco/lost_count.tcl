@@ -211,10 +211,11 @@ set scan_in [[$scan_next findITerm SI] getNet]
 puts "eco: counter scanned in ahead of [$scan_next getName]"
 
 # LOST_COUNT counter flops
-# Each flop keeps the RTL register's name, so that equivalence pairs them without a search.
+# Each flop keeps the RTL register's name, so that equivalence pairs them without a search. The
+# brackets are escaped, as in the names of the flops that the flow placed.
 for {set bit 0} {$bit < 16} {incr bit} {
   set count_n($bit) [new_net "eco_lost_count_n_$bit"]
-  set flop($bit) [add_cell "u_core_events.count\[$bit\]\$_DFFE_PP_" SDFHx1_ASAP7_75t_R $counter_place \
+  set flop($bit) [add_cell "u_core_events.count\\\[$bit\\\]\$_DFFE_PP_" SDFHx1_ASAP7_75t_R $counter_place \
     [list CLK [lindex $clock_nets [expr {$bit / 8}]] QN $count_n($bit) SE $scan_enable]]
 }
 
