@@ -415,3 +415,177 @@ To run one test by hand, build with Verilator (``--binary --timing``) from the f
 and the platform's model of ``ICGx1_ASAP7_75t_R``, then start the program from the project's root
 with a run's plusargs and ``+period_ns=0.889``. ``+verbose=1`` prints each message and reset
 step, ``+cases=DIR`` reads the cases from another folder, and ``+watchdog=N`` sets the watchdog.
+
+Release 1.2 testbench patch
+---------------------------
+
+Release 1.2 adds ``LOST_COUNT`` at 0x028 and changes ``ID`` to 0x41475302. The release 1.1 bench in
+``tb/`` and the cases in ``tests/cases`` stay exactly as they were signed off. The bench's changes
+for release 1.2 are the patch ``eco/tb.patch``, which ``make eco-src`` applies to a copy in
+``build/eco/src/tb``, next to the patched RTL. The ECO's sign-off configuration
+(``signoff/ags_shard_eco.toml``) builds the bench from that copy and runs the same twelve runs. The
+unpatched bench fails on the release 1.2 RTL, at every check of ``ID`` and at 0x028, which it still
+reads as an unlisted address.
+
+Model of the count
+~~~~~~~~~~~~~~~~~~
+
+The patched bench counts the STATS that the shard itself declares lost. It watches the ring output
+and counts each STATS header that leaves with ``lost`` set, unless that header left as an upstream
+shard sent it: a STATS forwarded without a slot, or one that its slot took whole from upstream with
+``lost`` already set. The last STATS with the same ``src``, ``half`` and ``seq`` that the upstream
+partner sent decides between the two. A header counts as soon as it leaves, even when the
+downstream partner's reset then drops the rest of the message. A core reset clears the model and an
+AXI reset does not.
+
+Every read of ``LOST_COUNT`` on the AXI port is judged against the model, whichever task made it.
+It must answer ``OKAY`` with bits 31:16 zero. A read taken on an ``axi_clk`` edge must count every
+header that left four or more core edges before that edge and none that left on the edge before it
+or later. The RTL counts a header from the third edge, so the bench allows one cycle either way.
+In the first three cycles of a core reset, 0 is accepted as well.
+
+Every read of ``ERROR`` is judged in the same way: ``STATS_LOST`` must be set exactly when a counted
+header has left since the last write that cleared the bit or the last AXI reset. A read is not
+judged when a header left within 6 cycles before it, or from 6 cycles before that clear to 2 after
+it. Each STATS that the bench expects lost by the shard's own declaration (``expect_lost`` and the
+STATS made lost by a short partner reset) must have been counted by the end of its pass.
+
+Checks by run
+~~~~~~~~~~~~~
+
+=================== ==========================================================================================
+Run                 What the patch checks
+=================== ==========================================================================================
+every run           ``LOST_COUNT`` is read after each check of ``ERROR``, so at the end of every pass. It must
+                    stay 0 in ``workload``, ``late_stats``, ``core_reset``, the phase runs, ``reset_lengths``
+                    and the first pass of ``basic``.
+phase_even,         Reset value 0. A write of all ones to 0x028 answers ``OKAY`` and changes nothing. 0x02C,
+phase_odd           0x030, 0x100 and 0xFFC answer ``SLVERR``. ``ID`` reads 0x41475302.
+basic               One lost STATS (the claimed block's STATS, cut in its slot, whose header leaves before the
+                    downstream partner's reset drops it).
+stat_stall, reload  One lost STATS (block 1 of case ``special``). The STATS of block 0, which arrives with
+                    ``lost`` set, does not count.
+forward             Two lost STATS (block 3 of case ``forward``, and STATS 0 declared lost by the third
+                    header). ``LOST_COUNT`` is read every 8 cycles while the third header's pass runs and
+                    must step while it is read. STATS 2, which arrives with ``lost`` set, does not count.
+link_reset          Six lost STATS. ``LOST_COUNT`` is read every 8 cycles through the pass with upstream
+                    resets and must step while it is read. Writes of all ones and of zero to 0x028 leave the
+                    count of 6. The core reset on an idle link clears it, and a read offered in the first
+                    AXI cycle after that reset returns 0.
+axi_reset           Two forwarded BLOCKs first, whose STATS one partner reset of 2 cycles declares lost in
+                    the same cycle, so ``LOST_COUNT`` must read 2. The count survives the AXI reset in
+                    mid-pass and the second AXI reset, and a read offered in the first AXI cycle after the
+                    second one returns 2.
+reset_lengths       A read offered in the first AXI cycle after both resets at their minimum lengths returns 0.
+=================== ==========================================================================================
+
+Changed lines
+~~~~~~~~~~~~~
+
+The patch changes two lines of the release 1.1 bench. Every other line of it is added, so each
+check of the release 1.1 bench still runs as it was written.
+
+======================== ===== ===================================== ==========================================
+File                     Line  Release 1.1                           Release 1.2 and reason
+======================== ===== ===================================== ==========================================
+``tb/ags_tb_pkg.sv``     26    ``ID_VALUE = 32'h4147_5301``          ``32'h4147_5302``, the release 1.2 ``ID``.
+                                                                     Every check of ``ID`` (register checks,
+                                                                     background AXI traffic, ``reset_lengths``)
+                                                                     reads this constant.
+``tb/ags_shard_tb.sv``   673   ``unlisted[4] = '{12'h028, 12'h02C,   ``'{12'h02C, 12'h030, 12'h100, 12'hFFC}``.
+                               12'h100, 12'hFFC}``                   0x028 is ``LOST_COUNT`` now and answers
+                                                                     ``OKAY``. 0x030 keeps four unlisted
+                                                                     addresses, and 0x02C stays the first above
+                                                                     the map.
+======================== ===== ===================================== ==========================================
+
+The added reads can move the checks behind them by a few cycles. Where that matters they come after
+the existing check. In ``reload`` the rows of the next pass, with a nonfinite value, are loaded soon
+after the first pass's check of ``ERROR``, so the read of ``LOST_COUNT`` comes after ``ERROR`` has
+been cleared and read back. Placed before the clear, it let ``ERROR.NONFINITE_LOCAL`` rise before
+the clear, and the run failed.
+
+Saturation
+~~~~~~~~~~
+
+A run of 65,535 lost STATS would take over 500,000 core cycles, far beyond the bench's budget, so
+the saturation is tested on the counter alone. ``tests/unit/tb_core_events_count.sv`` places the
+patched ``ags_core_events`` from ``build/eco/src/rtl`` and checks the count in every cycle against its
+own model (the event is registered once and the count steps on the next edge, with the event's
+pending bit). It holds core resets with the event high, sends single pulses, pulses in consecutive
+cycles and 3,000 cycles of random events on every input, then holds the event high for 65,735
+cycles, so that the count reaches 65,535 and stays there. Random events at the top follow, then a
+core reset, with the event high at the release, and a reset of one cycle.
+
+::
+
+    make eco-counter        # the bench on the patched module
+    make eco-counter-test   # the bench must fail on two defective copies
+
+``make eco-counter-test`` copies the module into ``build/eco_counter`` without the saturation, and
+without the count's reset, and passes only when the bench fails on both. Both fail, because the
+first copy wraps to 0 after 65,535 and the second leaves the count unknown from the start.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws its mutants over the whole RTL, so few of them fall in the new logic. ``make
+eco-bench-mutants`` adds twelve changes of its own to copies of the patched RTL in
+``build/eco_counter/bench_mutants`` and runs every run of the patched bench on each, in the simulator
+of ``tools/``, two-state from zeros. The unchanged copy must pass every run, and each change must
+fail at least one.
+
+============================================== ======================================================
+Change                                         Runs that fail
+============================================== ======================================================
+Count steps by two                             basic, stat_stall, forward, link_reset, axi_reset, reload
+Core reset keeps the count                     link_reset
+Count steps in every cycle                     every run
+Count steps on the unexpected-header event     basic, stat_stall, forward, link_reset, axi_reset,
+                                               phase_even, phase_odd, reload
+Count steps on the cut-message event           the same eight
+AXI reset clears the count                     axi_reset
+``LOST_COUNT`` decoded at 0x02C                every run
+Write of 0x028 answers ``SLVERR``              link_reset, phase_even, phase_odd
+Write of 0x02C answers ``OKAY``                phase_even, phase_odd
+Bit 16 of ``LOST_COUNT`` reads 1               every run
+``LOST_COUNT`` reads ``CUT_COUNT``             basic, stat_stall, forward, link_reset, axi_reset,
+                                               phase_even, phase_odd, reload
+``ID`` of release 1.1                          core_reset, phase_even, phase_odd, reset_lengths
+============================================== ======================================================
+
+A saturation at 65,534 in place of 65,535 survives every run, because no run comes near it. ``make
+eco-bench-mutants-test`` adds that change and passes only when it is reported as the one survivor,
+which it is. The counter bench above catches it.
+
+Results
+~~~~~~~
+
+These runs were made on the patch of commit 057aff5, after ``make eco-src``. The two sign-off runs
+were::
+
+    signoff run signoff/ags_shard_eco.toml --only lock,design,bench --out build/signoff/eco_bench_tb -j 4
+    signoff run signoff/ags_shard_eco.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/eco_mutants_tb -j 4
+
+================================ =====================================================================
+Run                              Result
+================================ =====================================================================
+``eco_bench_tb``                 ``SIGNOFF PARTIAL``. Lock, design and bench pass (bench 15 of 15 items),
+                                 ``bench_block_cycles`` 2,048.
+``eco_mutants_tb``               ``SIGNOFF PARTIAL``. Lock, design, bench, coverage and mutants pass.
+                                 Lines 99.72% (1,445 of 1,449), branches 99.50% (599 of 602), mutants
+                                 28 of 30 over all modules and 16 of 20 in control logic. The RTL runs
+                                 took 12.8 s together.
+``make eco-counter``             Pass.
+``make eco-counter-test``        Pass. The two copies fail with 1,965 and 69,839 errors.
+``make eco-bench-mutants``       Pass, 12 of 12 caught.
+``make eco-bench-mutants-test``  Pass, with the saturation at 65,534 as the one survivor.
+================================ =====================================================================
+
+The draw of the mutant run holds two mutants of the new logic, the count's saturation compare stuck
+at 0 and bit 0 of the count inverted, and both are caught (run ``stat_stall``). Its six survivors
+are all in release 1.1 logic and are the kinds listed above under Mutants and coverage. The branches
+left uncovered are three of the four listed there, because one of the receiver's two drops of a cut
+STATS is now reached. Gate-level runs of the patched bench belong to the ECO's whole sign-off and
+were not run here.
