@@ -42,6 +42,8 @@ step bench_ags_tile signoff run signoff/ags_tile.toml --only lock,design,bench,c
 step eco_src make eco-src
 step bench_ags_shard_eco signoff run signoff/ags_shard_eco.toml --only lock,design,bench -j "$cores" --out build/signoff/ci_eco_bench
 step eco_reset_xcheck make eco-reset-xcheck
+step eco_counter make eco-counter
+step eco_counter_test make eco-counter-test
 
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
 step tile_flow make tile-ci RUN=ci NUM_CORES="$flow_cores"
