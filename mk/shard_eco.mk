@@ -53,7 +53,7 @@ ECO_INPUTS := flow/eco/lost_count.tcl flow/ags_shard/port_hold.tcl $(SHARD_SDC) 
 
 eco_flow = $(subst WORK_HOME=$(SHARD_WORK),WORK_HOME=$(ECO_WORK),$(subst -o $(SHARD_RESULTS)/1_2_yosys.v -o $(SHARD_RESULTS)/1_2_yosys.sdc,,$(shard_flow)))
 
-.PHONY: eco eco-layout eco-final eco-views eco-image-final eco-signoff
+.PHONY: eco eco-layout eco-final eco-views eco-image-final eco-image-region eco-signoff
 
 # The whole ECO from committed files: the tile and the release 1.1 top, the patched RTL's synthesis
 # and the ECO's layout, final report, GDS and views
@@ -125,3 +125,12 @@ $(ECO_FINAL).png: $(ECO_FINAL).def flow/ags_shard/save_image.tcl
 eco-signoff: $(ECO_FINAL).def $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/ags_shard_eco.toml -D run=$(RUN) -D tile_run=$(TILE_RUN) $(signoff_flags) \
 	  --out build/signoff/ags_shard_eco_full -j $(NUM_CORES)
+
+# Picture of the ECO's region, with the new cells highlighted
+eco-image-region: $(ECO_DIR)/eco_region.png
+
+$(ECO_DIR)/eco_region.png: $(ECO_FINAL).def flow/eco/save_image.tcl
+	@$(call shard_layout_env,,,$@) FLOW_DEF=$< QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	  flow/eco/save_image.tcl > $(ECO_DIR)/image_region.log 2>&1 || { tail -20 $(ECO_DIR)/image_region.log; exit 1; }
+	@convert $@ -colors 64 $@
+	@echo "picture: $@"
