@@ -130,6 +130,25 @@ itself with 16 flops expected, and a copy with a cut chain).
 Results
 -------
 
+Figures of the release 1.2 run (``make release`` on a clean checkout of commit a296b1c, run
+``main``), recorded in ``runs/release-1.2.rst``:
+
+=========================== ===================================================================
+Check                       Result
+=========================== ===================================================================
+Flat timing                 setup +24.0 ps at SS, hold +8.1 ps at FF (functional); shift mode
+                            +217.3 and +8.1 ps
+Clock across the hierarchy  skew 32.5 ps at SS and 30.9 ps at FF, as release 1.1; insertion
+                            398.8 ps, 386.0 ps through the divider (release 1.1: 385.9 ps)
+SLVT share                  top 6.44%, whole shard 7.78%
+Pass-through latency        10 flops on every one of the 264 bits
+Scan shift                  the top's chains of 5,204 (16 flops more) and 5,187; every chain
+                            passes, and the comparison with release 1.1 finds the 16 new flops
+Four-state start            no control output unknown after the resets, on the patched RTL
+=========================== ===================================================================
+
+The tile is release 1.1's, so its utilization, channels and hold-buffer share are as below.
+
 Figures of the release 1.1 run (``make release`` on a clean checkout of commit 1ea15f3, run ``main``),
 recorded in ``runs/release-1.1.rst``:
 

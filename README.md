@@ -12,37 +12,68 @@ copies of one logic-only tile, `ags_tile`, under the top level `ags_shard`, whic
 ![Shard floorplan: tiles, channels, SRAMs and the strip's units](doc/shard-floorplan.png)
 
 The picture is drawn from the final DEF of the release 1.1 layout by `make shard-picture-doc`
-(`scripts/shard_picture.py`), without wires; the routed layout is in `runs/release-1.1.png`.
+(`scripts/shard_picture.py`), without wires. Release 1.2 keeps that floorplan. Its routed layout is
+in `runs/release-1.2.png`.
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 of the design at commit 1ea15f3, the commit that renewed the sign-off record
-of both levels. One `make release` on a clean checkout of that commit, with an empty build folder
-and home folder, on 8 threads of the machine's 15 cores, built both levels to GDS, gave SIGNOFF
-PASS with the release bars for `ags_tile` and for `ags_shard`, with every goal and the record
-judged, passed every check of the project's own, and built the hand-off views in 96 minutes
-(`runs/release-1.1.rst`). `signoff/pending` is empty. Later commits change only documents, run
-records and the top's sign-off record, which a record run on the same layout renewed.
+This is release 1.2 of the design at commit a296b1c. It adds the register `LOST_COUNT` at
+0x028, which counts the STATS that the shard declares lost (saturating at 65,535, cleared by a core
+reset only), and raises `ID` to 0x41475302 (interface description, Registers; specification, Lost
+STATS count). One `make release` on a clean checkout of that commit, with an empty build folder and
+home folder, on 8 threads of the machine's 15 cores, built every level to GDS, the ECO included,
+gave SIGNOFF PASS with the release bars for `ags_tile` and for the release 1.2 top
+(`ags_shard-eco`), with goals, record and the frozen table judged, passed every check of the
+project's own, and built the hand-off views in 105 minutes (`runs/release-1.2.rst`). Later
+commits change only documents and run records.
+`signoff/pending` is empty.
 
-Release 1.1 changes no function. It gates the clocks of the tile's statistics merge and score
-multiplier, which hold their values on most cycles (`runs/tile-clock-gating.rst`), gives the tile
-new chain-port budgets (timing constraints, section Tile port budgets), repairs the tile only
-where it fails (`runs/tile-cells.rst`), and opens at least 5 ps of margin at every level. The RTL
-changed once since release 1.0, at commit 21c440b, for the clock gating; a later change to `rtl/`
-needs a reason from a report, a review or a failing test, named in its commit message.
+Release 1.1 was signed off, so the change was made as an ECO on its routed top. `rtl/`, `tb/`, the
+cases in `tests/cases`, the constraints and the flow scripts of release 1.1 are unchanged, and make
+rebuilds the release 1.1 tile and top from them. The RTL and testbench changes are the patches
+`eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy in `build/eco/src`.
+`flow/eco/lost_count.tcl` adds the 16 counter flops on existing leaves of the core clock, stitches
+them into the top's first chain, decodes word 10 and the ID beside the AXI registers, repairs only
+the new paths and reroutes only the nets that it touched. The ECO top is signed off by
+`signoff/ags_shard_eco.toml`, which holds the same locked limits and a `[frozen]` table against the
+release 1.1 top. The tile, its views and its sign-off are release 1.1's. The release 1.1 top's own
+sign-off stays available as `make shard-signoff`.
 
-| Release | Design commit | Run record | Tile power | Shard power |
-| --- | --- | --- | --- | --- |
-| 1.1 | 1ea15f3 | `runs/release-1.1.rst` | 10.11 mW | 165.3 mW |
-| 1.0 | 4dd5e9f | `runs/release-1.0.rst` | 14.56 mW | 204.4 mW |
+| Release | Design commit | Run record | Change | Tile power | Shard power |
+| --- | --- | --- | --- | --- | --- |
+| 1.2 | a296b1c | `runs/release-1.2.rst` | `LOST_COUNT`, ID 0x41475302, by ECO | 10.11 mW | 165.3 mW |
+| 1.1 | 1ea15f3 | `runs/release-1.1.rst` | clock gating, port budgets, repair | 10.11 mW | 165.3 mW |
+| 1.0 | 4dd5e9f | `runs/release-1.0.rst` | first release | 14.56 mW | 204.4 mW |
 
-Either release rebuilds from its commit: check it out and run `make release`.
+Each release rebuilds from its commit: check it out and run `make release`.
 
-## Targets and results
+### ECO targets and results
 
-Every figure below comes from the release run on commit 1ea15f3 (`runs/release-1.1.rst`), named
-release in the run column, with release 1.0's figure beside it. `tile-cells` is
-`runs/tile-cells.rst` and `gating` is `runs/tile-clock-gating.rst`. Timing of the top rests on the
+Every figure comes from the release 1.2 run on commit a296b1c (`runs/release-1.2.rst`), beside
+release 1.1's from its release run.
+
+| Target | Bound | Release 1.2 | Release 1.1 |
+| --- | --- | --- | --- |
+| Sign-off of the ECO top | SIGNOFF PASS with `--release` | PASS, 31 passed | (top: PASS, 30 passed) |
+| Frozen: cells added, removed, resized, moved | no release 1.1 cell moved or removed | 174, 0, 0, 0; 241 nets rerouted | - |
+| Pins and outline | unchanged | equal LEF abstracts (675.984 x 225.416 um, 1,125 pins) | - |
+| Top setup at SS, hold at FF | +5 ps or more | +47.4 ps, +6.7 ps | +47.4 ps, +6.7 ps |
+| Flat setup at SS, hold at FF | +5 ps or more in both modes | +24.0 ps (shift +217.3), +8.1 ps both | +24.0 (+219.3), +8.1 ps |
+| Skew across the hierarchy, SS and FF | within 2 ps of release 1.1 | 32.5, 30.9 ps | 32.5, 30.9 ps |
+| Latest sink, core_clk and axi_clk | within 2 ps of release 1.1 | 398.8, 386.0 ps | 398.8, 385.9 ps |
+| Scan shift | every chain, new flops included | 10 chains; the top's 5,204 and 5,187 flops | 5,188 and 5,187 |
+| Shard power, workload at TT | within 0.5 mW of release 1.1 | 165.32 mW (estimate) | 165.29 mW |
+| Top SLVT share | at most 6.5% | 6.44% | 6.47% |
+| Top cell area | none | 7,277.0 um2 | 7,256.6 um2 |
+| Top coverage, lines and branches | 90% | 99.72%, 99.50% | 99.72%, 99.33% |
+| Top mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; 12 of 12 hand-made in the new logic | 28/30, 15/20 |
+
+## Targets and results of release 1.1
+
+The tile and the layout of the top below the ECO are release 1.1's. Every figure below comes from
+the release run on commit 1ea15f3 (`runs/release-1.1.rst`), named release in the run column, with
+release 1.0's figure beside it. Release 1.2 changes only the top's figures in the table above.
+`tile-cells` is `runs/tile-cells.rst` and `gating` is `runs/tile-clock-gating.rst`. Timing of the top rests on the
 SRAM's typical-only view (derated by 10% either way, and its inputs repaired for 7 ps more hold),
 so its SRAM paths and its power are estimates.
 
@@ -100,25 +131,21 @@ holds its port timing to the project's constraints.
 ## What is open
 
 - Nothing fails, and `signoff/pending` is empty.
-- The top's SLVT share is 6.5% of its cells, against 5.5% in release 1.0, the one figure of this
-  release that is worse than release 1.0's. The whole shard's share fell from 12.5% to 7.8%, and
-  the limit is 32%. The top has 2,894 SLVT cells against 2,500, 264 more of them in the STATS
-  merge, whose pipeline the clock gating now gates as in the tile, and 92 more in the ring
-  receiver. Two attempts were made. Setup repair on failing paths only, as in the tile, gave
-  2,674 SLVT cells but left +4.1 ps of setup in the flow's final report, under the 5 ps margin.
-  Barring SLVT cells from the top's repair gave 495 SLVT cells (about 1.1%) with +28.0 ps of
-  setup in the flow and flat timing, skew and insertion no worse than release 1.1's, but that
-  run came after the release run had started, has no sign-off of its own, and is not in this
-  release. It is the change for the next one.
+- The top's SLVT share is 6.44% of its cells, against 5.5% in release 1.0. The ECO added no SLVT
+  cell, and the share is release 1.1's, which rose from release 1.0 with 264 more SLVT cells in the
+  STATS merge, whose pipeline the clock gating now gates, and 92 more in the ring receiver. The
+  whole shard's share is 7.8% against a limit of 32%. Barring SLVT cells from the top's repair gave
+  495 SLVT cells (about 1.1%) with +28.0 ps of setup in the flow, but that needs a new layout of the
+  top, which the ECO is meant to avoid. It is the change for the next full layout.
 - The SRAM has a typical view only, derated by 10% either way, so the top's SRAM paths, its power
   and its static drop are estimates. The top's repair gives the SRAM inputs 7 ps more hold to
   cover that view (timing constraints, section Margins).
-- The top's record in `runs/signoff.csv` was first written on the layout before the port-buffer
-  ECO of commit 06beb0e, and the release run judged the top's record against it. A record run on
-  the closing layout renewed it afterwards (commit 4b9da77), with three figures moving by under
-  0.01% (`runs/release-1.1.rst`).
-- Mutant survivors that no test at the ports can see are listed in `doc/verification.rst`, one of
-  them new in the clock gating of the merge.
+- No top-level run has a lost STATS during an AXI reset. By the RTL, `LOST_COUNT` counts it while
+  `ERROR` does not record it, and the testbench does not test that case.
+- The event that `LOST_COUNT` counts reaches the counter over about 70 um from the event register,
+  with 231 ps of slew at SS against 320 ps. The ECO repaired timing only, and the net has
+  +66 ps of setup.
+- Mutant survivors that no test at the ports can see are listed in `doc/verification.rst`.
 - The top's static drop is fed where the die's straps above M9 are assumed to land, every 50 um
   (specification, Floorplan); the die's real grid must match or better that.
 - The hand-off SDC's output delays are pessimistic by the reconvergence credit that a number
@@ -131,15 +158,20 @@ holds its port timing to the project's constraints.
 `make ci` is the test command. It runs the reference model's tests; the testbench, coverage and
 mutants through the sign-off command at both levels; the tile's flow through global placement with
 its constraint, supply, floorplan and equivalence checks and a scan shift; the top's synthesis;
-the early sign-off of both levels; and the tests of the project's own checks on bad inputs.
-`.ci/run` installs the Python packages and calls it.
+the early sign-off of both levels; the release 1.2 patches, the testbench on the patched RTL
+through the sign-off command, its four-state start and the counter's bench; and the tests of the
+project's own checks on bad inputs. `.ci/run` installs the Python packages and calls it.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the checks above, about 15 minutes on 12 threads |
-| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off of each against `runs/signoff.csv`, and the checks below (under two hours on 8 threads); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
+| `make ci` | the checks above, about 20 minutes on 12 threads |
+| `make signoff` | the tile, the release 1.1 top and the ECO from a clean checkout to GDS and views, the sign-off of the tile and of the ECO top against `runs/signoff.csv`, and the checks below on the ECO top (about two hours on 8 threads); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
 | `make release` | `make signoff` with the release bars, then `make handoff` |
-| `make handoff` | every hand-off view of both levels, with SDC that stand alone and a manifest, in `build/handoff/RUN` |
+| `make handoff` | every hand-off view of the tile and of the release 1.2 top, with SDC that stand alone and a manifest, in `build/handoff/RUN`, and the comparison of the top's abstract with release 1.1's (`HANDOFF_TOP=base` hands off the release 1.1 top) |
+| `make eco` | the tile, the release 1.1 top, the patched RTL's synthesis and the ECO, with its final report, GDS and views, in `build/eco/RUN` |
+| `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-signoff` | the patched copy of RTL and testbench, its synthesis, the ECO alone, the ECO top's sign-off |
+| `make -k eco-checks` | flat timing, layout checks, scan shift and scan comparison, four-state start on the ECO top |
+| `make eco-counter`, `make eco-bench-mutants` | the counter's bench to saturation; hand-made mutants of the new logic through every bench run |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its views, its sign-off |
 | `make shard-final`, `make shard-views`, `make shard-signoff` | the top to GDS, its netlist and SPEF, its sign-off |
 | `make shard-cell-kinds`, `make tile-cell-kinds` | each level's cells by kind at each stage of a run |
@@ -160,8 +192,9 @@ Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check ta
 
 ## Tools
 
-- The sign-off command `signoff` judges every level (`signoff/ags_shard.toml`,
-  `signoff/ags_tile.toml`); only SIGNOFF PASS is signed off. Misses stand in `signoff/pending`.
+- The sign-off command `signoff` judges every level (`signoff/ags_shard_eco.toml` for the release
+  1.2 top, `signoff/ags_shard.toml` for the release 1.1 top, `signoff/ags_tile.toml`); only SIGNOFF
+  PASS is signed off. Misses stand in `signoff/pending`.
 - The implementation tools for synthesis, place and route, simulation and equivalence are named,
   with their versions and the steps they run, in `tools/README.rst`.
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys and KLayout (with its
@@ -180,4 +213,5 @@ Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check ta
 | `doc/models.rst` | the Murphi models, what they check and leave out |
 | `doc/verification.rst` | the testbench runs and what each covers |
 | `doc/checks.rst` | the project's checks beyond sign-off: flat timing, layout targets, scan shift |
+| `eco/` | the release 1.2 patches of the RTL and the testbench, which make applies to a copy |
 | `runs/` | one record for each run that decided something, and the table of runs |
