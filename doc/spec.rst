@@ -359,9 +359,9 @@ clocks (section Clocks and resets) and a read returns the count of that edge. No
 the crossing.
 
 The change was made on the routed release 1.1 top as an ECO. It adds the 16 counter flops, their
-incrementer and saturation, the decode of word 10 for reads and writes, and the new ``ID`` value,
-in 174 cells (frozen figures of the release 1.2 run). The frozen release 1.1 RTL is not changed. The patch that
-the ECO implements is kept beside it and applied to a copy (README, Release 1.2).
+incrementer and saturation, the decode of word 10 for reads and writes, and the new ``ID`` value, in
+174 cells (frozen figures of the release 1.2 run). The frozen release 1.1 RTL is not changed. The
+patch that the ECO implements is kept beside it and applied to a copy (README, Release 1.2).
 
 Floorplan
 ---------
