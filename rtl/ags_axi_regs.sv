@@ -33,6 +33,7 @@ module ags_axi_regs (
   input  logic [9:0]  core_load_count,
   input  logic [15:0] core_cut_count,
   input  logic [15:0] core_blocks_done,
+  input  logic [15:0] core_lost_count,
   input  logic [5:0]  core_events,
 
   output logic [7:0]  own_id,
@@ -41,7 +42,7 @@ module ags_axi_regs (
   output logic        start_strobe
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h41475301;
+  localparam logic [31:0] BLOCK_ID = 32'h41475302;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -56,6 +57,7 @@ module ags_axi_regs (
   localparam logic [9:0] ERROR_WORD = 10'd7;
   localparam logic [9:0] CUT_COUNT_WORD = 10'd8;
   localparam logic [9:0] BLOCKS_DONE_WORD = 10'd9;
+  localparam logic [9:0] LOST_COUNT_WORD = 10'd10;
 
   // Error bits
   localparam int START_REJECTED = 0;
@@ -168,7 +170,7 @@ module ags_axi_regs (
   logic write_block_count;
   logic write_error;
 
-  assign write_mapped = write_word <= BLOCKS_DONE_WORD;
+  assign write_mapped = write_word <= LOST_COUNT_WORD;
   assign write_ctrl = write_fire && write_word == CTRL_WORD;
   assign write_own_id = write_fire && write_word == OWN_ID_WORD;
   assign write_scale = write_fire && write_word == SCALE_WORD;
@@ -288,6 +290,7 @@ module ags_axi_regs (
       ERROR_WORD: read_value = {25'd0, error_bits};
       CUT_COUNT_WORD: read_value = {16'd0, core_cut_count};
       BLOCKS_DONE_WORD: read_value = {16'd0, core_blocks_done};
+      LOST_COUNT_WORD: read_value = {16'd0, core_lost_count};
       default: read_mapped = 1'b0;
     endcase
   end

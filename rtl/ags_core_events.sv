@@ -1,12 +1,14 @@
 // Core events held for the AXI domain
 module ags_core_events #(
-  parameter int EVENTS = 6
+  parameter int EVENTS = 6,
+  parameter int COUNTED = 3
 ) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              axi_edge_next,
   input  logic [EVENTS-1:0] events,
-  output logic [EVENTS-1:0] pending
+  output logic [EVENTS-1:0] pending,
+  output logic [15:0]       count
 );
 
   // Register the pulses where they converge
@@ -28,6 +30,16 @@ module ags_core_events #(
       pending <= events_seen;
     end else begin
       pending <= pending | events_seen;
+    end
+  end
+
+  // Count one kind of event, saturating at all ones. The count steps on the cycle after the event,
+  // as pending does, so an AXI read that sees the event's error bit also sees the count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 16'd0;
+    end else if (events_seen[COUNTED] && count != 16'hFFFF) begin
+      count <= count + 16'd1;
     end
   end
 

@@ -167,6 +167,7 @@ module ags_shard
   logic [9:0]  load_count;
   logic [15:0] cut_count;
   logic [15:0] blocks_done;
+  logic [15:0] lost_count;
   logic        tx_up_seen;
   logic        rx_up_seen;
 
@@ -198,6 +199,7 @@ module ags_shard
     .core_load_count     (load_count),
     .core_cut_count      (cut_count),
     .core_blocks_done    (blocks_done),
+    .core_lost_count     (lost_count),
     .core_events         (events_pending),
     .own_id              (own_id_setting),
     .scale               (scale_setting),
@@ -209,15 +211,18 @@ module ags_shard
   assign start = start_strobe && !axi_edge_next;
 
   // The load path and the event hold leave reset with the synchronizer, so the load port can take a
-  // beat in the first cycles after the release
+  // beat in the first cycles after the release. Event 3 (a STATS that this shard declares lost, sent
+  // by the ring transmitter) is also counted for LOST_COUNT.
   ags_core_events #(
-    .EVENTS (6)
+    .EVENTS  (6),
+    .COUNTED (3)
   ) u_core_events (
     .clk           (clk),
     .rst_n         (core_rst_sync_n),
     .axi_edge_next (axi_edge_next),
     .events        (core_events),
-    .pending       (events_pending)
+    .pending       (events_pending),
+    .count         (lost_count)
   );
 
   // Ring receiver at the west edge
