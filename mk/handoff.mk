@@ -1,8 +1,8 @@
 # Hand-off views
 # Use: make handoff RUN=name TILE_RUN=name SHARD_RUN=name. Every view of both levels goes to
 # build/handoff/RUN, copied or written from the routed databases of the tile's run TILE_RUN and the
-# top's run SHARD_RUN. The top is that of release 1.2, the ECO's database in build/eco/SHARD_RUN,
-# whose abstract must keep the outline and pins of the release 1.1 top in build/flow_shard/SHARD_RUN.
+# top's run SHARD_RUN. The top is that of release 1.2, the ECO's database in build/eco/SHARD_RUN.
+# Each level's abstract must keep the outline and pins of release 1.2 in signoff/pins.
 # HANDOFF_TOP=base hands off the release 1.1 top itself. Nothing in the run folders is built again,
 # so a missing file stops the target: build the runs first (make signoff, or the levels' -views
 # and -final targets and the eco- targets).
@@ -12,10 +12,8 @@ HANDOFF_TOP ?= eco
 HANDOFF_BASE_DIR ?= build/flow_shard/$(SHARD_RUN)
 ifeq ($(HANDOFF_TOP),eco)
 SHARD_VIEW_DIR ?= build/eco/$(SHARD_RUN)
-HANDOFF_REFERENCE_LEF = $(HANDOFF_WORK)/reference/ags_shard.lef
 else ifeq ($(HANDOFF_TOP),base)
 SHARD_VIEW_DIR ?= $(HANDOFF_BASE_DIR)
-HANDOFF_REFERENCE_LEF =
 else
 $(error HANDOFF_TOP is eco or base)
 endif
@@ -42,8 +40,6 @@ HANDOFF_SOURCES_ags_tile = $(addprefix $(TILE_VIEW_DIR)/,$(HANDOFF_TILE_VIEWS)) 
   $(TILE_VIEW_DIR)/results/asap7/ags_tile/base/6_final.gds
 HANDOFF_SOURCES_ags_shard = $(addprefix $(SHARD_VIEW_DIR)/,$(HANDOFF_SHARD_VIEWS)) $(HANDOFF_ODB_ags_shard) \
   $(SHARD_VIEW_DIR)/results/asap7/ags_shard/base/6_final.gds
-HANDOFF_ODB_reference = $(HANDOFF_BASE_DIR)/results/asap7/ags_shard/base/6_final.odb
-HANDOFF_SOURCES_reference = $(HANDOFF_ODB_reference)
 
 # Sums of each level's sources
 # The top's views also read the tile's, so they follow both sums.
@@ -64,7 +60,7 @@ handoff_commit = $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" |
 handoff_made = mkdir -p $(HANDOFF_WORK)/made && for file in $(1); do \
   echo "$(2),$(handoff_commit)" > $(HANDOFF_WORK)/made/$$(basename $$file); done
 
-.PHONY: handoff handoff-test handoff-abstract-test
+.PHONY: handoff handoff-test handoff-pins-test
 
 handoff: $(HANDOFF_DIR)/manifest.csv
 	@column -s, -t $<
@@ -93,29 +89,30 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SHARD_VIEWS) ags_shard.gds) &: $(HANDOFF_S
 	@echo "handoff: top views of $(SHARD_VIEW_DIR)"
 
 # Abstract of the top
-# The session writes the netlist too, which must equal the one that the run holds. The release 1.2
-# abstract must then have the outline and pins of the release 1.1 abstract, written the same way
-# from the base database, because the die places both alike.
-$(HANDOFF_DIR)/ags_shard.lef: $(HANDOFF_SUMS_ags_shard) flow/common/write_views.tcl $(HANDOFF_REFERENCE_LEF) \
-  $(if $(HANDOFF_REFERENCE_LEF),scripts/compare_abstract.py)
+# The session writes the netlist too, which must equal the one that the run holds.
+$(HANDOFF_DIR)/ags_shard.lef: $(HANDOFF_SUMS_ags_shard) flow/common/write_views.tcl
 	@mkdir -p $(HANDOFF_WORK)/abstract
 	@$(call pnr_script,flow/common/write_views.tcl,$(HANDOFF_WORK)/abstract/abstract.log,$(call \
 	  shard_layout_env,$(HANDOFF_ODB_ags_shard),,$(abspath $(HANDOFF_WORK)/abstract)) FLOW_DESIGN=ags_shard FLOW_VIEW=abstract)
 	@cmp $(HANDOFF_WORK)/abstract/ags_shard.v $(SHARD_VIEW_DIR)/ags_shard.v || \
 	  { echo "handoff: the netlist of $(SHARD_VIEW_DIR) is not that of its database"; exit 1; }
-	$(if $(HANDOFF_REFERENCE_LEF),@$(PYTHON) scripts/compare_abstract.py --reference $(HANDOFF_REFERENCE_LEF) \
-	  --abstract $(HANDOFF_WORK)/abstract/ags_shard.lef --report $(HANDOFF_WORK)/abstract/compare.txt)
 	@cp $(HANDOFF_WORK)/abstract/ags_shard.lef $@
 	@$(call handoff_made,$@,$(SHARD_VIEW_DIR))
 	@echo "handoff: $@"
 
-# Abstract of the release 1.1 top, the reference of the comparison
-$(HANDOFF_WORK)/reference/ags_shard.lef: $(HANDOFF_WORK)/reference.sources.md5 $(HANDOFF_SUMS_ags_tile) \
-  flow/common/write_views.tcl
+# Pins and outline of both abstracts against release 1.2
+# The die places every release alike, so the abstracts handed off must equal the pin tables. The
+# manifest waits for both comparisons, and a failed one leaves no result, so it runs again.
+HANDOFF_PIN_TABLES ?= signoff/pins
+HANDOFF_PIN_CHECKS = $(HANDOFF_WORK)/pins/ags_tile.compare $(HANDOFF_WORK)/pins/ags_shard.compare
+
+$(HANDOFF_PIN_CHECKS): $(HANDOFF_WORK)/pins/%.compare: $(HANDOFF_DIR)/%.lef $(HANDOFF_PIN_TABLES)/%.pins.csv \
+  scripts/pin_table.py
 	@mkdir -p $(@D)
-	@$(call pnr_script,flow/common/write_views.tcl,$(@D)/abstract.log,$(call \
-	  shard_layout_env,$(HANDOFF_ODB_reference),,$(abspath $(@D))) FLOW_DESIGN=ags_shard FLOW_VIEW=abstract)
-	@echo "handoff: release 1.1 abstract $@ from $(HANDOFF_BASE_DIR)"
+	@$(PYTHON) scripts/pin_table.py compare --abstract $< --table $(HANDOFF_PIN_TABLES)/$*.pins.csv --report $@.txt
+	@mv $@.txt $@
+
+$(HANDOFF_DIR)/manifest.csv: $(HANDOFF_PIN_CHECKS)
 
 # Timing models of the top, one corner in each session
 # As for the tile, the constraints lose set_driving_cell, which the model would count into every
@@ -232,16 +229,74 @@ handoff-test:
 	@echo "handoff-test: tests/cases/handoff_ports_bad fails the comparison, as it must"
 	@echo "handoff-test: passed"
 
-# Abstract comparison on small cases: a changed abstract with the same outline and pins passes, one
-# with other pins or size fails for each difference, and an abstract cut short cannot be read
-HANDOFF_ABSTRACT_CASES := tests/cases/handoff_abstract
-handoff_compare = $(PYTHON) scripts/compare_abstract.py --reference $(HANDOFF_ABSTRACT_CASES)/reference.lef
+# Pin comparison on a small abstract and on bad copies of it, each edited from the case, and on the
+# release 1.2 abstracts where that run's folder is present
+PINS_CASE := tests/cases/pin_table/small_tile
+PINS_RELEASE_DIR ?= /var/cache/yucca-ags/release12_build/handoff/main
+PINS_TEST ?= build/handoff/pins-test
+pins_compare = $(PYTHON) scripts/pin_table.py compare --limit 4
+pins_comma := ,
 
-handoff-abstract-test:
-	@$(handoff_compare) --abstract $(HANDOFF_ABSTRACT_CASES)/changed_good.lef
-	@$(handoff_compare) --abstract $(HANDOFF_ABSTRACT_CASES)/changed_bad.lef --expect-fail size,missing,extra,direction,use,shape
-	@for case in changed_cut absent; do \
-	  if $(handoff_compare) --abstract $(HANDOFF_ABSTRACT_CASES)/$$case.lef; then \
-	    echo "handoff-abstract-test: $$case.lef passed the comparison"; exit 1; fi; \
-	  echo "handoff-abstract-test: $$case.lef cannot be compared, as it must"; done
-	@echo "handoff-abstract-test: passed"
+# $(call pins_bad,NAME,REASONS,EDIT): the case edited by the sed script EDIT must differ by REASONS
+pins_bad = sed $(3) $(PINS_CASE).lef > $(PINS_TEST)/$(1).lef && \
+  $(pins_compare) --abstract $(PINS_TEST)/$(1).lef --table $(PINS_CASE).pins.csv --expect $(2) && \
+  echo "handoff-pins-test: $(1) fails for $(2), as it must"
+
+# $(call pins_unreadable,NAME,ABSTRACT,TABLE): the comparison must stop, unable to read its inputs
+pins_unreadable = status=0; $(pins_compare) --abstract $(2) --table $(3) || status=$$?; \
+  test $$status -eq 2 || { echo "handoff-pins-test: $(1) gave exit status $$status, not 2"; exit 1; }; \
+  echo "handoff-pins-test: $(1) cannot be compared, as it must"
+
+handoff-pins-test:
+	@rm -rf $(PINS_TEST) && mkdir -p $(PINS_TEST)
+
+	@echo "handoff-pins-test: the case's table is written again and equal"
+	@$(PYTHON) scripts/pin_table.py write $(PINS_CASE).lef --commit "none (written by hand)" \
+	  --output $(PINS_TEST)/small_tile.pins.csv
+	@diff $(PINS_CASE).pins.csv $(PINS_TEST)/small_tile.pins.csv
+
+	@echo "handoff-pins-test: the case and a copy written another way pass"
+	@$(pins_compare) --abstract $(PINS_CASE).lef --table $(PINS_CASE).pins.csv
+	@sed -e 's/RECT  0 2.016 0.192 2.04 ;/RECT  0.192 2.04 0.000 2.0160 ;/' -e '/^  OBS/a\    LAYER M3 ;\n      RECT  0 0 21.6 10.8 ;' \
+	  $(PINS_CASE).lef > $(PINS_TEST)/rewritten.lef
+	@! cmp -s $(PINS_CASE).lef $(PINS_TEST)/rewritten.lef
+	@$(pins_compare) --abstract $(PINS_TEST)/rewritten.lef --table $(PINS_CASE).pins.csv
+
+	@echo "handoff-pins-test: bad copies of the case"
+	@$(call pins_bad,moved,shape,'s/RECT  0 4.128 0.192 4.152/RECT  0 4.32 0.192 4.344/')
+	@$(call pins_bad,die,die,'s/SIZE 21.6 BY 10.8/SIZE 21.816 BY 10.8/')
+	@$(call pins_bad,dropped,missing,'/PIN data_out\[1\]/$(pins_comma)/END data_out\[1\]/d')
+	@$(call pins_bad,renamed,missing$(pins_comma)added,'s/data_in\[10\]/data_in[2]/')
+	@$(call pins_bad,direction,direction,'/PIN clk/$(pins_comma)/END clk/s/INPUT/OUTPUT/')
+	@$(call pins_bad,use,use,'s/USE GROUND/USE SIGNAL/')
+	@$(call pins_bad,layer,layer,'/PIN pass_through/$(pins_comma)/END pass_through/s/LAYER M4/LAYER M6/')
+	@$(call pins_bad,strap,shape,'/RECT  0.864 7.686 20.736 7.974/d')
+	@grep -v '^pin,data_out\[0\],' $(PINS_CASE).pins.csv > $(PINS_TEST)/short.pins.csv
+	@$(pins_compare) --abstract $(PINS_CASE).lef --table $(PINS_TEST)/short.pins.csv --expect added
+	@echo "handoff-pins-test: a table without data_out[0] fails for added, as it must"
+
+	@echo "handoff-pins-test: inputs that cannot be read"
+	@head -n 40 $(PINS_CASE).lef > $(PINS_TEST)/cut.lef
+	@$(call pins_unreadable,an abstract cut short,$(PINS_TEST)/cut.lef,$(PINS_CASE).pins.csv)
+	@sed '/LAYER M5 ;/a\        POLYGON 10.8 0 10.824 0 10.824 0.192 ;' $(PINS_CASE).lef > $(PINS_TEST)/polygon.lef
+	@$(call pins_unreadable,an abstract with a line it cannot parse,$(PINS_TEST)/polygon.lef,$(PINS_CASE).pins.csv)
+	@$(call pins_unreadable,a missing abstract,$(PINS_TEST)/absent.lef,$(PINS_CASE).pins.csv)
+	@$(call pins_unreadable,a missing table,$(PINS_CASE).lef,$(PINS_TEST)/absent.pins.csv)
+	@sed 's/^pin,clk,INPUT,SIGNAL,M5,10.800,/pin,clk,INPUT,SIGNAL,M5,10.8O0,/' $(PINS_CASE).pins.csv > $(PINS_TEST)/typo.pins.csv
+	@$(call pins_unreadable,a table with a row it cannot parse,$(PINS_CASE).lef,$(PINS_TEST)/typo.pins.csv)
+
+	@if [ -d $(PINS_RELEASE_DIR) ]; then \
+	  echo "handoff-pins-test: the release 1.2 abstracts of $(PINS_RELEASE_DIR)"; \
+	  for level in ags_tile ags_shard; do \
+	    $(PYTHON) scripts/pin_table.py write $(PINS_RELEASE_DIR)/$$level.lef --output $(PINS_TEST)/$$level.pins.csv && \
+	    diff <(grep -v '^#' $(HANDOFF_PIN_TABLES)/$$level.pins.csv) <(grep -v '^#' $(PINS_TEST)/$$level.pins.csv) && \
+	    $(pins_compare) --abstract $(PINS_RELEASE_DIR)/$$level.lef --table $(HANDOFF_PIN_TABLES)/$$level.pins.csv || exit 1; \
+	  done; \
+	  sed 's/LAYER M4 ;/LAYER M5 ;/' $(PINS_RELEASE_DIR)/ags_shard.lef > $(PINS_TEST)/ags_shard_m5.lef && \
+	  $(pins_compare) --abstract $(PINS_TEST)/ags_shard_m5.lef --table $(HANDOFF_PIN_TABLES)/ags_shard.pins.csv \
+	    --expect layer || exit 1; \
+	  echo "handoff-pins-test: the top with its M4 pins on M5 fails for layer, as it must"; \
+	else \
+	  echo "handoff-pins-test: no release 1.2 abstracts in $(PINS_RELEASE_DIR), so they were not compared"; \
+	fi
+	@echo "handoff-pins-test: passed"

@@ -350,7 +350,8 @@ def run_compare(args):
                 report(f"FAIL: the abstract differs by {sorted(found) or 'nothing'}, expected {sorted(expected)}")
                 status = 1
         elif found:
-            report(f"FAIL: {sum(len(messages) for messages in found.values())} differences ({counts})")
+            total = sum(len(messages) for messages in found.values())
+            report(f"FAIL: {total} difference{'' if total == 1 else 's'} ({counts})")
             status = 1
         else:
             report("PASS: same die, and every pin with the same direction, use, layers and shapes")

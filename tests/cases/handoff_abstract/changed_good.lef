@@ -1,70 +1,0 @@
-VERSION 5.8 ;
-BUSBITCHARS "[]" ;
-DIVIDERCHAR "/" ;
-UNITS
-    DATABASE MICRONS 1000 ;
-END UNITS
-
-MACRO small_block
-  FOREIGN small_block 0 0 ;
-  CLASS BLOCK ;
-  SIZE 20.160 BY 10.800 ;
-  PIN VDD
-    DIRECTION INOUT ;
-    USE POWER ;
-    PORT
-      LAYER M9 ;
-        RECT  7.080 0.000 9.080 10.800 ;
-    END
-  END VDD
-  PIN VSS
-    DIRECTION INOUT ;
-    USE GROUND ;
-    PORT
-      LAYER M9 ;
-        RECT  4.08 0 6.08 10.8 ;
-    END
-  END VSS
-  PIN clk
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAGATEAREA 0.0162 LAYER M5 ;
-    PORT
-      LAYER M5 ;
-        RECT  10.08 0 10.104 0.084 ;
-    END
-  END clk
-  PIN data_in[1]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M4 ;
-        RECT  0 2.88 0.192 2.904 ;
-    END
-  END data_in[1]
-  PIN data_in[0]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M4 ;
-        RECT  0 2.016 0.192 2.04 ;
-    END
-  END data_in[0]
-  PIN data_out
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M4 ;
-        RECT  19.968 2.016 20.16 2.04 ;
-    END
-  END data_out
-  OBS
-    LAYER M1 ;
-      RECT  0 0 20.16 10.8 ;
-    LAYER M2 ;
-      RECT  0 0 20.16 10.8 ;
-    LAYER M3 ;
-      RECT  0 0 20.16 10.8 ;
-  END
-END small_block
-END LIBRARY
