@@ -102,15 +102,17 @@ $(HANDOFF_DIR)/ags_shard.lef: $(HANDOFF_SUMS_ags_shard) flow/common/write_views.
 
 # Pins and outline of both abstracts against release 1.2
 # The die places every release alike, so the abstracts handed off must equal the pin tables. The
-# manifest waits for both comparisons, and a failed one leaves no result, so it runs again.
+# manifest waits for both comparisons. Each one's lines go to work/pins/LEVEL.txt, and only a pass
+# leaves LEVEL.compare, so a failed one runs again.
 HANDOFF_PIN_TABLES ?= signoff/pins
 HANDOFF_PIN_CHECKS = $(HANDOFF_WORK)/pins/ags_tile.compare $(HANDOFF_WORK)/pins/ags_shard.compare
 
 $(HANDOFF_PIN_CHECKS): $(HANDOFF_WORK)/pins/%.compare: $(HANDOFF_DIR)/%.lef $(HANDOFF_PIN_TABLES)/%.pins.csv \
   scripts/pin_table.py
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/pin_table.py compare --abstract $< --table $(HANDOFF_PIN_TABLES)/$*.pins.csv --report $@.txt
-	@mv $@.txt $@
+	@$(PYTHON) scripts/pin_table.py compare --abstract $< --table $(HANDOFF_PIN_TABLES)/$*.pins.csv \
+	  --report $(@D)/$*.txt
+	@cp $(@D)/$*.txt $@
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_PIN_CHECKS)
 
