@@ -24,11 +24,14 @@ Pass-through latency        at most 11 cycles, equal for every bit  ``make layou
 Scan shift                  every chain shifts at its length        ``make scan-shift-tile``,
                                                                     ``make scan-shift-shard``
 Four-state start            no control output unknown after reset   ``make reset-xcheck``
+Pins and outline            die and every pin of both abstracts     ``make handoff``
+                            equal to release 1.2's
 =========================== ======================================= =========================================
 
 Each command takes ``TILE_RUN`` and ``SHARD_RUN``, the flow runs whose files it reads. The tests
 on bad inputs are ``make flat-test``, ``make layout-checks-test``, ``make scan-shift-test``,
-``make scan-compare-test`` and ``make reset-xcheck-selftest``.
+``make scan-compare-test``, ``make reset-xcheck-selftest`` and ``make handoff-pins-test``. The pin
+comparison runs in ``make handoff`` (integration guide, section Pins and outline).
 
 Flat timing and clock arrival
 -----------------------------

@@ -239,12 +239,9 @@ SHARD_RUN=name`` to the second.
 
 The top's views are those of release 1.2, copied from the ECO's run folder or written from its
 database (``build/eco/main/results/asap7/ags_shard/base/6_final.odb``). The tile's views are
-unchanged. Before the top's abstract is handed off it is compared with the release 1.1 abstract,
-written the same way from the release 1.1 database of the same run. The macro, its class and size,
-and every pin with its direction, use and shapes must be equal, so the release 1.2 shard takes the
-place of the release 1.1 shard on the die without a change of the die's floorplan or routing. The
-comparison's lines are kept in ``work/abstract/compare.txt`` of the hand-off folder. To hand off the
-release 1.1 top instead, give ``HANDOFF_TOP=base``.
+unchanged. Both abstracts are compared with the pins and outline of release 1.2 before the
+manifest is written (section Pins and outline). To hand off the release 1.1 top instead, give
+``HANDOFF_TOP=base``.
 
 ======================================================= =====================================================
 File                                                    Contents
@@ -266,6 +263,42 @@ File                                                    Contents
 the read warns or the file names anything outside itself. To time the shard flat inside the die,
 link ``ags_tile.v`` into each of the eight copies and read each copy's SPEF by its instance path,
 as the project's flat check does (checks beyond sign-off, section Flat timing and clock arrival).
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+Release 1.3 must take the place of release 1.2 on the die without a change of the die's floorplan
+or routing, so both levels keep the pins and outline of release 1.2. The release 1.2 abstracts,
+which ``make release`` wrote on a clean checkout of commit a296b1c, are committed as pin tables:
+
+===================================== ======================================================
+Table                                 Contents
+===================================== ======================================================
+``signoff/pins/ags_tile.pins.csv``    die of 72.144 x 112.320 um, 1,138 pins in 1,178 shapes
+``signoff/pins/ags_shard.pins.csv``   die of 675.984 x 225.416 um, 1,125 pins in 1,248 shapes
+===================================== ======================================================
+
+The first row of a table gives the die, and every further row is one rectangle of a pin, in um,
+with the pin's direction, use and layer. The header names the script that wrote the table, its
+source file with that file's MD5 sum, and the commit that the source was written from. Should you
+need to write a table again, run ``scripts/pin_table.py write LEF --label "release 1.2" --output
+TABLE``, which takes the commit from the hand-off manifest beside the LEF.
+
+``make handoff`` compares each abstract that it hands off (``ags_tile.lef`` and ``ags_shard.lef``)
+with its table, and fails on any difference: another die, a pin missing or added, or a pin whose
+direction, use, layer or shapes changed. It lists up to ten differences of each kind and counts
+them all in ``work/pins/ags_tile.txt`` and ``work/pins/ags_shard.txt`` of the hand-off folder, and
+the manifest is written only when both comparisons pass. An abstract or a table that is missing, or
+that holds a line the script cannot parse, fails as well. Obstructions, antenna figures, the order
+of the pins and the way a number is written do not count.
+
+``make handoff-pins-test`` needs no build. It shows the comparison passing on a small abstract of
+its own and on the release 1.2 abstracts where their folder is present, and failing on each bad
+copy of the small case: a moved pin, a wider die, a dropped or renamed pin, a changed direction,
+use or layer, a table without a pin, and inputs that cannot be read. It was run with the release 1.2 folder present
+and passed, and a copy of the top's abstract with its M4 pins on M5 failed with 679 layer
+differences. ``make handoff`` has not yet compared a new layout, because no routed build of
+release 1.3 exists yet.
 
 Figures
 -------
