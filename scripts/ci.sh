@@ -38,12 +38,14 @@ step model_test make model-test
 step bench_ags_shard signoff run signoff/ags_shard.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/bench_ags_shard
 step bench_ags_tile signoff run signoff/ags_tile.toml --only lock,design,bench,coverage -j "$cores" --out build/ci/bench_ags_tile
 
+# LOST_COUNT counter to saturation, and the bench's test on copies without saturation and without reset
+step lost_count_bench make lost-count-bench
+step lost_count_bench_test make lost-count-bench-test
+
 # Release 1.2: the patched copy of the RTL and testbench, the testbench on it and its four-state start
 step eco_src make eco-src
 step bench_ags_shard_eco signoff run signoff/ags_shard_eco.toml --only lock,design,bench -j "$cores" --out build/signoff/ci_eco_bench
 step eco_reset_xcheck make eco-reset-xcheck
-step eco_counter make eco-counter
-step eco_counter_test make eco-counter-test
 
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
 step tile_flow make tile-ci RUN=ci NUM_CORES="$flow_cores"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-made mutants of the release 1.2 logic against the patched testbench"""
+"""Hand-made mutants of the LOST_COUNT logic against the shard's testbench"""
 
 import argparse
 import json
@@ -36,14 +36,14 @@ MUTANTS = [
 
 
 def fail(text):
-    print(f"eco-bench-mutants: FAIL: {text}", flush=True)
+    print(f"lost-count-mutants: FAIL: {text}", flush=True)
     sys.exit(1)
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sim", required=True, help="simulator command, without files, top or plusargs")
-    parser.add_argument("--design", required=True, help="design description whose files are the patched copy")
+    parser.add_argument("--design", required=True, help="design description of the shard, its RTL in one folder")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
@@ -126,13 +126,13 @@ def main():
             return [job.result() for job in jobs]
 
     # The unchanged copy must pass every run
-    print(f"eco-bench-mutants: {len(bench['plusargs'])} runs of {bench['top']} on {rtl}, unchanged", flush=True)
+    print(f"lost-count-mutants: {len(bench['plusargs'])} runs of {bench['top']} on {rtl}, unchanged", flush=True)
     folder, listing = make_copy("unchanged", None)
     results = run_all(folder, listing)
     for run, passed, message in results:
         if not passed:
             fail(f"run {run} fails on the unchanged copy: {message}")
-    print("eco-bench-mutants: every run passes on the unchanged copy", flush=True)
+    print("lost-count-mutants: every run passes on the unchanged copy", flush=True)
 
     # Each mutant must fail at least one run
     survivors = []
@@ -142,20 +142,20 @@ def main():
         caught = [(run, message) for run, passed, message in results if not passed]
         if caught:
             runs = ", ".join(run for run, _ in caught)
-            print(f"eco-bench-mutants: mutant {number} ({change[3]}): caught by {runs}; {caught[0][1]}", flush=True)
+            print(f"lost-count-mutants: mutant {number} ({change[3]}): caught by {runs}; {caught[0][1]}", flush=True)
         else:
-            print(f"eco-bench-mutants: mutant {number} ({change[3]}): SURVIVED every run", flush=True)
+            print(f"lost-count-mutants: mutant {number} ({change[3]}): SURVIVED every run", flush=True)
             survivors.append(change[3])
 
-    print(f"eco-bench-mutants: {len(mutants) - len(survivors)} of {len(mutants)} mutants caught", flush=True)
+    print(f"lost-count-mutants: {len(mutants) - len(survivors)} of {len(mutants)} mutants caught", flush=True)
     if arguments.expect_survivor:
         if not added or set(survivors) != added:
             fail(f"expected exactly the added mutants to survive ({sorted(added)}), survivors {survivors}")
-        print("eco-bench-mutants: PASS: the added mutants survived and were reported", flush=True)
+        print("lost-count-mutants: PASS: the added mutants survived and were reported", flush=True)
         return
     if survivors:
         fail(f"survivors: {', '.join(survivors)}")
-    print("eco-bench-mutants: PASS: every mutant of the release 1.2 logic is caught", flush=True)
+    print("lost-count-mutants: PASS: every mutant of the LOST_COUNT logic is caught", flush=True)
 
 
 if __name__ == "__main__":

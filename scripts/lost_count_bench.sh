@@ -28,7 +28,7 @@ done
 [ -n "$sim" ] && [ -n "$module" ] && [ -n "$out" ] || usage
 
 fail() {
-    echo "eco-counter: FAIL: $*"
+    echo "lost-count-bench: FAIL: $*"
     exit 1
 }
 
@@ -44,11 +44,11 @@ if [ -n "$drop" ]; then
     [ -n "$line" ] || fail "no text '$drop' in $module"
     TEXT=$drop perl -i -pe 'if ($. == '"$line"') { s/\Q$ENV{TEXT}\E//; }' "$out/ags_core_events.sv"
     ! grep -q -F -- "$drop" "$out/ags_core_events.sv" || fail "'$drop' is still in the copy"
-    echo "eco-counter: copy of $module without '$drop' on line $line"
+    echo "lost-count-bench: copy of $module without '$drop' on line $line"
     module=$out/ags_core_events.sv
 fi
 
-echo "eco-counter: simulating $module, log in $out/sim.log"
+echo "lost-count-bench: simulating $module, log in $out/sim.log"
 $sim "$module" "$bench" --top tb_core_events_count > "$out/sim.log" 2>&1
 status=$?
 errors=$(grep -c "^ERROR cycle" "$out/sim.log")
@@ -61,9 +61,9 @@ grep -m 5 "^ERROR cycle" "$out/sim.log"
 if [ "$expect_fail" = 1 ]; then
     [ "$status" != 0 ] && [ "$errors" -gt 0 ] && [ "$summary" != "COUNTER PASS" ] \
         || fail "the defective copy passed (exit $status, $errors errors)"
-    echo "eco-counter: PASS: the copy without '$drop' failed as it must ($summary)"
+    echo "lost-count-bench: PASS: the copy without '$drop' failed as it must ($summary)"
 else
     [ "$status" = 0 ] && [ "$summary" = "COUNTER PASS" ] && [ "$errors" = 0 ] \
         || fail "$summary (exit $status, $errors errors)"
-    echo "eco-counter: PASS: exact steps, saturation at 65,535 and its hold, and the core reset"
+    echo "lost-count-bench: PASS: exact steps, saturation at 65,535 and its hold, and the core reset"
 fi
