@@ -18,9 +18,10 @@ help:
 	@echo "make bench       testbench runs on the RTL through the sign-off command, both levels"
 	@echo "make model       Murphi models of the ring and the sequencer (outside CI)"
 	@echo "make model-test  reference model unit tests"
-	@echo "make signoff     every level from a clean checkout to GDS, the release 1.2 ECO included, then sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's own checks"
 	@echo "make release     make signoff with the release bars, then make handoff"
-	@echo "make eco-checks  the project's own checks on the release 1.2 top"
+	@echo "make signoff-checks  the project's own checks on the tile and the top of one run"
+	@echo "make lost-count-bench  the LOST_COUNT counter to saturation (lost-count-mutants: its mutants)"
 
 bench:
 	signoff run signoff/ags_shard.toml --only lock,design,bench --out $(BUILD)/signoff/bench_ags_shard
@@ -33,10 +34,9 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own checks
-# Each level's layout and views are built in run SIGNOFF_RUN: the tile, the release 1.1 top and the
-# release 1.2 ECO on it. The top is signed off as release 1.2 (make shard-signoff still signs off
-# the release 1.1 top alone). A failed build stops the run at once. A failed judgement, by the
-# sign-off command or by one of the checks, leaves the others to run, and make fails at the end.
+# Each level's layout and views are built in run SIGNOFF_RUN. A failed build stops the run at once.
+# A failed judgement, by the sign-off command or by one of the checks, leaves the others to run,
+# and make fails at the end.
 SIGNOFF_RUN ?= main
 signoff_at = RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 
@@ -45,8 +45,7 @@ signoff:
 	$(MAKE) tile-views tile-final tile-def $(signoff_at) || exit 1; \
 	$(MAKE) tile-signoff $(signoff_at) || status=1; \
 	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) || exit 1; \
-	$(MAKE) eco-synth eco-layout eco-final eco-views eco-image-final $(signoff_at) || exit 1; \
-	$(MAKE) eco-signoff $(signoff_at) || status=1; \
+	$(MAKE) shard-signoff $(signoff_at) || status=1; \
 	$(MAKE) -k signoff-checks $(signoff_at) || status=1; \
 	echo "make signoff: run $(SIGNOFF_RUN) $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
@@ -57,4 +56,4 @@ release:
 	@$(MAKE) handoff RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 
 .PHONY: signoff-checks
-signoff-checks: scan-shift-tile eco-checks
+signoff-checks: scan-shift-tile scan-shift-shard layout-checks flat reset-xcheck

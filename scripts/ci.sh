@@ -42,11 +42,6 @@ step bench_ags_tile signoff run signoff/ags_tile.toml --only lock,design,bench,c
 step lost_count_bench make lost-count-bench
 step lost_count_bench_test make lost-count-bench-test
 
-# Release 1.2: the patched copy of the RTL and testbench, the testbench on it and its four-state start
-step eco_src make eco-src
-step bench_ags_shard_eco signoff run signoff/ags_shard_eco.toml --only lock,design,bench -j "$cores" --out build/signoff/ci_eco_bench
-step eco_reset_xcheck make eco-reset-xcheck
-
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
 step tile_flow make tile-ci RUN=ci NUM_CORES="$flow_cores"
 
@@ -69,9 +64,9 @@ step layout_checks_ci make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci
 # Flat timing and clock checks across the hierarchy, on a small case and its bad copies
 step flat_test make flat-test
 
-# Hand-off constraint checks and the abstract comparison on small cases and their bad copies
+# Hand-off constraint checks and the pin comparison on small cases and their bad copies
 step handoff_test make handoff-test
-step handoff_abstract_test make handoff-abstract-test
+step handoff_pins_test make handoff-pins-test
 
 # Clock-gating report on a small case, and its failure on an unreadable activity line
 step clock_gating_test make clock-gating-test
