@@ -17,27 +17,46 @@ in `runs/release-1.2.png`.
 
 ## Release 1.2
 
-This is release 1.2 of the design at commit a296b1c. It adds the register `LOST_COUNT` at
-0x028, which counts the STATS that the shard declares lost (saturating at 65,535, cleared by a core
-reset only), and raises `ID` to 0x41475302 (interface description, Registers; specification, Lost
-STATS count). One `make release` on a clean checkout of that commit, with an empty build folder and
-home folder, on 8 threads of the machine's 15 cores, built every level to GDS, the ECO included,
-gave SIGNOFF PASS with the release bars for `ags_tile` and for the release 1.2 top
-(`ags_shard-eco`), with goals, record and the frozen table judged, passed every check of the
-project's own, and built the hand-off views in 105 minutes (`runs/release-1.2.rst`). Later
-commits change only documents and run records.
-`signoff/pending` is empty.
+Release 1.2 is the design at commit a296b1c. It adds the register `LOST_COUNT` at 0x028, which
+counts the STATS that the shard declares lost (saturating at 65,535, cleared by a core reset only),
+and raises `ID` to 0x41475302 (interface description, Registers; specification, Lost STATS count).
+One `make release` on a clean checkout of that commit, with an empty build folder and home folder,
+on 8 threads of the machine's 15 cores, built every level to GDS, the ECO included, gave SIGNOFF
+PASS with the release bars for `ags_tile` and for the release 1.2 top (`ags_shard-eco`), with
+goals, record and the frozen table judged, passed every check of the project's own, and built the
+hand-off views in 105 minutes (`runs/release-1.2.rst`). `signoff/pending` was empty.
 
-Release 1.1 was signed off, so the change was made as an ECO on its routed top. `rtl/`, `tb/`, the
-cases in `tests/cases`, the constraints and the flow scripts of release 1.1 are unchanged, and make
-rebuilds the release 1.1 tile and top from them. The RTL and testbench changes are the patches
-`eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy in `build/eco/src`.
-`flow/eco/lost_count.tcl` adds the 16 counter flops on existing leaves of the core clock, stitches
-them into the top's first chain, decodes word 10 and the ID beside the AXI registers, repairs only
-the new paths and reroutes only the nets that it touched. The ECO top is signed off by
-`signoff/ags_shard_eco.toml`, which holds the same locked limits and a `[frozen]` table against the
-release 1.1 top. The tile, its views and its sign-off are release 1.1's. The release 1.1 top's own
-sign-off stays available as `make shard-signoff`.
+Release 1.1 was signed off, so release 1.2 changed its routed top by an ECO. At commit a296b1c,
+`rtl/`, `tb/`, the cases in `tests/cases`, the constraints and the flow scripts are those of
+release 1.1, and make rebuilds the release 1.1 tile and top from them. The RTL and testbench
+changes are the patches `eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy in
+`build/eco/src`. `flow/eco/lost_count.tcl` adds the 16 counter flops on existing leaves of the core
+clock, stitches them into the top's first chain, decodes word 10 and the ID beside the AXI
+registers, repairs only the new paths and reroutes only the nets that it touched. The ECO top is
+signed off by `signoff/ags_shard_eco.toml`, which holds the same locked limits and a `[frozen]`
+table against the release 1.1 top. The tile, its views and its sign-off are release 1.1's.
+
+Release 1.2 rebuilds from its own commit, not from the head. Clone the repository afresh, check out
+a296b1c and run `make release` there. It builds the tile and the release 1.1 top, patches the copy,
+runs the ECO, signs off the tile and the ECO top, runs the project's own checks and writes the
+hand-off views of the ECO top. At that commit the ECO's steps also run one at a time:
+
+| Target at a296b1c | What it does |
+| --- | --- |
+| `make eco` | the tile, the release 1.1 top, the patched RTL's synthesis and the ECO, with its final report, GDS and views, in `build/eco/RUN` |
+| `make eco-src`, `make eco-synth` | the patched copy of RTL and testbench, and its synthesis |
+| `make eco-layout`, `make eco-final`, `make eco-views` | the ECO on the routed top, its final report and GDS, its netlist and SPEF |
+| `make eco-image-final`, `make eco-image-region` | pictures of the ECO top and of the ECO's region |
+| `make eco-signoff` | the ECO top's sign-off by `signoff/ags_shard_eco.toml` |
+| `make -k eco-checks` | `eco-flat`, `eco-layout-checks`, `eco-scan-shift`, `eco-scan-compare` and `eco-reset-xcheck` on the ECO top |
+| `make eco-counter`, `make eco-counter-test` | the counter's bench to saturation on the patched copy, and its test |
+| `make eco-bench-mutants`, `make eco-bench-mutants-test` | hand-made mutants of the new logic through every bench run, and their test |
+
+Since commit 8ea8068, `rtl/` and `tb/` hold release 1.2's RTL and testbench, byte for byte what the
+patches make of release 1.1's sources, and the head's targets build, sign off and test both levels
+from them. The patches, the ECO scripts, the ECO top's sign-off configuration and the `eco` targets are
+no longer at the head. The counter's bench and the mutants of its logic run on `rtl/` as
+`make lost-count-bench` and `make lost-count-mutants`.
 
 | Release | Design commit | Run record | Change | Tile power | Shard power |
 | --- | --- | --- | --- | --- | --- |
@@ -45,9 +64,9 @@ sign-off stays available as `make shard-signoff`.
 | 1.1 | 1ea15f3 | `runs/release-1.1.rst` | clock gating, port budgets, repair | 10.11 mW | 165.3 mW |
 | 1.0 | 4dd5e9f | `runs/release-1.0.rst` | first release | 14.56 mW | 204.4 mW |
 
-Each release rebuilds from its commit: check it out and run `make release`.
+Each release rebuilds from its commit: check it out in a clean clone and run `make release`.
 
-### ECO targets and results
+### Targets and results of release 1.2
 
 Every figure comes from the release 1.2 run on commit a296b1c (`runs/release-1.2.rst`), beside
 release 1.1's from its release run.
@@ -158,20 +177,18 @@ holds its port timing to the project's constraints.
 `make ci` is the test command. It runs the reference model's tests; the testbench, coverage and
 mutants through the sign-off command at both levels; the tile's flow through global placement with
 its constraint, supply, floorplan and equivalence checks and a scan shift; the top's synthesis;
-the early sign-off of both levels; the release 1.2 patches, the testbench on the patched RTL
-through the sign-off command, its four-state start and the counter's bench; and the tests of the
-project's own checks on bad inputs. `.ci/run` installs the Python packages and calls it.
+the early sign-off of both levels; the bench of the `LOST_COUNT` counter to saturation; the
+four-state start; and the tests of the project's own checks on bad inputs. `.ci/run` installs the
+Python packages and calls it.
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the checks above, about 20 minutes on 12 threads |
-| `make signoff` | the tile, the release 1.1 top and the ECO from a clean checkout to GDS and views, the sign-off of the tile and of the ECO top against `runs/signoff.csv`, and the checks below on the ECO top (about two hours on 8 threads); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
+| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off of each against `runs/signoff.csv`, and the checks below on both (`make -k signoff-checks`); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
 | `make release` | `make signoff` with the release bars, then `make handoff` |
-| `make handoff` | every hand-off view of the tile and of the release 1.2 top, with SDC that stand alone and a manifest, in `build/handoff/RUN`, and the comparison of the top's abstract with release 1.1's (`HANDOFF_TOP=base` hands off the release 1.1 top) |
-| `make eco` | the tile, the release 1.1 top, the patched RTL's synthesis and the ECO, with its final report, GDS and views, in `build/eco/RUN` |
-| `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-signoff` | the patched copy of RTL and testbench, its synthesis, the ECO alone, the ECO top's sign-off |
-| `make -k eco-checks` | flat timing, layout checks, scan shift and scan comparison, four-state start on the ECO top |
-| `make eco-counter`, `make eco-bench-mutants` | the counter's bench to saturation; hand-made mutants of the new logic through every bench run |
+| `make handoff` | every hand-off view of both levels, with SDC that stand alone and a manifest, in `build/handoff/RUN`, once both abstracts equal the release 1.2 pin tables |
+| `make lost-count-bench`, `make lost-count-bench-test` | the `LOST_COUNT` counter's bench to saturation, and its test on copies without saturation and without reset |
+| `make lost-count-mutants`, `make lost-count-mutants-test` | hand-made mutants of the `LOST_COUNT` logic through every bench run (outside CI, about 5 minutes on 4 threads), and their test |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its views, its sign-off |
 | `make shard-final`, `make shard-views`, `make shard-signoff` | the top to GDS, its netlist and SPEF, its sign-off |
 | `make shard-cell-kinds`, `make tile-cell-kinds` | each level's cells by kind at each stage of a run |
@@ -187,14 +204,14 @@ project's own checks on bad inputs. `.ci/run` installs the Python packages and c
 
 Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check takes `TILE_RUN` and
 `SHARD_RUN`. The checks' own tests on bad inputs are `make flat-test`, `make layout-checks-test`,
-`make scan-shift-test`, `make handoff-test`, `make clock-gating-test` and `make reset-xcheck-selftest`. Build outputs go to
-`build/`, which may be a link to a cache folder.
+`make scan-shift-test`, `make scan-compare-test`, `make handoff-test`, `make handoff-pins-test`,
+`make clock-gating-test` and `make reset-xcheck-selftest`. Build outputs go to `build/`, which may
+be a link to a cache folder.
 
 ## Tools
 
-- The sign-off command `signoff` judges every level (`signoff/ags_shard_eco.toml` for the release
-  1.2 top, `signoff/ags_shard.toml` for the release 1.1 top, `signoff/ags_tile.toml`); only SIGNOFF
-  PASS is signed off. Misses stand in `signoff/pending`.
+- The sign-off command `signoff` judges every level (`signoff/ags_shard.toml`,
+  `signoff/ags_tile.toml`); only SIGNOFF PASS is signed off. Misses stand in `signoff/pending`.
 - The implementation tools for synthesis, place and route, simulation and equivalence are named,
   with their versions and the steps they run, in `tools/README.rst`.
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys and KLayout (with its
@@ -213,5 +230,4 @@ Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check ta
 | `doc/models.rst` | the Murphi models, what they check and leave out |
 | `doc/verification.rst` | the testbench runs and what each covers |
 | `doc/checks.rst` | the project's checks beyond sign-off: flat timing, layout targets, scan shift |
-| `eco/` | the release 1.2 patches of the RTL and the testbench, which make applies to a copy |
 | `runs/` | one record for each run that decided something, and the table of runs |
