@@ -4,9 +4,10 @@ Checks beyond sign-off
 The sign-off command judges each level on its own and times the top through the tile's timing
 view. The project's own checks below cover what it leaves out: timing and clock arrival across
 the hierarchy, the layout targets of the specification that it does not measure, the scan chains
-and a four-state start. ``make signoff`` runs them all on the tile and the release 1.2 top after
-the sign-off runs (section Release 1.2 top), and CI runs each check's test on its bad inputs. Every check exits non-zero on a miss, and also on a missing file,
-an unparsed line or a failed tool run.
+and a four-state start. ``make signoff`` runs them all on the tile and the top of its run after
+the sign-off runs (``make -k signoff-checks``), and CI runs each check's test on its bad inputs.
+Every check exits non-zero on a miss, and also on a missing file, an unparsed line or a failed tool
+run.
 
 =========================== ======================================= =========================================
 Check                       Target                                  Command
@@ -49,6 +50,14 @@ register's arrival in tile ``t + 1`` and the launch register's arrival in tile `
 paths from one tile to the next. The check fails on an unlinked instance, on any tile net without
 parasitics, and on more than 20 top nets without them (unused inputs and tie cells have none).
 
+Two options hold a run to more than the limits. ``FLAT_MARGIN`` sets the least setup and hold
+slack in ps, in place of 0. ``FLAT_REFERENCE`` names the figures of an earlier run (the
+``summary.json`` that every run writes beside its summary), and the check then fails where the skew
+over every sink at SS or FF, or the latest core or AXI clock sink at SS, moved by more than
+``FLAT_WITHIN`` ps (2 by default) from them. A reference that is missing fails the check. ``make
+flat-test`` covers both, with a margin above the small case's hold slack and with a reference whose
+skew is 3 ps lower.
+
 Layout targets
 --------------
 
@@ -76,65 +85,21 @@ start. A marked pseudo-random pattern goes into each chain, and each output must
 exactly the chain's length, with no unknown bit once the chain is flushed. The simulation has no
 delays, so shift timing is left to the sign-off's shift mode.
 
-Release 1.2 top
----------------
-
-Release 1.2 changes the routed release 1.1 top by an ECO that adds the ``LOST_COUNT`` register. The
-ECO starts from the release 1.1 top of run ``RUN`` in ``build/flow_shard/RUN`` and writes its own
-top, with the same files, to ``build/eco/RUN``. Its RTL is the patched copy in ``build/eco/src/rtl``
-(``make eco-src``), never ``rtl/``. The tile is the same in both releases. Once the ECO's layout and
-views are built (``make eco-final eco-views RUN=main``), you run every check of the top on it with::
-
-    make -k eco-checks RUN=main TILE_RUN=main
-
-=========================== ============================= ==================================================
-Check                       Command                       Reads
-=========================== ============================= ==================================================
-Flat timing, clock          ``make eco-flat``             the ECO's final netlist and SPEF, and the release
-                                                          1.1 top's for its clock figures
-Layout targets              ``make eco-layout-checks``    the ECO's final DEF and netlist, and the tile
-Scan shift                  ``make eco-scan-shift``       the ECO's final netlist
-Scan chains against 1.1     ``make eco-scan-compare``     the final netlists of both releases
-Four-state start            ``make eco-reset-xcheck``     ``designs/ags_shard_eco.json``, the patched RTL
-                                                          and the patched testbench
-=========================== ============================= ==================================================
-
-Release 1.2 holds the flat setup slack at SS and the hold slack at FF, in both modes, to at least
-5 ps in place of 0. Its clock must also stay where release 1.1 put it. ``make eco-flat`` first
-measures the clock arrival of the release 1.1 top of the same run (into
-``build/flat_eco/RUN/release_1.1``), then times the ECO's top and fails where the skew over every
-sink at SS or FF, or the latest core or AXI clock sink at SS, moved by more than 2 ps from those
-figures. Only the figures of the release 1.1 run are used, and a run that leaves none fails the
-comparison.
-
-The counter's 16 flops are stitched into one of the top's two chains, so two chain lengths differ
-from release 1.1's. The scan shift check takes every length from the netlist it simulates and needs
-no change. ``make eco-scan-compare`` traces both releases' chains and fails unless the tile chains
-are exactly as before, the top's own chains hold exactly 16 scan flops more, and no storage cell is
-added outside the scan (the eight flops of the reset synchronizers stay off it in both releases).
-
-The four-state start reads the file list of the release 1.2 design description and fails if any of
-its files lies outside the patched copy, so that no file of ``rtl/`` is read in place of a patched
-one.
-
-Each target passes variables to the check that it runs, which you can also give yourself, for
-example ``make flat FLAT_SHARD_DIR=build/eco/main FLAT_DIR=build/flat_eco/main FLAT_MARGIN=5``,
-``make layout-checks LAYOUT_SHARD=build/eco/main/ags_shard SHARD_STAGE=final``, ``make
-scan-shift-shard SCAN_SHARD_NETLIST=build/eco/main/ags_shard.final.v`` or ``make reset-xcheck
-XCHECK_DESIGN=designs/ags_shard_eco.json XCHECK_RTL=build/eco/src/rtl``. ``ECO_CHECK_DIR`` and
-``ECO_BASE_DIR`` name the two tops' folders. With ``ECO_CHECK_DIR`` set to a release 1.1 top, every
-check but the scan comparison runs as on that top, and the comparison fails because no flop is
-added.
-
-The tests of the new parts are in ``make flat-test`` (a margin above the small case's hold slack,
-and a reference whose skew is 3 ps lower or missing) and ``make scan-compare-test`` (the tile against
-itself with 16 flops expected, and a copy with a cut chain).
+``scripts/scan_shift.py compare`` traces the chains of a netlist and of a reference netlist of the
+same level, and fails unless the tile chains are exactly as before, the level's own chains hold
+exactly the given number of scan flops more, and no storage cell is added outside the scan. ``make
+scan-compare-test`` shows it failing on the tile against itself with 16 flops expected and on a
+copy with a cut chain.
 
 Results
 -------
 
 Figures of the release 1.2 run (``make release`` on a clean checkout of commit a296b1c, run
-``main``), recorded in ``runs/release-1.2.rst``:
+``main``), recorded in ``runs/release-1.2.rst``. Release 1.2's top was an ECO on the routed release
+1.1 top, and that commit ran these checks on it with ``make -k eco-checks``, with the flat setup and
+hold slack held to 5 ps and the skew and latest sinks to within 2 ps of the release 1.1 top of the
+same run, and with the scan chains compared against release 1.1's. To run them again, check out
+a296b1c in a clean clone (README, Release 1.2).
 
 =========================== ===================================================================
 Check                       Result
