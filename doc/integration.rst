@@ -228,20 +228,16 @@ views once they exist.
 Rebuilding the views
 --------------------
 
-``make signoff`` builds the tile, the release 1.1 top and the release 1.2 top from a clean checkout
-to GDS and their views in run ``main``. Release 1.2 is an ECO on the routed release 1.1 top that
-adds the ``LOST_COUNT`` register, so its layout is in ``build/eco/main`` beside the release 1.1 top
-in ``build/flow_shard/main``. The target signs off the tile and then the release 1.2 top, and runs
-the project's own checks on them. ``make handoff`` then gathers every view of that run into
-``build/handoff/main`` and builds nothing in the run folders, so a view that a run lacks stops it.
-For another run name, give ``SIGNOFF_RUN=name`` to the first and ``RUN=name TILE_RUN=name
-SHARD_RUN=name`` to the second.
+``make signoff`` builds both levels from ``rtl/`` to GDS and their views in run ``main``, the tile
+in ``build/flow/ags_tile/main`` and the top in ``build/flow_shard/main``. It signs off the tile and
+then the top, and runs the project's own checks on them. ``make handoff`` then gathers every view
+of that run into ``build/handoff/main`` and builds nothing in the run folders, so a view that a run
+lacks stops it. For another run name, give ``SIGNOFF_RUN=name`` to the first and ``RUN=name
+TILE_RUN=name SHARD_RUN=name`` to the second.
 
-The top's views are those of release 1.2, copied from the ECO's run folder or written from its
-database (``build/eco/main/results/asap7/ags_shard/base/6_final.odb``). The tile's views are
-unchanged. Both abstracts are compared with the pins and outline of release 1.2 before the
-manifest is written (section Pins and outline). To hand off the release 1.1 top instead, give
-``HANDOFF_TOP=base``.
+Each level's views are copied from its run folder or written from its database
+(``results/asap7/LEVEL/base/6_final.odb`` in that folder). Both abstracts are compared with the
+pins and outline of release 1.2 before the manifest is written (section Pins and outline).
 
 ======================================================= =====================================================
 File                                                    Contents
@@ -255,14 +251,17 @@ File                                                    Contents
 ``ags_shard.func.sdc``, ``ags_shard.shift.sdc``         Constraints of each mode, port delays as numbers
 ``ags_tile.*``                                          The same views of the tile (LEF, GDS, netlist,
                                                         Liberty and SPEF at three corners, SDC of each mode)
-``manifest.csv``                                        Size, MD5 sum, run folder and commit of every file,
-                                                        ``build/eco/main`` for the top's
+``manifest.csv``                                        Size, MD5 sum, run folder and commit of every file
 ======================================================= =====================================================
 
 ``make handoff`` reads each hand-off SDC back alone on its netlist and Liberty, and fails where
 the read warns or the file names anything outside itself. To time the shard flat inside the die,
 link ``ags_tile.v`` into each of the eight copies and read each copy's SPEF by its instance path,
 as the project's flat check does (checks beyond sign-off, section Flat timing and clock arrival).
+
+The release 1.2 top was an ECO on the routed release 1.1 top, and its views were written from the
+ECO's database. The head no longer holds that ECO. To build the release 1.2 views again, check out
+commit a296b1c in a clean clone and run ``make release`` there (README, Release 1.2).
 
 Pins and outline
 ~~~~~~~~~~~~~~~~
