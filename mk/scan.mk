@@ -1,7 +1,7 @@
-# Scan shift simulation of the tile and the shard
+# Scan shift simulation of the tile and the shard, and their chains against synthesis
 # Use: make scan-shift-tile TILE_RUN=main, make scan-shift-shard SHARD_RUN=close, make scan-shift-test,
-# make scan-compare-test. SCAN_SHARD_NETLIST and SCAN_SHARD_OUT name another top's netlist and the
-# folder of its run, as make eco-scan-shift does.
+# make scan-compare-tile TILE_RUN=main, make scan-compare-shard SHARD_RUN=main, make scan-compare-test.
+# SCAN_SHARD_NETLIST and SCAN_SHARD_OUT name another top's netlist and the folder of its run.
 
 include tools/sim.mk
 
@@ -24,11 +24,19 @@ SCAN_DEFECTS := tests/cases/scan_defects/cases.toml
 scan_shift = $(PYTHON) scripts/scan_shift.py $(1) --sim "$(SCAN_SHIFT_SIM)" --platform $(PLATFORM_DIR) \
   --bench $(2) --netlist $(3) --out $(4) $(5)
 
-# $(call scan_compare,NETLIST,REFERENCE,ADDED,FOLDER,OPTIONS)
-scan_compare = $(PYTHON) scripts/scan_shift.py compare --platform $(PLATFORM_DIR) --netlist $(1) --reference $(2) \
-  --added $(3) --out $(4) $(5)
+# Synthesized netlists of the runs, whose registers the chains must hold
+SCAN_TILE_SYNTH ?= build/flow/ags_tile/$(TILE_RUN)/synth/ags_tile.v
+SCAN_SHARD_SYNTH ?= build/flow_shard/$(SHARD_RUN)/synth/ags_shard.v
+SCAN_COMPARE_CASES := tests/cases/scan_defects/compare.toml
 
-.PHONY: scan-shift-tile scan-shift-shard scan-shift-test scan-compare-test
+# Layouts before release 1.3 have no spare cells: pass SCAN_COMPARE_OPTIONS=--allow-no-spares for them
+SCAN_COMPARE_OPTIONS ?=
+
+# $(call scan_compare,COMMAND,NETLIST,SYNTHESIZED,FOLDER,OPTIONS)
+scan_compare = $(PYTHON) scripts/scan_shift.py $(1) --platform $(PLATFORM_DIR) --netlist $(2) --synthesized $(3) \
+  --out $(4) $(SCAN_COMPARE_OPTIONS) $(5)
+
+.PHONY: scan-shift-tile scan-shift-shard scan-shift-test scan-compare-tile scan-compare-shard scan-compare-test
 
 scan-shift-tile:
 	$(call scan_shift,run,tile,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/tile_$(TILE_RUN)_$(SCAN_TILE_STAGE))
@@ -42,12 +50,16 @@ scan-shift-test:
 	$(call scan_shift,test,tile,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/test_$(TILE_RUN)_$(SCAN_TILE_STAGE),\
 	  --cases $(SCAN_DEFECTS))
 
-# Chains against a reference netlist: the tile's against itself, which adds no flop, and a copy
-# with one chain cut
-SCAN_COMPARE_TEST = $(SCAN_BUILD)/compare_test_$(TILE_RUN)_$(SCAN_TILE_STAGE)
+# Chains against the synthesized netlist of the same run
+scan-compare-tile:
+	$(call scan_compare,compare,$(SCAN_TILE_NETLIST),$(SCAN_TILE_SYNTH),$(SCAN_BUILD)/compare_tile_$(TILE_RUN)_$(SCAN_TILE_STAGE))
 
+scan-compare-shard:
+	$(call scan_compare,compare,$(SCAN_SHARD_NETLIST),$(SCAN_SHARD_SYNTH),$(SCAN_SHARD_OUT)_compare,\
+	  --block $(SCAN_TILE_NETLIST) --sram $(SCAN_SRAM_MODEL))
+
+# The tile's comparison must pass, and copies with a spare flop or a register taken off the chain, a
+# spare flop under the other level's name and a stray flop must fail for their stated reasons
 scan-compare-test:
-	$(call scan_compare,$(SCAN_TILE_NETLIST),$(SCAN_TILE_NETLIST),16,$(SCAN_COMPARE_TEST),--expect-fail added)
-	$(PYTHON) scripts/scan_shift.py defect --platform $(PLATFORM_DIR) --netlist $(SCAN_TILE_NETLIST) \
-	  --cases $(SCAN_DEFECTS) --name cut --out $(SCAN_COMPARE_TEST)/cut/ags_tile.v
-	$(call scan_compare,$(SCAN_COMPARE_TEST)/cut/ags_tile.v,$(SCAN_TILE_NETLIST),0,$(SCAN_COMPARE_TEST),--expect-fail broken)
+	$(call scan_compare,compare-test,$(SCAN_TILE_NETLIST),$(SCAN_TILE_SYNTH),\
+	  $(SCAN_BUILD)/compare_test_$(TILE_RUN)_$(SCAN_TILE_STAGE),--cases $(SCAN_COMPARE_CASES))

@@ -27,7 +27,11 @@ SHIFTER = "tb/scan/ags_scan_shifter.sv"
 CELL_BENCH = ("ags_scan_cells_tb", "tb/scan/ags_scan_cells_tb.sv")
 REASONS = ("broken", "unknown", "early", "length", "polarity", "crossed", "pattern")
 STORAGE = re.compile(r"^(DFF|SDF|DHL|DLL)")
-COMPARE_REASONS = ("broken", "count", "tile", "added", "unscanned")
+SYNCHRONIZER = re.compile(r"^DFFASRHQN")
+COMPARE_REASONS = ("broken", "missing", "extra", "spare", "unscanned")
+
+# Spare flops of each level, two in every cluster
+SPARE_FLOP = {"tile": re.compile(r"^tile_spare_\d{3}_flop_[01]$"), "top": re.compile(r"^top_spare_\d{3}_flop_[01]$")}
 
 
 class CannotRun(Exception):
@@ -42,6 +46,23 @@ def plural(count, noun):
     return f"{count} {noun}{'' if count == 1 else 's'}"
 
 
+def are(count, noun):
+    return f"{plural(count, noun)} {'is' if count == 1 else 'are'}"
+
+
+def plain(name):
+    """An instance name without the escapes that the netlist writers differ in."""
+    return name.replace("\\", "")
+
+
+def level_of(module):
+    return "tile" if module.name == BLOCK_CELL else "top"
+
+
+def is_spare(module, name):
+    return bool(SPARE_FLOP[level_of(module)].match(plain(name)))
+
+
 # Read a netlist
 
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/"
@@ -50,9 +71,10 @@ OUTPUT = re.compile(r"\boutput\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+?
 
 
 class Instance:
-    def __init__(self, cell, name):
+    def __init__(self, cell, name, span=None):
         self.cell = cell
         self.name = name
+        self.span = span
         self.pins = {}
         self.spans = {}
 
@@ -159,7 +181,8 @@ def read_netlist(path):
             elif word == "assign":
                 raise CannotRun(f"{path}: assign statements are not read")
             else:
-                instance = Instance(word, take()[0])
+                name, start, end = take()
+                instance = Instance(word, name, (start, end))
                 take("(")
                 while peek() != ")":
                     take(".")
@@ -269,7 +292,8 @@ def trace_chains(module, outputs, block=None):
     chains = []
     for index, out_bit in enumerate(outs):
         chain = {"chain": index, "scan_in": ins[index], "scan_out": out_bit, "length": None, "inverting": None,
-                 "flops": [], "blocks": [], "buffers": 0, "inverters": 0, "problem": None}
+                 "flops": [], "spares": [], "blocks": [], "block_spares": 0, "buffers": 0, "inverters": 0,
+                 "problem": None}
         net = out_bit
         inversions = 0
         length = 0
@@ -301,16 +325,20 @@ def trace_chains(module, outputs, block=None):
                 length += 1
                 inversions += 1
                 chain["flops"].append(instance.name)
+                if is_spare(module, instance.name):
+                    chain["spares"].append(plain(instance.name))
                 net = one_bit(instance, "SI")
             elif block and instance.cell == BLOCK_CELL and pin == "scan_out":
                 length += block["length"]
                 inversions += block["inverting"]
                 chain["blocks"].append(instance.name)
+                chain["block_spares"] += block["spares"]
                 net = one_bit(instance, "scan_in")
             else:
                 chain["problem"] = (f"passes through {instance.cell} {instance.name}.{pin}, which is neither a buffer, "
                                     f"an inverter nor a scan flop, {length} flops from the output")
         chain["flops"].reverse()
+        chain["spares"].reverse()
         chain["blocks"].reverse()
         if chain["problem"] is None and length == 0:
             chain["problem"] = "holds no scan flop"
@@ -321,7 +349,7 @@ def trace_chains(module, outputs, block=None):
     return chains
 
 
-def check_structure(module, chains, block):
+def check_structure(module, chains, block, unchained=True):
     """Full scan, and the interface's rule: chain k runs through tile k alone, the rest through the top."""
     problems = []
     flops = {instance.name for instance in module.instances if SCAN_FLOP.match(instance.cell)}
@@ -330,9 +358,13 @@ def check_structure(module, chains, block):
     shared = sorted(name for name, count in Counter(members).items() if count > 1)
     if shared:
         problems.append(f"{len(shared)} flops or tiles sit on more than one chain, {shared[0]} among them")
-    if flops - chained:
-        example = sorted(flops - chained)[0]
-        problems.append(f"{len(flops - chained)} scan flops are on no chain, {example} among them")
+    left = sorted(flops - chained)
+    spares = [name for name in left if is_spare(module, name)]
+    if unchained and spares:
+        problems.append(f"{plural(len(spares), 'spare flop')} on no chain: {', '.join(map(plain, spares))}")
+    if unchained and len(left) > len(spares):
+        example = next(name for name in left if not is_spare(module, name))
+        problems.append(f"{len(left) - len(spares)} other scan flops are on no chain, {example} among them")
     if block:
         tiles = sorted(instance.name for instance in module.instances if instance.cell == BLOCK_CELL)
         for chain in chains:
@@ -347,7 +379,7 @@ def check_structure(module, chains, block):
     return problems
 
 
-def trace_design(netlist, platform, models_folder, block_netlist=None, sram_model=None):
+def trace_design(netlist, platform, models_folder, block_netlist=None, sram_model=None, unchained=True):
     """Trace a netlist's chains, with the tile's own chain traced from its netlist first."""
     kit = kit_model_files(platform)
     copies = threshold_copies(kit, models_folder)
@@ -362,14 +394,15 @@ def trace_design(netlist, platform, models_folder, block_netlist=None, sram_mode
         tile_chains = trace_chains(tile, outputs)
         if len(tile_chains) != 1 or tile_chains[0]["problem"]:
             raise CannotRun(f"the tile's chain is broken: {tile_chains[0]['problem']}")
-        block = {"length": tile_chains[0]["length"], "inverting": tile_chains[0]["inverting"]}
+        block = {"length": tile_chains[0]["length"], "inverting": tile_chains[0]["inverting"],
+                 "spares": len(tile_chains[0]["spares"])}
         outputs[BLOCK_CELL] = {name for name, kind in tile.ports.items() if kind == "output"}
-        say(f"tile chain from {block_netlist}: {block['length']} flops, "
+        say(f"tile chain from {block_netlist}: {block['length']} flops with {block['spares']} spare flops, "
             f"{'inverting' if block['inverting'] else 'not inverting'}")
     modules, text = read_netlist(netlist)
     module = only_module(modules, netlist)
     chains = trace_chains(module, outputs, block)
-    problems = check_structure(module, chains, block)
+    problems = check_structure(module, chains, block, unchained)
     return module, text, chains, problems, model_files
 
 
@@ -527,8 +560,22 @@ def simulate(arguments, chains, model_files, folder, netlists, flops):
 
 # Derive defective copies
 
+def pick_flop(netlist, flops, place):
+    """Index of the first spare flop of a chain, or of the first register at a fraction of it."""
+    if place == "spare":
+        found = [index for index, name in enumerate(flops[:-1]) if is_spare(netlist, name)]
+        if not found:
+            raise CannotRun("the chain holds no spare flop ahead of its last flop")
+        return found[0]
+    for index in range(int(place * len(flops)), len(flops) - 1):
+        if not is_spare(netlist, flops[index]):
+            return index
+    raise CannotRun(f"no register from {place} of the chain on")
+
+
 def derive_defect(netlist, text, chains, defect, source):
-    """A copy with one chain cut (a scan input left open) or two links swapped."""
+    """A copy with one chain cut (a scan input left open), two links swapped, a flop taken off the chain
+    or a spare flop renamed."""
     chain = chains[defect["chain"]]
     if chain["problem"] or chain["blocks"]:
         raise CannotRun(f"chain {defect['chain']} has no flops of its own to change")
@@ -548,8 +595,23 @@ def derive_defect(netlist, text, chains, defect, source):
         skipped = flops.index(second.name) - flops.index(first.name)
         description = (f"scan inputs of {first.name} and {second.name} swapped, which takes {skipped} flops off the "
                        f"chain into a loop")
+    elif "bypass" in defect:
+        index = pick_flop(netlist, flops, defect["bypass"])
+        victim, successor = by_name[flops[index]], by_name[flops[index + 1]]
+        edits.append((successor.spans["SI"], text[slice(*victim.spans["SI"])]))
+        description = (f"{victim.name} (flop {index + 1} of {len(flops)}) taken off the chain, {successor.name} "
+                       f"shifting from its scan input instead")
+        if "rename_to" in defect:
+            edits.append((victim.span, defect["rename_to"]))
+            description += f", and renamed {defect['rename_to']}"
+    elif "rename" in defect:
+        victim = by_name[flops[pick_flop(netlist, flops, defect["rename"])]]
+        other = "top" if level_of(netlist) == "tile" else "tile"
+        new_name = re.sub(r"^\\?[a-z]+_", f"{other}_", victim.name)
+        edits.append((victim.span, new_name))
+        description = f"{victim.name} renamed {new_name}, a spare flop name of the other level"
     else:
-        raise CannotRun(f"defect {defect.get('name')} is neither a cut nor a swap")
+        raise CannotRun(f"defect {defect.get('name')} is neither a cut, a swap, a bypass nor a rename")
     for (start, end), replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     if "cut" in defect:
@@ -561,6 +623,13 @@ def derive_defect(netlist, text, chains, defect, source):
 
 # Run the commands
 
+def report_spares(chain):
+    """Spare flops of a chain, at this level by name and inside its tiles by count."""
+    inside = f", and {chain['block_spares']} inside its tiles" if chain["blocks"] else ""
+    names = f": {' '.join(chain['spares'])}" if chain["spares"] else ""
+    say(f"chain {chain['chain']}: {plural(len(chain['spares']), 'spare flop')} at this level{inside}{names}")
+
+
 def report_trace(chains, problems):
     for chain in chains:
         if chain["problem"]:
@@ -571,6 +640,7 @@ def report_trace(chains, problems):
                 f"{chain['length']} flops, {len(chain['flops'])} of them at this level, {chain['buffers']} buffers and "
                 f"{chain['inverters']} inverters between them, "
                 f"{'inverting' if chain['inverting'] else 'not inverting'}")
+        report_spares(chain)
     for problem in problems:
         say(f"structure: {problem}")
 
@@ -604,6 +674,7 @@ def shift(arguments, netlist_path, folder, expected_from=None):
         record["chains"].append({"chain": chain["chain"], "scan_in": chain["scan_in"], "scan_out": chain["scan_out"],
                                  "length": chain["length"], "inverting": chain["inverting"],
                                  "own_flops": len(chain["flops"]), "blocks": chain["blocks"],
+                                 "spare_flops": chain["spares"], "block_spare_flops": chain["block_spares"],
                                  "buffers": chain["buffers"], "inverters": chain["inverters"],
                                  "trace_problem": chain["problem"], "expected_length": reference["length"],
                                  "reason": verdict["reason"], "first_known": verdict["first_known"],
@@ -621,7 +692,8 @@ def command_run(arguments):
             f"{len(record['structure'])}")
         return 1
     figures = ", ".join(f"{chain['length']}{' inv' if chain['inverting'] else ''}" for chain in record["chains"])
-    say(f"PASS: {plural(len(record['chains']), 'chain')} ({figures})")
+    spares = ", ".join(str(len(chain["spare_flops"]) + chain["block_spare_flops"]) for chain in record["chains"])
+    say(f"PASS: {plural(len(record['chains']), 'chain')} ({figures} flops; spare flops among them {spares})")
     return 0
 
 
@@ -681,48 +753,7 @@ def command_test(arguments):
     return 0
 
 
-def command_compare(arguments):
-    """Chains of a changed netlist against its reference: the tile chains as they were, the top's own
-    chains longer by exactly the added flops, and no storage cell left off the scan."""
-    folder = Path(arguments.out)
-    traced = {}
-    for role, path in (("reference", arguments.reference), ("changed", arguments.netlist)):
-        say(f"tracing the {role} netlist {path}")
-        module, _, chains, problems, _ = trace_design(path, arguments.platform, folder / "models", arguments.block,
-                                                      arguments.sram)
-        unscanned = sum(1 for instance in module.instances
-                        if STORAGE.match(instance.cell) and not SCAN_FLOP.match(instance.cell))
-        traced[role] = (chains, problems, unscanned)
-    before, before_problems, before_unscanned = traced["reference"]
-    after, after_problems, after_unscanned = traced["changed"]
-    found = {}
-    for role, problems in (("reference", before_problems), ("changed", after_problems)):
-        broken = [f"chain {chain['chain']} {chain['problem']}" for chain in traced[role][0] if chain["problem"]]
-        if problems or broken:
-            found.setdefault("broken", []).append(f"the {role} netlist: {(problems + broken)[0]}")
-    if len(before) != len(after):
-        found.setdefault("count", []).append(f"{len(after)} chains against {len(before)}")
-    for old, new in zip(before, after):
-        if old["problem"] or new["problem"]:
-            continue
-        grown = new["length"] - old["length"]
-        say(f"chain {new['chain']}: {old['length']} to {new['length']} flops ({grown:+d}), "
-            f"{'inverting' if new['inverting'] else 'not inverting'}"
-            f"{' through ' + ', '.join(new['blocks']) if new['blocks'] else ''}")
-        if (old["blocks"] or new["blocks"]) and (old["blocks"], old["length"], old["inverting"]) != (
-                new["blocks"], new["length"], new["inverting"]):
-            found.setdefault("tile", []).append(f"chain {new['chain']} through {new['blocks']} changed from "
-                                                f"{old['length']} to {new['length']} flops")
-    own_before = sum(len(chain["flops"]) for chain in before)
-    own_after = sum(len(chain["flops"]) for chain in after)
-    say(f"scan flops of this level: {own_before} to {own_after}, expected {arguments.added:+d}")
-    if own_after - own_before != arguments.added and "broken" not in found:
-        found.setdefault("added", []).append(f"{own_after - own_before:+d} scan flops of this level, "
-                                             f"expected {arguments.added:+d}")
-    say(f"storage cells off the scan: {before_unscanned} to {after_unscanned}")
-    if after_unscanned != before_unscanned:
-        found.setdefault("unscanned", []).append(f"{after_unscanned} storage cells that are not scan flops, "
-                                                 f"{before_unscanned} in the reference")
+def compare_verdict(found, arguments, failure, success):
     for reason, messages in sorted(found.items()):
         for message in messages:
             say(f"compare: {reason}: {message}")
@@ -734,16 +765,129 @@ def command_compare(arguments):
         say(f"PASS: the bad input failed {sorted(expected)} as it must")
         return 0
     if found:
-        say(f"FAIL: the chains differ from the reference's beyond the added flops ({', '.join(sorted(found))})")
+        say(f"FAIL: {failure} ({', '.join(sorted(found))})")
         return 1
-    say(f"PASS: every chain as in the reference, {arguments.added:+d} scan flops of this level")
+    say(f"PASS: {success}")
+    return 0
+
+
+def listing(names, limit=20):
+    names = sorted(names)
+    more = f" and {len(names) - limit} more" if len(names) > limit else ""
+    return " ".join(names[:limit]) + more
+
+
+def compare_synthesized(arguments):
+    """Chains of a placed or routed netlist against the synthesized netlist of the same run: every register
+    on a chain under its name, spare flops of the level as the only others, every spare flop on a chain,
+    and the reset synchronizers as the only storage cells off the chains."""
+    folder = Path(arguments.out)
+    say(f"tracing {arguments.netlist}")
+    module, _, chains, problems, _ = trace_design(arguments.netlist, arguments.platform, folder / "models",
+                                                  arguments.block, arguments.sram, unchained=False)
+    report_trace(chains, problems)
+    level = level_of(module)
+    found = {}
+    broken = problems + [f"chain {chain['chain']} {chain['problem']}" for chain in chains if chain["problem"]]
+    for message in broken:
+        found.setdefault("broken", []).append(message)
+
+    # Registers of the synthesized netlist
+    say(f"reading the synthesized netlist {arguments.synthesized}")
+    modules, _ = read_netlist(arguments.synthesized)
+    synthesized = only_module(modules, arguments.synthesized)
+    if synthesized.name != module.name:
+        raise CannotRun(f"{arguments.synthesized} holds {synthesized.name}, not {module.name}")
+    registers = {plain(instance.name): instance.cell for instance in synthesized.instances
+                 if STORAGE.match(instance.cell)}
+    synchronizers = {name for name, cell in registers.items() if SYNCHRONIZER.match(cell)}
+    if not registers:
+        raise CannotRun(f"{arguments.synthesized} holds no register")
+
+    # Storage cells of the layout, on and off the chains
+    storage = {plain(instance.name): instance.cell for instance in module.instances if STORAGE.match(instance.cell)}
+    chained = {plain(name) for chain in chains for name in chain["flops"]}
+    spares = {name for name in storage if SPARE_FLOP[level].match(name)}
+    scanned = registers.keys() - synchronizers
+    say(f"synthesized netlist: {len(registers)} registers, {len(synchronizers)} of them reset synchronizers")
+    say(f"layout: {len(storage)} storage cells, {len(chained)} on {plural(len(chains), 'chain')}, "
+        f"{len(spares)} spare flops of the {level}")
+
+    # Every register on a chain under its own name
+    absent = sorted(registers.keys() - storage.keys())
+    off_chain = sorted((scanned & storage.keys()) - chained)
+    say(f"registers on a chain: {len(scanned & chained)} of {len(scanned)}")
+    if absent:
+        found.setdefault("missing", []).append(f"{are(len(absent), 'register')} not in the layout under its name: "
+                                               f"{listing(absent)}")
+    if off_chain:
+        found.setdefault("missing", []).append(f"{are(len(off_chain), 'register')} on no chain: {listing(off_chain)}")
+
+    # Spare flops as the only other chain flops
+    others = sorted(chained - scanned - spares)
+    if others:
+        found.setdefault("extra", []).append(f"{are(len(others), 'chain flop')} neither a register of the synthesized "
+                                             f"netlist nor a spare flop of the {level}: {listing(others)}")
+    loose = sorted(spares - chained)
+    say(f"spare flops on a chain: {len(spares & chained)} of {len(spares)}")
+    if loose:
+        found.setdefault("spare", []).append(f"{are(len(loose), 'spare flop')} on no chain: {listing(loose)}")
+    if not spares and not arguments.allow_no_spares:
+        found.setdefault("spare", []).append(f"the layout holds no spare flop of the {level}")
+
+    # Storage cells off the chains
+    unchained = sorted(storage.keys() - chained)
+    allowed = [name for name in unchained if SYNCHRONIZER.match(storage[name])]
+    say(f"storage cells off the chains: {len(unchained)}, {len(allowed)} of them reset synchronizers"
+        f"{': ' + listing(allowed, 50) if allowed else ''}")
+    stray = [name for name in unchained if name not in allowed and name not in scanned and name not in spares]
+    if stray:
+        found.setdefault("unscanned", []).append(f"{are(len(stray), 'storage cell')} off the chains and not a reset "
+                                                 f"synchronizer: {listing(stray)}")
+    return compare_verdict(found, arguments, "the chains do not hold the synthesized registers and the spares alone",
+                           f"every register of the synthesized netlist and {plural(len(spares), 'spare flop')} on "
+                           f"the chains, {len(allowed)} reset synchronizers off them")
+
+
+def command_compare_test(arguments):
+    """The netlist against its synthesized netlist must pass, and each bad copy fail for its stated reasons."""
+    folder = Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    say(f"good netlist {arguments.netlist}")
+    good = argparse.Namespace(**vars(arguments))
+    good.expect_fail = ""
+    if compare_synthesized(good):
+        say("FAIL: the good netlist does not pass the comparison")
+        return 1
+    defects = tomllib.loads(Path(arguments.cases).read_text())["defect"]
+    module, text, chains, _, _ = trace_design(arguments.netlist, arguments.platform, folder / "models",
+                                              arguments.block, arguments.sram)
+    wrong = []
+    for defect in defects:
+        unknown = set(defect["expect"].split(",")) - set(COMPARE_REASONS)
+        if unknown:
+            raise CannotRun(f"defect {defect['name']} expects unknown reasons {sorted(unknown)}")
+        copy, description = derive_defect(module, text, chains, defect, arguments.netlist)
+        copy_path = folder / defect["name"] / Path(arguments.netlist).name
+        copy_path.parent.mkdir(parents=True, exist_ok=True)
+        copy_path.write_text(copy)
+        say(f"defect {defect['name']}: {description}")
+        bad = argparse.Namespace(**vars(arguments))
+        bad.netlist = str(copy_path)
+        bad.expect_fail = defect["expect"]
+        if compare_synthesized(bad):
+            wrong.append(defect["name"])
+    if wrong:
+        say(f"FAIL: {len(wrong)} of {len(defects)} bad copies did not fail as expected: {', '.join(wrong)}")
+        return 1
+    say(f"PASS: the good netlist passed and all {len(defects)} bad copies failed for their stated reasons")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a netlist")
     commands = parser.add_subparsers(dest="command", required=True)
-    for name in ("run", "trace", "defect", "test", "compare"):
+    for name in ("run", "trace", "defect", "test", "compare", "compare-test"):
         command = commands.add_parser(name)
         command.add_argument("--netlist", required=True)
         command.add_argument("--platform", required=True)
@@ -754,19 +898,21 @@ def main():
             command.add_argument("--sim", required=True, help="simulator command line")
             command.add_argument("--bench", required=True, choices=sorted(BENCHES))
             command.add_argument("--timeout", type=int, default=600)
-        if name in ("defect", "test"):
+        if name in ("defect", "test", "compare-test"):
             command.add_argument("--cases", required=True)
         if name == "defect":
             command.add_argument("--name", required=True)
+        if name in ("compare", "compare-test"):
+            command.add_argument("--synthesized", required=True, help="synthesized netlist of the same run")
+            command.add_argument("--allow-no-spares", action="store_true",
+                                 help="pass a layout without spare cells, as those before release 1.3")
         if name == "compare":
-            command.add_argument("--reference", required=True, help="netlist before the change")
-            command.add_argument("--added", type=int, required=True, help="scan flops that the change adds")
             command.add_argument("--expect-fail", default="", help=f"reasons that a bad input must give, of "
                                                                    f"{', '.join(COMPARE_REASONS)}")
     arguments = parser.parse_args()
     try:
         return {"run": command_run, "trace": command_trace, "defect": command_defect, "test": command_test,
-                "compare": command_compare}[arguments.command](arguments)
+                "compare": compare_synthesized, "compare-test": command_compare_test}[arguments.command](arguments)
     except (CannotRun, OSError, KeyError, ValueError) as error:
         say(f"FAIL: cannot run: {error}")
         return 1
