@@ -416,21 +416,20 @@ and the platform's model of ``ICGx1_ASAP7_75t_R``, then start the program from t
 with a run's plusargs and ``+period_ns=0.889``. ``+verbose=1`` prints each message and reset
 step, ``+cases=DIR`` reads the cases from another folder, and ``+watchdog=N`` sets the watchdog.
 
-Release 1.2 testbench patch
----------------------------
+Checks of LOST_COUNT
+--------------------
 
-Release 1.2 adds ``LOST_COUNT`` at 0x028 and changes ``ID`` to 0x41475302. The release 1.1 bench in
-``tb/`` and the cases in ``tests/cases`` stay exactly as they were signed off. The bench's changes
-for release 1.2 are the patch ``eco/tb.patch``, which ``make eco-src`` applies to a copy in
-``build/eco/src/tb``, next to the patched RTL. The ECO's sign-off configuration
-(``signoff/ags_shard_eco.toml``) builds the bench from that copy and runs the same twelve runs. The
-unpatched bench fails on the release 1.2 RTL, at every check of ``ID`` and at 0x028, which it still
-reads as an unlisted address.
+Release 1.2 added ``LOST_COUNT`` at 0x028 and changed ``ID`` to 0x41475302, and the bench in ``tb/``
+checks both. Its changes were first kept as a patch to a copy of the release 1.1 bench, because
+release 1.2 changed the routed release 1.1 top by an ECO (README, Release 1.2). They are now part of
+``tb/``, which equals the locked testbench, and sign-off runs the same twelve runs with them on
+``rtl/``. The release 1.1 bench fails on this RTL, at every check of ``ID`` and at 0x028, which it
+still reads as an unlisted address. The cases in ``tests/cases`` did not change.
 
 Model of the count
 ~~~~~~~~~~~~~~~~~~
 
-The patched bench counts the STATS that the shard itself declares lost. It watches the ring output
+The bench counts the STATS that the shard itself declares lost. It watches the ring output
 and counts each STATS header that leaves with ``lost`` set, unless that header left as an upstream
 shard sent it: a STATS forwarded without a slot, or one that its slot took whole from upstream with
 ``lost`` already set. The last STATS with the same ``src``, ``half`` and ``seq`` that the upstream
@@ -454,7 +453,7 @@ Checks by run
 ~~~~~~~~~~~~~
 
 =================== ==========================================================================================
-Run                 What the patch checks
+Run                 What is checked
 =================== ==========================================================================================
 every run           ``LOST_COUNT`` is read after each check of ``ERROR``, so at the end of every pass. It must
                     stay 0 in ``workload``, ``late_stats``, ``core_reset``, the phase runs, ``reset_lengths``
@@ -482,8 +481,8 @@ reset_lengths       A read offered in the first AXI cycle after both resets at t
 Changed lines
 ~~~~~~~~~~~~~
 
-The patch changes two lines of the release 1.1 bench. Every other line of it is added, so each
-check of the release 1.1 bench still runs as it was written.
+Release 1.2 changed two lines of the release 1.1 bench. Every other line of the change was added,
+so each check of the release 1.1 bench still runs as it was written.
 
 ======================== ===== ===================================== ==========================================
 File                     Line  Release 1.1                           Release 1.2 and reason
@@ -509,9 +508,8 @@ Saturation
 ~~~~~~~~~~
 
 A run of 65,535 lost STATS would take over 500,000 core cycles, far beyond the bench's budget, so
-the saturation is tested on the counter alone. ``tests/unit/tb_core_events_count.sv`` places the
-patched ``ags_core_events`` from ``build/eco/src/rtl`` and checks the count in every cycle against its
-own model (the event is registered once and the count steps on the next edge, with the event's
+the saturation is tested on the counter alone. ``tests/unit/tb_core_events_count.sv`` places
+``ags_core_events`` from ``rtl/`` and checks the count in every cycle against its own model (the event is registered once and the count steps on the next edge, with the event's
 pending bit). It holds core resets with the event high, sends single pulses, pulses in consecutive
 cycles and 3,000 cycles of random events on every input, then holds the event high for 65,735
 cycles, so that the count reaches 65,535 and stays there. Random events at the top follow, then a
@@ -519,21 +517,21 @@ core reset, with the event high at the release, and a reset of one cycle.
 
 ::
 
-    make eco-counter        # the bench on the patched module
-    make eco-counter-test   # the bench must fail on two defective copies
+    make lost-count-bench        # the bench on the module of rtl/
+    make lost-count-bench-test   # the bench must fail on two defective copies
 
-``make eco-counter-test`` copies the module into ``build/eco_counter`` without the saturation, and
-without the count's reset, and passes only when the bench fails on both. Both fail, because the
+``make lost-count-bench-test`` copies the module into ``build/lost_count`` without the saturation,
+and without the count's reset, and passes only when the bench fails on both. Both fail, because the
 first copy wraps to 0 after 65,535 and the second leaves the count unknown from the start.
 
 Mutants of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off draws its mutants over the whole RTL, so few of them fall in the new logic. ``make
-eco-bench-mutants`` adds twelve changes of its own to copies of the patched RTL in
-``build/eco_counter/bench_mutants`` and runs every run of the patched bench on each, in the simulator
-of ``tools/``, two-state from zeros. The unchanged copy must pass every run, and each change must
-fail at least one.
+Sign-off draws its mutants over the whole RTL, so few of them fall in the ``LOST_COUNT`` logic.
+``make lost-count-mutants`` adds twelve changes of its own to copies of ``rtl/`` in
+``build/lost_count/mutants`` and runs every run of the bench on each, in the simulator of
+``tools/``, two-state from zeros. The unchanged copy must pass every run, and each change must fail
+at least one. The target takes about 5 minutes on 4 threads and is not part of CI.
 
 ============================================== ======================================================
 Change                                         Runs that fail
@@ -555,37 +553,35 @@ Bit 16 of ``LOST_COUNT`` reads 1               every run
 ============================================== ======================================================
 
 A saturation at 65,534 in place of 65,535 survives every run, because no run comes near it. ``make
-eco-bench-mutants-test`` adds that change and passes only when it is reported as the one survivor,
+lost-count-mutants-test`` adds that change and passes only when it is reported as the one survivor,
 which it is. The counter bench above catches it.
 
 Results
 ~~~~~~~
 
-These runs were made on the patch of commit 057aff5, after ``make eco-src``. The two sign-off runs
-were::
+These runs were made on ``rtl/`` and ``tb/`` as commit 8ea8068 left them::
 
-    signoff run signoff/ags_shard_eco.toml --only lock,design,bench --out build/signoff/eco_bench_tb -j 4
-    signoff run signoff/ags_shard_eco.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/eco_mutants_tb -j 4
+    signoff run signoff/ags_shard.toml --only lock,design,bench -j 4
+    make lost-count-bench lost-count-bench-test
+    make lost-count-mutants lost-count-mutants-test
 
-================================ =====================================================================
-Run                              Result
-================================ =====================================================================
-``eco_bench_tb``                 ``SIGNOFF PARTIAL``. Lock, design and bench pass (bench 15 of 15 items),
-                                 ``bench_block_cycles`` 2,048.
-``eco_mutants_tb``               ``SIGNOFF PARTIAL``. Lock, design, bench, coverage and mutants pass.
-                                 Lines 99.72% (1,445 of 1,449), branches 99.50% (599 of 602), mutants
-                                 28 of 30 over all modules and 16 of 20 in control logic. The RTL runs
-                                 took 12.8 s together.
-``make eco-counter``             Pass.
-``make eco-counter-test``        Pass. The two copies fail with 1,965 and 69,839 errors.
-``make eco-bench-mutants``       Pass, 12 of 12 caught.
-``make eco-bench-mutants-test``  Pass, with the saturation at 65,534 as the one survivor.
-================================ =====================================================================
+=================================== =====================================================================
+Run                                 Result
+=================================== =====================================================================
+Bench through the sign-off command  ``SIGNOFF PARTIAL``. Lock, design and bench pass (bench 15 of 15 items),
+                                    ``bench_block_cycles`` 2,048.
+``make lost-count-bench``           Pass.
+``make lost-count-bench-test``      Pass. The two copies fail with 1,965 and 69,839 errors.
+``make lost-count-mutants``         Pass, 12 of 12 caught, in 4 minutes 37 seconds on 4 threads.
+``make lost-count-mutants-test``    Pass, with the saturation at 65,534 as the one survivor.
+=================================== =====================================================================
 
-The draw of the mutant run holds two mutants of the new logic, the count's saturation compare stuck
-at 0 and bit 0 of the count inverted, and both are caught (run ``stat_stall``). Its six survivors
-are all in release 1.1 logic and are the kinds listed above under Mutants and coverage. The branches
-left uncovered are three of the four listed there, because one of the receiver's two drops of a cut
-STATS is now reached. Gate-level runs of the patched bench belong to the ECO's whole sign-off and
-were not run here.
+Coverage and the sign-off command's mutants were not run on these files here. On release 1.2's
+patched copy (commit 057aff5) they gave lines 99.72% (1,445 of 1,449), branches 99.50% (599 of
+602), and mutants 28 of 30 over all modules and 16 of 20 in control logic, and the RTL runs took
+12.8 s together. That draw holds two mutants of the ``LOST_COUNT`` logic, the count's saturation
+compare stuck at 0 and bit 0 of the count inverted, and both are caught (run ``stat_stall``). Its
+six survivors are all in release 1.1 logic and are the kinds listed above under Mutants and
+coverage. The branches left uncovered are three of the four listed there, because one of the
+receiver's two drops of a cut STATS is now reached. Gate-level runs of the bench belong to the
+whole sign-off and were not run here.
