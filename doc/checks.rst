@@ -85,12 +85,6 @@ start. A marked pseudo-random pattern goes into each chain, and each output must
 exactly the chain's length, with no unknown bit once the chain is flushed. The simulation has no
 delays, so shift timing is left to the sign-off's shift mode.
 
-``scripts/scan_shift.py compare`` traces the chains of a netlist and of a reference netlist of the
-same level, and fails unless the tile chains are exactly as before, the level's own chains hold
-exactly the given number of scan flops more, and no storage cell is added outside the scan. ``make
-scan-compare-test`` shows it failing on the tile against itself with 16 flops expected and on a
-copy with a cut chain.
-
 Results
 -------
 
