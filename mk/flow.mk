@@ -75,7 +75,7 @@ $(TILE_DIR)/floorplan.mk: $(TILE_NETLIST) flow/ags_tile/core_size.py
 # them, of the floorplan size or of a layout script clears the results of every stage instead.
 TILE_FLOW_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_DIR)/floorplan.mk \
   $(filter-out %.py,$(wildcard flow/ags_tile/*)) flow/ags_tile/core_size.py \
-  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/built_tree_sdc.tcl tools/routed_repair.tcl tools/repair_settings_tile.tcl
+  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/built_tree_sdc.tcl tools/routed_repair.tcl tools/repair_settings_tile.tcl
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_FLOW_INPUTS)
 	rm -rf $(TILE_RESULTS) $(TILE_DIR)/*.def $(TILE_DIR)/*.v

@@ -27,12 +27,17 @@ SHARD_FAST_LIBS = $(FAST_LIBS) $(abspath $(TILE_FAST_LIB)) $(SRAM_LIB)
 SHARD_TYPICAL_LIBS = $(TYPICAL_LIBS) $(abspath $(TILE_TYPICAL_LIB)) $(SRAM_LIB)
 SHARD_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(abspath $(TILE_LEF))
 
+# Repair at the top takes no SLVT cell
+# The top's SLVT cells come from synthesis alone. With SLVT open to repair, the top reached 6.5%
+# SLVT in release 1.1; barred, it reached about 1.1% with setup still met.
+SHARD_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 shard_flow = $(MAKE) --no-print-directory -C $(SHARD_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ags_shard/config.mk PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(SHARD_WORK) SHARD_NETLIST=$(abspath $(SHARD_NETLIST)) SHARD_SDC=$(abspath $(SHARD_SDC)) \
   TILE_LEF=$(abspath $(TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TILE_SLOW_LIB)) \
   TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) TILE_GDS=$(abspath $(TILE_GDS)) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" $(ORFS_TOOLS) -o $(SHARD_RESULTS)/1_2_yosys.v -o $(SHARD_RESULTS)/1_2_yosys.sdc
+  DONT_USE_CELLS="$(SHARD_DONT_USE)" FILL_CELLS="$(FILL)" $(ORFS_TOOLS) -o $(SHARD_RESULTS)/1_2_yosys.v -o $(SHARD_RESULTS)/1_2_yosys.sdc
 
 # Layout scripts read the tile's and the SRAMs' views beside the cells
 shard_layout_env = $(call layout_env,$(1),$(2),$(3)) FLOW_SLOW_LIBS="$(SHARD_SLOW_LIBS)" \
@@ -73,7 +78,7 @@ SHARD_LATE_INPUTS := $(SHARD_TREE_INPUTS) $(SHARD_ROUTE_INPUTS) $(SHARD_FINAL_IN
 SHARD_FLOW_INPUTS := $(SHARD_NETLIST) $(SHARD_SDC) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) \
   $(filter-out flow/ags_shard/save_image.tcl flow/ags_shard/route_estimate.tcl flow/ags_shard/power_sources.py \
   $(SHARD_LATE_INPUTS),$(wildcard flow/ags_shard/*)) \
-  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl
 SHARD_SUMS := $(SHARD_DIR)/sums
 
 $(SHARD_SUMS)/place.sum: $(SHARD_NETLIST) flow-always

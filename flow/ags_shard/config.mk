@@ -76,6 +76,15 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ags_shard/post_global_place.t
 export SCAN_CHAIN_PORTS = scan_in[8] scan_out[8] scan_in[9] scan_out[9]
 export SCAN_ENABLE_PORT = scan_en
 
+# Spare clusters, as in the tile, first in the SRAM gaps, the band under the tiles and the end
+# columns, then wherever the free rows are still out of reach
+export SPARE_PREFIX = top
+export SPARE_THRESHOLD = R
+export SPARE_BOUND_UM = 25
+export SPARE_MARGIN_UM = 1
+export SPARE_EDGE_UM = 3
+export SPARE_CLOCK_PORT = clk
+
 # Placement
 # Port buffers in LVT, as in the tile, to keep the SLVT share down.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L

@@ -33,9 +33,20 @@ export MAX_ROUTING_LAYER = M6
 
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_PORTS = scan_in scan_out
 export SCAN_ENABLE_PORT = scan_en
+
+# Spare clusters, made after global placement and stitched into the chain with the rest
+# RVT is the threshold of most of the tile's logic and flops. Clusters keep 3 um off the core's
+# edges, where the pins and port buffers sit, and are spaced for 24 um so that the free rows,
+# sampled every 1 um by two rows, lie within 25 um of a cluster's centre.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ags_tile/post_global_place.tcl
+export SPARE_PREFIX = tile
+export SPARE_THRESHOLD = R
+export SPARE_BOUND_UM = 25
+export SPARE_MARGIN_UM = 1
+export SPARE_EDGE_UM = 3
+export SPARE_CLOCK_PORT = clk
 
 # Placement
 # Chain input registers are fenced into a column at the west edge before global placement.
