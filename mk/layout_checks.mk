@@ -18,15 +18,19 @@ layout_log = 2>&1 | tee $(LAYOUT_BUILD)/$(1).log
 LAYOUT_TARGETS = set -o pipefail; mkdir -p $(LAYOUT_BUILD); $(PYTHON) scripts/check_layout_targets.py
 LAYOUT_PASSTHROUGH = set -o pipefail; mkdir -p $(LAYOUT_BUILD); $(PYTHON) scripts/check_passthrough.py
 
-.PHONY: layout-checks layout-utilization layout-channels layout-hold layout-slvt layout-passthrough \
+.PHONY: layout-checks layout-utilization layout-area layout-channels layout-hold layout-slvt layout-passthrough \
   layout-checks-test layout-checks-ci
 
-layout-checks: layout-utilization layout-channels layout-hold layout-slvt layout-passthrough
+layout-checks: layout-utilization layout-area layout-channels layout-hold layout-slvt layout-passthrough
 
 # Tile utilization at placement, held to its band, and at the final layout
 layout-utilization:
 	@$(LAYOUT_TARGETS) $(call layout_lefs) utilization --stage placement=$(LAYOUT_TILE).placed.def \
 	  --stage final=$(LAYOUT_TILE).final.def $(call layout_log,utilization_$(TILE_RUN))
+
+# Cell area of the routed tile without its spare clusters
+layout-area:
+	@$(LAYOUT_TARGETS) $(call layout_lefs) area --def $(LAYOUT_TILE).final.def $(call layout_log,area_$(TILE_RUN))
 
 # Channels between the tiles of the top
 layout-channels:
@@ -66,6 +70,14 @@ layout-checks-test:
 	  $(call layout_log,test_hold)
 	@$(LAYOUT_TARGETS) $(call layout_lefs) --expect-fail slvt slvt --level tile=tests/cases/layout_slvt_bad.def \
 	  $(call layout_log,test_slvt)
+	@$(PYTHON) tests/cases/layout_spare_cases.py $(LAYOUT_BUILD)/cases
+	@# The spares take the placed tile over 60%, and only they keep its cell area within the bound
+	@$(LAYOUT_TARGETS) $(call layout_lefs,$(LAYOUT_BUILD)/cases/layout_spare_cells.lef) --expect-fail dense utilization \
+	  --stage placement=$(LAYOUT_BUILD)/cases/layout_spares.def $(call layout_log,test_utilization_spares)
+	@$(LAYOUT_TARGETS) $(call layout_lefs,$(LAYOUT_BUILD)/cases/layout_spare_cells.lef) area \
+	  --def $(LAYOUT_BUILD)/cases/layout_spares.def $(call layout_log,test_area_spares)
+	@$(LAYOUT_TARGETS) $(call layout_lefs,$(LAYOUT_BUILD)/cases/layout_spare_cells.lef) --expect-fail area area \
+	  --def $(LAYOUT_BUILD)/cases/layout_no_spares.def $(call layout_log,test_area)
 	@$(PYTHON) tests/cases/passthrough_cases.py $(LAYOUT_BUILD)/cases
 	@$(LAYOUT_PASSTHROUGH) --top $(LAYOUT_BUILD)/cases/passthrough_top_bad.v \
 	  --tile $(LAYOUT_BUILD)/cases/passthrough_tile.v --width 8 $(layout_liberty) \

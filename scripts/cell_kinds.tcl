@@ -1,9 +1,11 @@
 # Cell count by kind and stage
 
 # Kinds in table order
-# Fillers are left out. Hold buffers go by what their chain feeds or is launched from.
-set kinds {tap macro port_buffer clock_tree hold_sram hold_port hold_tile hold_register
+# Fillers are left out. Hold buffers go by what their chain feeds or is launched from, so those
+# on a spare flop's chain links count as the design's. Spare cells go by their names.
+set kinds {tap macro spare port_buffer clock_tree hold_sram hold_port hold_tile hold_register
   slew_load timing_buffer logic}
+set header [join [concat stage $kinds total_without_taps_and_macros] ,]
 
 # Name without its unit path
 proc leaf_name { inst } {
@@ -97,6 +99,9 @@ proc kind_of { inst } {
   if { [$master isBlock] } {
     return macro
   }
+  if { [regexp {^(tile|top)_spare_[0-9]{3}_} $name] } {
+    return spare
+  }
   if { [regexp {^(input|output)[0-9]} $name] } {
     return port_buffer
   }
@@ -141,7 +146,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr count([kind_of $inst])
 }
 
-# Append the row
+# Make the row
 set total 0
 set row [list $label]
 foreach kind $kinds {
@@ -151,8 +156,19 @@ foreach kind $kinds {
   }
 }
 lappend row $total
-set out [open $::env(CELL_KINDS_OUT) a]
-puts $out [join $row ,]
+
+# Append the row under the header of the kinds above, in place of any other header
+set lines {}
+if { [file exists $::env(CELL_KINDS_OUT)] } {
+  set file [open $::env(CELL_KINDS_OUT)]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+}
+if { [string match stage,* [lindex $lines 0]] } {
+  set lines [lrange $lines 1 end]
+}
+set out [open $::env(CELL_KINDS_OUT) w]
+puts $out [join [concat [list $header] $lines [list [join $row ,]]] \n]
 close $out
 puts "$label: [join $kinds { }] without taps and macros"
 puts "$label: [join [lrange $row 1 end] { }]"

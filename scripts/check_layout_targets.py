@@ -13,6 +13,13 @@ TILES = 8
 HOLD_LIMIT = 8.0
 SLVT_LIMIT = 32.0
 
+# Tile cell area without the spare clusters, held to release 1.1's bound
+CELL_AREA_LIMIT = 4850.0
+
+# Spare cells go by their instance names, at either level
+SPARE_CELL = re.compile(r"^(tile|top)_spare_(\d{3})_(nand2_[01]|nor2_[01]|inv_[01]|aoi21|oai21|xor2|buf|flop_[01]"
+                        r"|tielo|tiehi)$")
+
 # Hold repair names each buffer it inserts hold<N>. Delay cells of the kit count as hold
 # buffers whatever their name, although the flow bars them today.
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -160,14 +167,27 @@ def overlaps(first, second):
 
 
 def area_by_kind(layout, macros):
-    areas = {"logic": 0.0, "tap": 0.0, "fill": 0.0, "macro": 0.0}
-    counts = {"logic": 0, "tap": 0, "fill": 0, "macro": 0}
+    """Area and count of each kind. Spare cells are logic cells, and are also summed apart."""
+    areas = {"logic": 0.0, "tap": 0.0, "fill": 0.0, "macro": 0.0, "spare": 0.0}
+    counts = {"logic": 0, "tap": 0, "fill": 0, "macro": 0, "spare": 0}
+    clusters = set()
     for component in layout["components"]:
         kind = kind_of(component, macros, layout["path"])
         width, height = macros[component["master"]]["size"]
         areas[kind] += width * height
         counts[kind] += 1
+        spare = SPARE_CELL.match(component["name"])
+        if spare and kind == "logic":
+            areas["spare"] += width * height
+            counts["spare"] += 1
+            clusters.add(spare.group(2))
+    counts["clusters"] = len(clusters)
     return areas, counts
+
+
+def spare_words(areas, counts):
+    return (f"{counts['spare']} spare cells of {counts['clusters']} clusters, {areas['spare']:.1f} um2"
+            if counts["spare"] else "no spare cells")
 
 
 def split_label(text):
@@ -182,7 +202,7 @@ def check_utilization(check, arguments, macros, sites):
     print(f"layout: utilization target {UTILIZATION_TARGET:.0f}% (the specification's, at which the tile's "
           f"core is sized), held to {low:.0f}% to {high:.0f}% at stage {arguments.held}")
     print("layout: cell area is that of every standard cell but fill, taps and end caps included, "
-          "over the area of the placement rows")
+          "over the area of the placement rows; spare cells count, and the figure without them is reported")
     print("layout: other bounds: cells and fill must fit in the rows, and every stage must have one core")
     stages = dict(split_label(text) for text in arguments.stage)
     if len(stages) != len(arguments.stage):
@@ -199,10 +219,13 @@ def check_utilization(check, arguments, macros, sites):
         cells = areas["logic"] + areas["tap"]
         utilization = 100.0 * cells / rows
         without_taps = 100.0 * areas["logic"] / rows
-        print(f"layout: {label}: {counts['logic']} cells {areas['logic']:.1f} um2, {counts['tap']} taps "
-              f"{areas['tap']:.1f} um2, {counts['fill']} fill {areas['fill']:.1f} um2, rows {rows:.1f} um2")
-        print(f"layout: {label}: utilization {utilization:.2f}% ({without_taps:.2f}% without taps), "
-              f"{utilization - UTILIZATION_TARGET:+.2f} points against the target")
+        without_spares = 100.0 * (cells - areas["spare"]) / rows
+        print(f"layout: {label}: {counts['logic']} cells {areas['logic']:.1f} um2 ({spare_words(areas, counts)}), "
+              f"{counts['tap']} taps {areas['tap']:.1f} um2, {counts['fill']} fill {areas['fill']:.1f} um2, "
+              f"rows {rows:.1f} um2")
+        print(f"layout: {label}: utilization {utilization:.2f}% with the spare cells, {without_spares:.2f}% without "
+              f"them ({without_taps:.2f}% without taps), {utilization - UTILIZATION_TARGET:+.2f} points against the "
+              f"target")
         if areas["macro"] > 0:
             print(f"layout: {label}: {counts['macro']} macros are left out of the cell area")
 
@@ -280,7 +303,8 @@ def check_channels(check, arguments, macros, sites):
 def check_hold(check, arguments, macros, sites):
     print(f"layout: hold buffers under {HOLD_LIMIT:.0f}% of the tile's cell area (the specification's); "
           "hold buffers are the cells named hold<N> and any kit delay cell")
-    print("layout: cell area is that of every standard cell but fill, taps and end caps")
+    print("layout: cell area is that of every standard cell but fill, taps and end caps; spare cells count in it "
+          "and are never hold buffers, and hold buffers on the spare flops' chain links count as the design's")
     layout = read_def(arguments.def_path, sites)
     areas, counts = area_by_kind(layout, macros)
     hold_area = 0.0
@@ -299,10 +323,12 @@ def check_hold(check, arguments, macros, sites):
     share = 100.0 * hold_area / areas["logic"]
     with_taps = 100.0 * hold_area / (areas["logic"] + areas["tap"])
     print(f"layout: {hold_cells} hold buffers, {hold_area:.1f} um2 of {areas['logic']:.1f} um2 "
-          f"in {counts['logic']} cells")
+          f"in {counts['logic']} cells ({spare_words(areas, counts)})")
     print("layout: by master " + ", ".join(f"{count} {master}" for master, count in
                                             sorted(masters.items(), key=lambda item: -item[1])[:6]))
-    print(f"layout: hold buffer share {share:.2f}% ({with_taps:.2f}% with taps in the cell area)")
+    without_spares = 100.0 * hold_area / (areas["logic"] - areas["spare"])
+    print(f"layout: hold buffer share {share:.2f}% with the spare cells in the cell area, {without_spares:.2f}% "
+          f"without them ({with_taps:.2f}% with taps)")
     if hold_cells == 0:
         print("layout: note: no hold buffers found; a repair that names them otherwise is not counted")
     if share >= HOLD_LIMIT:
@@ -312,12 +338,15 @@ def check_hold(check, arguments, macros, sites):
 def check_slvt(check, arguments, macros, sites):
     print(f"layout: SLVT at most {SLVT_LIMIT:.0f}% of cells (the specification's), counted as instances "
           "of standard cells without fill, taps and end caps; macros are counted at their own level")
+    print("layout: spare cells count as cells of their level by their own threshold (RVT), and the share "
+          "without them is reported")
     figures = {}
     for text in arguments.level:
         label, path = split_label(text)
         layout = read_def(path, sites)
         logic = {"SL": 0, "L": 0, "R": 0}
         physical = {"SL": 0, "L": 0, "R": 0}
+        spare = {"SL": 0, "L": 0, "R": 0}
         macro_count = {}
         for component in layout["components"]:
             kind = kind_of(component, macros, path)
@@ -328,16 +357,23 @@ def check_slvt(check, arguments, macros, sites):
             if not match:
                 raise Unreadable(f"{path}: cannot tell the threshold of {component['master']}")
             (logic if kind == "logic" else physical)[match.group(1)] += 1
+            if kind == "logic" and SPARE_CELL.match(component["name"]):
+                spare[match.group(1)] += 1
         cells = sum(logic.values())
         if cells == 0:
             raise Unreadable(f"{path} has no standard cells")
         share = 100.0 * logic["SL"] / cells
         everything = cells + sum(physical.values())
         with_physical = 100.0 * (logic["SL"] + physical["SL"]) / everything
-        figures[label] = (logic["SL"], cells, macro_count)
+        spares = sum(spare.values())
+        without_spares = 100.0 * (logic["SL"] - spare["SL"]) / max(cells - spares, 1)
+        figures[label] = (logic["SL"], cells, macro_count, spare["SL"], spares)
         print(f"layout: {label}: {cells} cells, SLVT {logic['SL']}, LVT {logic['L']}, RVT {logic['R']}; "
               f"fill and taps SLVT {physical['SL']}, LVT {physical['L']}, RVT {physical['R']}")
-        print(f"layout: {label}: SLVT share {share:.2f}% ({with_physical:.2f}% with fill and taps)")
+        print(f"layout: {label}: {spares} spare cells among them, SLVT {spare['SL']}, LVT {spare['L']}, "
+              f"RVT {spare['R']}")
+        print(f"layout: {label}: SLVT share {share:.2f}% with the spare cells, {without_spares:.2f}% without them "
+              f"({with_physical:.2f}% with fill and taps)")
         if macro_count:
             print(f"layout: {label}: macros left out: " +
                   ", ".join(f"{count} {master}" for master, count in sorted(macro_count.items())))
@@ -348,13 +384,34 @@ def check_slvt(check, arguments, macros, sites):
 
     # Report the flat share of the whole shard as well
     if "tile" in figures and "top" in figures:
-        tile_slvt, tile_cells, _ = figures["tile"]
-        top_slvt, top_cells, top_macros = figures["top"]
+        tile_slvt, tile_cells, _, tile_spare_slvt, tile_spares = figures["tile"]
+        top_slvt, top_cells, top_macros, top_spare_slvt, top_spares = figures["top"]
         copies = top_macros.get(TILE, 0)
         if copies:
-            flat = 100.0 * (top_slvt + copies * tile_slvt) / (top_cells + copies * tile_cells)
-            print(f"layout: flat, top and {copies} tiles: {top_cells + copies * tile_cells} cells, "
-                  f"SLVT share {flat:.2f}%")
+            cells = top_cells + copies * tile_cells
+            flat = 100.0 * (top_slvt + copies * tile_slvt) / cells
+            spares = top_spares + copies * tile_spares
+            without = 100.0 * (top_slvt + copies * tile_slvt - top_spare_slvt - copies * tile_spare_slvt) / (
+                cells - spares)
+            print(f"layout: flat, top and {copies} tiles: {cells} cells, {spares} of them spare cells, "
+                  f"SLVT share {flat:.2f}% with the spare cells, {without:.2f}% without them")
+
+
+def check_area(check, arguments, macros, sites):
+    print(f"layout: tile cell area without the spare clusters at most {CELL_AREA_LIMIT:.0f} um2 (release 1.1's "
+          "figure); cell area is that of every standard cell but fill, taps and end caps")
+    layout = read_def(arguments.def_path, sites)
+    areas, counts = area_by_kind(layout, macros)
+    if areas["logic"] <= 0:
+        raise Unreadable(f"{layout['path']} has no standard cells")
+    design = areas["logic"] - areas["spare"]
+    print(f"layout: {counts['logic']} cells, {areas['logic']:.1f} um2 with {spare_words(areas, counts)}")
+    print(f"layout: cell area without the spare clusters {design:.1f} um2, {CELL_AREA_LIMIT - design:+.1f} um2 "
+          f"left to the bound")
+    if counts["spare"] == 0:
+        print("layout: note: no spare cells found, so the two figures are equal")
+    if design > CELL_AREA_LIMIT + EPSILON:
+        check.fail("area", f"cell area without the spare clusters is {design:.1f} um2, over {CELL_AREA_LIMIT:.0f} um2")
 
 
 def main():
@@ -370,6 +427,8 @@ def main():
     channels.add_argument("--def", dest="def_path", required=True, help="the top's DEF")
     hold = commands.add_parser("hold")
     hold.add_argument("--def", dest="def_path", required=True, help="the tile's final DEF")
+    area = commands.add_parser("area")
+    area.add_argument("--def", dest="def_path", required=True, help="the tile's final DEF")
     slvt = commands.add_parser("slvt")
     slvt.add_argument("--level", action="append", required=True, help="LABEL=DEF, with LABEL tile or top")
     arguments = parser.parse_args()
@@ -378,7 +437,7 @@ def main():
     try:
         macros, sites = read_lefs(arguments.lef)
         print(f"layout: {len(macros)} macros and {len(sites)} sites from {len(arguments.lef)} LEF files")
-        {"utilization": check_utilization, "channels": check_channels, "hold": check_hold,
+        {"utilization": check_utilization, "channels": check_channels, "hold": check_hold, "area": check_area,
          "slvt": check_slvt}[arguments.command](check, arguments, macros, sites)
     except (Unreadable, OSError, ValueError) as error:
         check.fail("unreadable", str(error))
