@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements before any design work, by readers who had no part in
 it. Each row gives the failing case that was worked through, its severity, the fix now in the
-specification or the reason for none, and the test or run that must show it. Rows S1 to S5 come
+specification or the reason for none, and the test or run that must show it. Rows T1 to T5 come
 from a second reading of the plan, done in the same way. Test names are the testbench runs listed
 in the verification plan (``doc/verification.rst``).
 
@@ -91,7 +91,7 @@ Findings
      - No change to the locked limit. The size target is met through ``LANES``, chosen from the
        first synthesis count, and utilization is checked by the project's own script.
      - First synthesis count in ``runs/``; floorplan check in CI
-   * - S1
+   * - T1
      - A shard reset alone with an idle link: its transmitter counts from zero, the downstream
        receiver was not reset and has nothing to drain, so it never returns a credit and the ring
        stops.
@@ -99,30 +99,30 @@ Findings
      - A forward level ``tx_up``. The receiver returns no credit while ``tx_up`` is low and one per
        free entry when it rises. The reset's minimum length covers the credit round trip.
      - Ring model; run ``link_reset``
-   * - S2
+   * - T2
      - With no injection rule, a ring controller that injects BLOCK b+2 ahead of STATS b on a link
        deadlocks the shard, which waits for STATS b behind that header.
      - high
      - The interface states the injection rule: one block order round the ring, and BLOCK k enters
-       only after STATS k-2 has passed the injection point. With the lost-STATS rule of S3 in place,
+       only after STATS k-2 has passed the injection point. With the lost-STATS rule of T3 in place,
        the ring model shows that breaking the injection rule loses and duplicates STATS rather than
        deadlocking, so the rule is still needed for correct statistics.
      - Ring model, with the rule broken as an expected failure; the bench's upstream partner keeps
        the rule
-   * - S3
+   * - T3
      - A STATS held in a shard's slot is lost when that shard is reset alone; the next shard waits
        for it forever and refuses BLOCK b+2.
      - high
      - STATS b is declared lost when a later STATS or a third open block's header arrives first, or
        when ``ring_in_tx_up`` falls. It is then sent with the ``lost`` flag and P7(b).
      - Ring model; run ``link_reset``
-   * - S4
+   * - T4
      - The plan sent the configuration once per pass in one section and before every block in
        another; a SCALE written during a pass could then mix two scales in one row's statistics.
      - medium
      - One configuration beat per pass, from settings latched at START.
      - Run ``axi_reset`` (SCALE written and AXI reset between blocks)
-   * - S5
+   * - T5
      - A new pass started while the row records are returned overwrites records that the sink has
        not yet taken.
      - medium
@@ -195,7 +195,7 @@ declaration. Its hazards are listed here in the same form.
        whole flit cycle and a STATS has nine flits, so at most one pulse falls in a core cycle, and
        the two STATS leave, and count, one after the other.
      - Run ``axi_reset`` (two STATS lost in one partner reset, ``LOST_COUNT`` 2);
-       ``make eco-counter`` (the event in consecutive cycles, each counted)
+       ``make lost-count-bench`` (the event in consecutive cycles, each counted)
    * - E2
      - Crossing to the AXI domain. A count kept in the AXI domain would miss a one-cycle event
        between two AXI edges, as in R6. A count read across the crossing without timing could
@@ -216,8 +216,8 @@ declaration. Its hazards are listed here in the same form.
        clears only the AXI registers.
      - Runs ``link_reset`` (a count of 6 cleared by a core reset and read in the first AXI cycle
        after it), ``axi_reset`` (a count of 2 kept through two AXI resets and read in the first AXI
-       cycle after the second), ``reset_lengths`` (both resets); ``make eco-counter``;
-       ``make eco-bench-mutants`` (a count that a core reset keeps, or that an AXI reset clears)
+       cycle after the second), ``reset_lengths`` (both resets); ``make lost-count-bench``;
+       ``make lost-count-mutants`` (a count that a core reset keeps, or that an AXI reset clears)
    * - E4
      - Scan of the new flops. The 16 count flops are added after the release 1.1 top was stitched.
        Left as plain flops they are outside every chain and untested; stitched, they change the
@@ -225,7 +225,7 @@ declaration. Its hazards are listed here in the same form.
      - medium
      - The ECO places scan flops and stitches them into one of the top's chains. The scan shift
        check takes every chain length from the netlist that it simulates.
-     - The ECO's sign-off; ``make scan-shift-shard`` on the ECO's top (``make eco-scan-shift``)
+     - The ECO's sign-off; ``make scan-shift-shard`` on the release 1.2 ECO's top, and on every top since
    * - E5
      - Hold on the new paths. The new flops hang on existing leaves of the core clock tree. The
        read of the count ends at an AXI register clocked through the divider's gate, later than
@@ -233,6 +233,66 @@ declaration. Its hazards are listed here in the same form.
      - high
      - The ECO repairs the new paths only, and they are timed with the rest at both corners.
      - The ECO's sign-off (hold at FF in both modes)
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 lays out both levels again with clusters of spare cells for later metal-only ECOs
+(specification, section Spare cells). The plan of the clusters was read in the same way, and its
+findings are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A regular grid misses the top's SRAM gaps. The remote SRAMs (16.72 x 84 um) stand at
+       x = 14.976, 48.72, 82.464 and 116.208 um with 17 um gaps. A 25 um grid from the core's
+       corner puts its columns at 63.6 and 88.6 um, inside SRAMs, so the gap from 65.4 to 82.5 um
+       has no cluster. A cell at (74.0, 48.1) um, where SRAM 1's input hold buffers sit, is 44.9 um
+       from the nearest cluster.
+     - high
+     - The top's clusters are seeded by free region: a column in every gap between SRAMs, a row
+       in the band between the SRAMs and the tile row, and the west and east columns. A cluster is
+       then added wherever a point of the free rows is still beyond reach, before the clusters are
+       fixed.
+     - Spare inventory of the routed top (largest distance at most 25 um); the top's picture with
+       the clusters marked (``runs/release-1.3.rst``)
+   * - S2
+     - Spare flops unclocked until the tree. Scan stitching runs after global placement on every
+       scan flop, so the stitched spares exist in the placed database. With their clocks hung on a
+       leaf at the tree, the placed tile has about 30 unclocked register pins, which fail the
+       flow's constraint check and CI's early sign-off. Sinks added after the tree are not
+       balanced.
+     - high
+     - The spare flops' clock pins go on the ungated clock port net when they are made, ahead of
+       every clock gate, so that the tree builder balances them with the other registers.
+     - CI's placed-tile constraint check and early sign-off with the spares in; the skew and
+       insertion of the routed levels and across the hierarchy (``make flat``)
+   * - S3
+     - Inventory rules break on hold repair and on the first ECO. With ``scan_en`` free, a spare
+       flop's chain links are short flop-to-flop paths, which hold repair pads. One hold buffer on a
+       spare flop's output breaks a rule that it drives nothing but the chain. The first metal-only
+       ECO leaves clusters incomplete and spare outputs connected.
+     - medium
+     - The inventory traces chain links through buffers and inverters, takes a list of the spares
+       that an ECO used, and reports the coverage by full clusters after an ECO as a figure.
+     - ``make spare-report`` on both routed levels; ``make spare-report-test`` (floating spare
+       input, driving spare output, cut cluster, distance over the bound, used spares)
+   * - S4
+     - The flat check counts drivers without parasitics. It fails on any tile driver without them
+       and on more than 20 at the top, and tie cells have none. Two tie cells a cluster would give
+       about 30 unannotated nets in each tile copy and about 280 at the top.
+     - medium
+     - The spares' tie nets are named by cluster, so that the flat check can leave them out by
+       name, with the reason, if the first layout shows them unannotated.
+     - ``make flat`` on the first routed layouts with spares; ``make flat-test`` still fails on an
+       unannotated logic net
 
 Lesser observations
 -------------------

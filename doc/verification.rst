@@ -247,14 +247,14 @@ side; release skew)
 R6 (one-cycle events at both phases)           ``phase_even``, ``phase_odd``; START in every run
 R7 (reload with new rows; load at a pass's     ``reload``
 end)
-S1 (shard reset with an idle link)             ``link_reset``
-S2 (injection rule)                            The rule is the ring controller's. The upstream partner keeps
+T1 (shard reset with an idle link)             ``link_reset``
+T2 (injection rule)                            The rule is the ring controller's. The upstream partner keeps
                                                it in every case; ``forward`` breaks it on purpose and
                                                checks the lost-STATS outcome.
-S3 (STATS lost in the upstream reset)          ``link_reset``; ``forward`` (third header); case
+T3 (STATS lost in the upstream reset)          ``link_reset``; ``forward`` (third header); case
                                                ``special`` in ``stat_stall`` and ``reload``
-S4 (settings written, AXI reset in a pass)     ``axi_reset``, ``reset_lengths``
-S5 (START while the records are returned)      ``stat_stall``
+T4 (settings written, AXI reset in a pass)     ``axi_reset``, ``reset_lengths``
+T5 (START while the records are returned)      ``stat_stall``
 M1 (every BLOCK holds a slot)                  ``forward``; the block-order and BLOCK ``b + 2`` checks in every
                                                run
 M2 (last BLOCK cut by an upstream reset)       ``link_reset``
