@@ -60,8 +60,12 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # The tree's own skew is bounded, or the builder spends it on setup and the chain registers drift
 # apart from the mean arrival that the port budgets count from. The larger LVT buffers keep the
-# insertion under 200 ps at SS; with the stock list it was 248 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
+# insertion under 200 ps at SS; with the stock list it was 248 ps. At 20 ps the builder balances
+# every sink to within 7 ps and pays for it in insertion (222 ps at the latest sink, the first
+# layout with spare cells). At 25 ps the latest sink came 17 ps earlier. The skew across the
+# hierarchy is set by the top's own registers, which spread over 32 ps in release 1.2 against 11 ps
+# for a tile's, so a tile can spend that skew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
   -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ags_tile/pre_cts.tcl
 
