@@ -358,10 +358,9 @@ edges, and every AXI edge is a core edge, so the path is a timed single-cycle pa
 clocks (section Clocks and resets) and a read returns the count of that edge. No step is lost across
 the crossing.
 
-The change was made on the routed release 1.1 top as an ECO. It adds the 16 counter flops, their
-incrementer and saturation, the decode of word 10 for reads and writes, and the new ``ID`` value, in
-174 cells (frozen figures of the release 1.2 run). The frozen release 1.1 RTL is not changed. The
-patch that the ECO implements is kept beside it and applied to a copy (README, Release 1.2).
+Release 1.2 added the count to the routed release 1.1 top as an ECO, in 174 cells: the 16 counter
+flops, their incrementer and saturation, the decode of word 10 for reads and writes, and the new
+``ID`` value. Since release 1.3 the count is part of the RTL, and both levels are laid out from it.
 
 Floorplan
 ---------
@@ -492,3 +491,70 @@ is taken to reach the shard from above M9 in horizontal straps every 50 um, the 
 the south edge, each landing on every M9 strap of its net. The top's drop analysis is fed at those
 points only, and the tile's where the top's M7 straps cross its M6 straps. Signal wires are kept off
 the tiles on M7 by routing obstructions, so no net of the top crosses a tile.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, so that a later fix can be made in the metal layers
+alone. Every cluster holds the same 14 cells, all RVT, the threshold of most of the logic and of
+the flops at both levels:
+
+========================= ============== ======= ============================================
+Cell                      Size           Count   Use in an ECO
+========================= ============== ======= ============================================
+NAND2, NOR2, INV          x1             2 each  any small function, with the other gates
+AOI21, OAI21              x1             1 each  and-or logic in one stage
+XOR2                      x2             1       parity, compare and increment bits
+BUF                       x2             1       a repair, or a weak driver's load
+Scan flop (SDFH)          x1             2       a new register, scanned
+TIELO, TIEHI              x1             1 each  constants for the cluster's spare inputs
+========================= ============== ======= ============================================
+
+XOR2 is taken in its x2 size, which is smaller than x1 in this library. The flow bars the xp
+sizes, so a cluster is 6.372 um of cells in two rows, 1.720 um2. The kinds are the minimum that
+the plan asks for. A fix of release 1.2's size (16 flops, about 15 XOR-type cells and 37 repair
+buffers) draws on 15 to 19 clusters, which both levels hold, and the tile's utilization leaves no
+room for wider clusters (see below).
+
+Names. A spare is named ``<level>_spare_<NNN>_<role>``, where ``level`` is ``tile`` or ``top``,
+``NNN`` the cluster number and ``role`` one of ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``,
+``inv_0``, ``inv_1``, ``aoi21``, ``oai21``, ``xor2``, ``buf``, ``flop_0``, ``flop_1``, ``tielo`` and
+``tiehi``. The tie nets are ``<level>_spare_<NNN>_low`` and ``_high``. Every check finds the spares
+by these names.
+
+Connections. The inputs of NAND2 and OAI21 are tied high and those of the other gates low, and the
+gates' outputs are open. Gates and tie cells are dont_touch, so that repair neither uses nor
+removes them. A spare flop's clock pin is on the ungated core clock net from the moment the flop is
+made, ahead of every clock gate, so that the tree builder balances it with the other registers and
+an ECO that uses it does not touch the tree. Its D is tied low, SE is on ``scan_en``, and it is
+stitched into the level's chain by location with the other flops, so that a used spare stays
+scanned. The flops are not dont_touch, because the tree builder stops on a held sink.
+
+Placement. The clusters are made after global placement and before the chains are stitched, on
+legal sites clear of fixed cells and blockages, and are fixed there, so that later stages do not
+move them. Their places are computed from the rows and macros of the database
+(``flow/common/spare_cells.tcl``). Every standard cell must lie within 25 um (Manhattan) of a full
+cluster's centre. The script measures this over a grid of the free rows, 1 um by two rows, so a
+cell's centre lies within 0.8 um of a grid point, and it spaces the clusters for a reach of 24 um.
+
+- Tile. Diamonds of 24 um tile the plane when the centres lie on rows 24 um apart, 48 um apart
+  within a row and shifted by 24 um from row to row. Over the 70.416 x 110.16 um core that grid
+  gives seven clusters. Eight more cover the core's edges, where the 3 um kept free for the pins and
+  port buffers pulls the centres in. The 15 clusters are 25.8 um2, which takes the placed
+  utilization from 59.61% to 59.94% (section Floorplan), under the 60% edge of the band.
+- Top. A regular grid falls inside the SRAMs and leaves the gaps between them empty, so clusters are
+  first seeded by free region: a column in each gap between two SRAMs, spaced for what the gap's
+  width leaves of the reach, a row in the band between the SRAMs and the tile row, and a column
+  beside each end of the tile row. No cluster is placed in a channel or above the tile row. The
+  staggered grid and then single clusters cover the rest, each single one where it reaches the most
+  points still uncovered.
+
+Metal-only ECO. An ECO script finds the nearest unused spare of a kind with the inventory
+(``make spare-report``, option ``--nearest``). To use a gate, it disconnects the gate's inputs from
+the tie nets, connects them and the output to the new nets, destroys the wires of every net whose
+pins changed and routes them again incrementally. The cell does not move and no base layer
+changes. To use a spare flop, it moves D from the tie net to the new logic and takes QN as the
+output. QN already drives the next scan input, so the chain stays whole. SDFHx1 has only an
+inverted output, so a spare INV of the same cluster gives the true value. The clock and SE stay as
+they are. After the ECO, the inventory is run with the list of used spares and reports the coverage
+by full clusters that is left.
