@@ -48,6 +48,12 @@ FLAT_DIVIDED_INSERTION ?= 714
 # Top drivers that may stay without parasitics, such as unused input ports and tie cells
 FLAT_UNANNOTATED_TOP ?= 20
 
+# Spare tie nets, at both levels, that FLAT_LEAVE_SPARE_TIES=1 leaves out of the unannotated count
+# Set it only for a layout whose extraction leaves these nets without parasitics. The summary then
+# gives the count and the reason.
+FLAT_LEAVE_SPARE_TIES ?= 0
+FLAT_SPARE_TIE_NETS := *_spare_*_low *_spare_*_high
+
 # Least setup and hold slack, and the figures of a reference run (a summary's .json) whose skew
 # and insertion this run must keep within FLAT_WITHIN ps
 FLAT_MARGIN ?= 0
@@ -73,7 +79,8 @@ flat_env = env FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_PARASITICS=$(FLAT_PARASITICS
   FLAT_LIBS="$(if $(filter slow,$(1)),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
   FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   FLAT_TILE_SPEF=$(subst %,$(1),$(FLAT_TILE_SPEF)) FLAT_TOP_SPEF=$(subst %,$(1),$(FLAT_TOP_SPEF)) \
-  FLAT_SDC=$(if $(filter func,$(2)),$(FLAT_FUNC_SDC),$(FLAT_SHIFT_SDC))
+  FLAT_SDC=$(if $(filter func,$(2)),$(FLAT_FUNC_SDC),$(FLAT_SHIFT_SDC)) \
+  FLAT_LEAVE_NETS="$(if $(filter 1,$(FLAT_LEAVE_SPARE_TIES)),$(FLAT_SPARE_TIE_NETS))"
 
 $(FLAT_DIR)/%/figures.txt: NUM_CORES = $(FLAT_THREADS)
 $(FLAT_DIR)/%/figures.txt: flat-force $(FLAT_ESTIMATE_SPEF)
@@ -164,6 +171,16 @@ flat-test:
 	@# A tile net left out of the SPEF
 	@$(flat_bad) spef $(FLAT_CASE)/small_tile.spef --net middle_d --drop --out $(FLAT_TEST)/inputs/unannotated.spef
 	@$(call flat_test,unannotated,unannotated,FLAT_TILE_SPEF=$(FLAT_TEST)/inputs/unannotated.spef)
+
+	@# Spare tie nets without parasitics in every tile copy: counted by default, left out by name with
+	@# FLAT_LEAVE_SPARE_TIES=1, which still counts a logic net left out of the SPEF
+	@$(flat_bad) add-spare --netlist $(FLAT_CASE)/small_tile.v --module small_tile --out $(FLAT_TEST)/inputs/spare_tile.v
+	@$(call flat_test,spare_ties,unannotated,FLAT_TILE_NETLIST=$(FLAT_TEST)/inputs/spare_tile.v)
+	@$(call flat_test,spare_ties_left,,FLAT_TILE_NETLIST=$(FLAT_TEST)/inputs/spare_tile.v FLAT_LEAVE_SPARE_TIES=1)
+	@grep "^LEFT OUT: 6 drivers" $(FLAT_TEST)/spare_ties_left/summary.txt \
+	  || { echo "flat test: spare_ties_left gives no count and reason of the nets left out"; exit 1; }
+	@$(call flat_test,spare_ties_logic,unannotated,FLAT_TILE_NETLIST=$(FLAT_TEST)/inputs/spare_tile.v \
+	  FLAT_LEAVE_SPARE_TIES=1 FLAT_TILE_SPEF=$(FLAT_TEST)/inputs/unannotated.spef)
 
 	@# A cell that no library holds
 	@$(call flat_swap,unlinked) --instance middle_inverter --cell INVx9_ASAP7_75t_R

@@ -35,6 +35,23 @@ def swap_cell(args):
     print(f"bad input: {args.instance} of {args.copy or 'every copy'} is {args.cell}")
 
 
+def add_spare(args):
+    """Add one cluster's tie cells and two of its gates to a module, with nets that no SPEF holds."""
+    text = Path(args.netlist).read_text()
+    module = re.search(rf"^module {re.escape(args.module)}\b.*?^(endmodule)\b", text, re.S | re.M)
+    if not module:
+        sys.exit(f"bad input: no module {args.module} in {args.netlist}")
+    name = f"{args.level}_spare_000"
+    cluster = [f"  wire {name}_low;", f"  wire {name}_high;",
+               f"  TIELOx1_ASAP7_75t_R {name}_tielo (.L({name}_low));",
+               f"  TIEHIx1_ASAP7_75t_R {name}_tiehi (.H({name}_high));",
+               f"  INVx1_ASAP7_75t_R {name}_inv_0 (.A({name}_low), .Y());",
+               f"  NAND2x1_ASAP7_75t_R {name}_nand2_0 (.A({name}_high), .B({name}_high), .Y());"]
+    text = text[:module.start(1)] + "\n".join(cluster) + "\n" + text[module.start(1):]
+    Path(args.out).write_text(text)
+    print(f"bad input: {args.module} holds the tie nets {name}_low and {name}_high, without parasitics")
+
+
 def net_blocks(lines):
     """Name map and (first, last) line of each net block, by the net's full name."""
     names = {}
@@ -108,6 +125,13 @@ def main():
     swap.add_argument("--out-tile", required=True)
     swap.add_argument("--out-top", required=True)
     swap.set_defaults(run=swap_cell)
+
+    spare = commands.add_parser("add-spare")
+    spare.add_argument("--netlist", required=True)
+    spare.add_argument("--module", required=True)
+    spare.add_argument("--level", default="tile", choices=("tile", "top"))
+    spare.add_argument("--out", required=True)
+    spare.set_defaults(run=add_spare)
 
     spef = commands.add_parser("spef")
     spef.add_argument("spef")

@@ -10,6 +10,8 @@ from pathlib import Path
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 ERROR_LINE = re.compile(r"^\[ERROR|^Error:")
+LEFT_OUT_REASON = ("the spares' tie cells drive constants, which start no timed path, and the extraction gives "
+                   "their nets no parasitics")
 
 
 class Check:
@@ -18,6 +20,7 @@ class Check:
         self.paths = []
         self.reasons = {}
         self.figures = {}
+        self.notes = []
 
     def row(self, name, where, figure, limit="", ok=True):
         self.rows.append((name, where, str(figure), limit, "pass" if ok else "FAIL"))
@@ -120,6 +123,7 @@ def inputs(check, root, folders, unannotated_top):
     counted = {label: int(value) for label, value in top.items() if value != "-"}
     check.row("unannotated drivers, top", sessions, " ".join(top.values()), f"<= {unannotated_top}",
               all(value <= unannotated_top for value in counted.values()))
+    left_out(check, root, done)
     for label in done:
         folder = root / label.replace(" ", "_")
         if unlinked[label]:
@@ -128,6 +132,27 @@ def inputs(check, root, folders, unannotated_top):
             check.fail("unannotated", f"{label}: {tile[label]} drivers in the tiles, listed in {folder / 'unannotated.txt'}")
         if counted.get(label, 0) > unannotated_top:
             check.fail("unannotated", f"{label}: {counted[label]} drivers in the top, listed in {folder / 'unannotated.txt'}")
+
+
+def left_out(check, root, done):
+    """Spare tie nets that the sessions left out of the unannotated count by name, with the reason."""
+    patterns = {" ".join(figures.get("left_out_patterns", [])) for figures in done.values()}
+    if patterns == {""}:
+        return
+    if len(patterns) > 1:
+        check.fail("error", f"the sessions left out different nets: {sorted(patterns)}")
+        return
+    counts = {label: int(figures["left_out"][0]) for label, figures in done.items()}
+    sessions = "every session" if len(done) > 1 else next(iter(done))
+    check.row("tie nets left out", sessions, " ".join(map(str, counts.values())))
+    first = next(iter(done)).replace(" ", "_")
+    if any(counts.values()):
+        check.notes.append(f"LEFT OUT: {max(counts.values())} drivers of tie nets named {patterns.pop()} are not "
+                           f"counted as unannotated, because {LEFT_OUT_REASON}; listed in "
+                           f"{root / first / 'left_out.txt'}")
+    else:
+        check.notes.append(f"LEFT OUT: no driver, since every tie net named {patterns.pop()} is annotated; the "
+                           f"option can be dropped for this layout")
 
 
 def timing(check, root, folders, margin):
@@ -284,6 +309,7 @@ def write_summary(check, path, title, estimate):
     lines = [title]
     if estimate:
         lines.append(f"ESTIMATE: {estimate}")
+    lines.extend(check.notes)
     lines.append("")
     lines.append("  ".join(word.ljust(width) for word, width in zip(heading, widths)) + "  result")
     for row in check.rows:

@@ -109,8 +109,27 @@ proc drives_load {name} {
   set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
   return [expr {[llength $loads] + [llength $ports] > 0}]
 }
+
+# Leave out tie nets named in FLAT_LEAVE_NETS, only where a tie cell drives them
+# The spares' tie cells drive constants, which start no timed path. They are left out by name
+# only for a layout whose extraction was seen to give them no parasitics.
+set leave [expr {[info exists ::env(FLAT_LEAVE_NETS)] ? $::env(FLAT_LEAVE_NETS) : ""}]
+proc left_out {name} {
+  if {![llength $::leave]} { return 0 }
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} { return 0 }
+  if {![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { return 0 }
+  set net [get_nets -quiet -of_objects $driver]
+  if {![llength $net]} { return 0 }
+  foreach pattern $::leave {
+    if {[string match $pattern [get_full_name $net]]} { return 1 }
+  }
+  return 0
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated [dict create tile {} top {}]
+set left {}
 set part ""
 foreach line [split $annotation \n] {
   if {[regexp {Found \d+ unannotated} $line]} { set part full; continue }
@@ -119,13 +138,22 @@ foreach line [split $annotation \n] {
   if {$pin eq "" || $part eq "" || ![drives_load $pin]} continue
   set level [expr {[in_tile $pin] eq "" ? "top" : "tile"}]
   if {$parasitics eq "none" && ($level eq "top" || $part eq "partial")} continue
+  if {[left_out $pin]} {
+    lappend left "$pin $part"
+    continue
+  }
   dict lappend unannotated $level "$pin $part"
 }
 set file [open $out/unannotated.txt w]
 puts $file [join [concat [dict get $unannotated tile] [dict get $unannotated top]] \n]
 close $file
+set file [open $out/left_out.txt w]
+puts $file [join $left \n]
+close $file
 figure unannotated_tile [llength [dict get $unannotated tile]]
 figure unannotated_top [expr {$parasitics eq "none" ? "-" : [llength [dict get $unannotated top]]}]
+figure left_out_patterns {*}$leave
+figure left_out [llength $left]
 
 # Read the mode's constraints, with the mode held as sign-off holds it
 # Behind a built tree the port budgets count from the mean register arrival, as at sign-off.
