@@ -17,13 +17,18 @@ Flat timing                 setup at SS and hold at FF, 0 or more,  ``make flat`
 Clock across the hierarchy  skew within 100 ps, neighbouring tiles  ``make flat``
                             within 25 ps, insertion at most 595 ps
                             and 714 ps through the divider
-Tile utilization            58%, within 57% to 60% at placement     ``make layout-utilization``
+Tile utilization            58%, within 57% to 60% at placement,    ``make layout-utilization``
+                            spare cells counted
+Tile cell area              at most 4,850 um2 routed, without the   ``make layout-area``
+                            spare clusters
 Channels between tiles      at most 10 um, no cells                 ``make layout-channels``
 Hold buffers                under 8% of the tile's cell area        ``make layout-hold``
 SLVT share                  at most 32% of cells                    ``make layout-slvt``
 Pass-through latency        at most 11 cycles, equal for every bit  ``make layout-passthrough``
 Scan shift                  every chain shifts at its length        ``make scan-shift-tile``,
                                                                     ``make scan-shift-shard``
+Scan chains                 every register and spare flop on a      ``make scan-compare-tile``,
+                            chain, only synchronizers off them      ``make scan-compare-shard``
 Four-state start            no control output unknown after reset   ``make reset-xcheck``
 Pins and outline            die and every pin of both abstracts     ``make handoff``
                             equal to release 1.2's
@@ -50,6 +55,16 @@ register's arrival in tile ``t + 1`` and the launch register's arrival in tile `
 paths from one tile to the next. The check fails on an unlinked instance, on any tile net without
 parasitics, and on more than 20 top nets without them (unused inputs and tie cells have none).
 
+The tie cells of the spare clusters drive nets named ``tile_spare_NNN_low`` and ``_high`` in every
+tile copy, and ``top_spare_NNN_low`` and ``_high`` at the top. If the extraction of a routed layout
+leaves them without parasitics, ``FLAT_LEAVE_SPARE_TIES=1`` leaves their drivers out of the count,
+matched by net name (``*_spare_*_low``, ``*_spare_*_high``) and only where a tie cell drives the net.
+The summary then gives their number, the reason and the file that lists them (``left_out.txt`` of
+each session). The option is off by default, so use it only after you have seen these nets
+unannotated. ``make flat-test`` adds one cluster's tie nets without parasitics to the small tile
+and sees the check fail without the option, pass with it, and fail with it on a logic net left out
+of the SPEF.
+
 Two options hold a run to more than the limits. ``FLAT_MARGIN`` sets the least setup and hold
 slack in ps, in place of 0. ``FLAT_REFERENCE`` names the figures of an earlier run (the
 ``summary.json`` that every run writes beside its summary), and the check then fails where the skew
@@ -71,6 +86,29 @@ filler or tap cell in one counts as a cell. Hold buffers are the cells that the 
 and taps. The SLVT share counts logic cells by the threshold in their cell name, at each level on
 its own and over the whole shard.
 
+Spare cells are found by their instance names (``tile_spare_NNN_ROLE`` and ``top_spare_NNN_ROLE``,
+section Spare cells of the specification), and every check reports them apart:
+
+=========================== ===================================================================
+Check                       How the spare cells count
+=========================== ===================================================================
+Tile utilization            in the cell area, so the band is held with them; the figure without
+                            them is reported beside it
+Tile cell area              left out: the routed tile's cell area without its clusters must be
+                            at most 4,850 um2, release 1.1's figure
+Hold buffers                in the cell area, never as hold buffers; hold buffers on the spare
+                            flops' chain links count as the design's
+SLVT share                  as cells of their level, by their own threshold (RVT); the share
+                            without them is reported beside it
+Cell kinds                  a kind of their own, ``spare``, in ``make tile-cell-kinds`` and
+                            ``make shard-cell-kinds``
+=========================== ===================================================================
+
+``make layout-checks-test`` writes a small layout with six clusters
+(``tests/cases/layout_spare_cases.py``). The spares take its placement over 60%, so it must fail the
+band, and its cell area passes the bound with the clusters named as spares and fails it with the
+same cells named as design cells.
+
 The pass-through check follows every bit of ``pt_in_data`` through the top's netlist and each tile
 copy to ``pt_out_data`` and counts the flops on its way. It fails on a bit without a path, a fork,
 logic on the path, a crossed or inverted bit, or a count other than 10.
@@ -83,7 +121,34 @@ Scan shift
 states with the kit's cell models, ``test_mode`` and ``scan_en`` at 1 and every flop unknown at the
 start. A marked pseudo-random pattern goes into each chain, and each output must give it back after
 exactly the chain's length, with no unknown bit once the chain is flushed. The simulation has no
-delays, so shift timing is left to the sign-off's shift mode.
+delays, so shift timing is left to the sign-off's shift mode. Every length comes from the netlist,
+and each chain's spare flops are listed by name (at the top, with the count of those inside its
+tile).
+
+``make scan-compare-tile`` and ``make scan-compare-shard`` compare the chains of a placed or routed
+netlist with the synthesized netlist of the same run (``build/flow/ags_tile/RUN/synth/ags_tile.v``,
+``build/flow_shard/RUN/synth/ags_shard.v``). ``SCAN_TILE_STAGE`` chooses the tile's stage, as for the
+scan shift. Instance names are matched without their backslashes, since synthesis and the layout
+tools escape the same names differently. The comparison fails for these reasons:
+
+=========== ==========================================================================================
+Reason      Failing case
+=========== ==========================================================================================
+broken      a chain does not run whole from ``scan_in`` to ``scan_out``, or breaks the chain rule of
+            the top (chain k through tile k alone)
+missing     a register of the synthesized netlist is not in the layout under its name, or is on no chain
+extra       a chain flop is neither a register of the synthesized netlist nor a spare flop of the
+            level (``tile_spare_NNN_flop_0`` or ``_1``, ``top_spare_NNN_flop_0`` or ``_1``)
+spare       a spare flop of the level is on no chain, or the layout holds none
+unscanned   a storage cell off the chains is not a reset synchronizer (``DFFASRHQN*``)
+=========== ==========================================================================================
+
+The reset synchronizers that stay off the chains are listed by name. A layout from before release
+1.3 has no spare cells, so you compare it with ``SCAN_COMPARE_OPTIONS=--allow-no-spares``. ``make
+scan-compare-test`` runs the comparison on the tile of ``TILE_RUN``, which must pass, and on four
+copies of it (``tests/cases/scan_defects/compare.toml``): a spare flop taken off the chain, a
+register taken off the chain, a spare flop renamed for the other level, and a register taken off the
+chain under a name that synthesis never gave. Each must fail for its stated reasons alone.
 
 Results
 -------
