@@ -36,7 +36,7 @@ ci:
 # Every level from a clean checkout to GDS, then sign-off and the project's own checks
 # Each level's layout and views are built in run SIGNOFF_RUN. A failed build stops the run at once.
 # A failed judgement, by the sign-off command or by one of the checks, leaves the others to run,
-# and make fails at the end.
+# and make fails at the end. Flat timing is held to 5 ps of setup and hold slack, as at each level.
 SIGNOFF_RUN ?= main
 signoff_at = RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 
@@ -46,7 +46,7 @@ signoff:
 	$(MAKE) tile-signoff $(signoff_at) || status=1; \
 	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) || exit 1; \
 	$(MAKE) shard-signoff $(signoff_at) || status=1; \
-	$(MAKE) -k signoff-checks $(signoff_at) || status=1; \
+	$(MAKE) -k signoff-checks $(signoff_at) FLAT_MARGIN=5 || status=1; \
 	echo "make signoff: run $(SIGNOFF_RUN) $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -56,4 +56,5 @@ release:
 	@$(MAKE) handoff RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 
 .PHONY: signoff-checks
-signoff-checks: scan-shift-tile scan-shift-shard layout-checks flat reset-xcheck
+signoff-checks: scan-shift-tile scan-shift-shard scan-compare-tile scan-compare-shard layout-checks flat \
+  reset-xcheck spare-report

@@ -50,6 +50,10 @@ step scan_shift_tile make scan-shift-tile TILE_RUN=ci SCAN_TILE_STAGE=gp
 step scan_shift_test make scan-shift-test TILE_RUN=ci SCAN_TILE_STAGE=gp
 step scan_compare_test make scan-compare-test TILE_RUN=ci SCAN_TILE_STAGE=gp
 
+# Spare inventory on a small layout and its bad copies, then the spares of the placed tile
+step spare_report_test make spare-report-test
+step spare_report_placed make spare-report-placed TILE_RUN=ci
+
 # Top synthesized with the tile as a hardened block, then its early sign-off on that netlist
 step shard_synth make shard-synth RUN=ci NUM_CORES="$flow_cores"
 step shard_early signoff run signoff/ags_shard.toml -D run=ci --early build/flow_shard/ci/synth/ags_shard.v -j "$cores" --out build/ci/early_ags_shard

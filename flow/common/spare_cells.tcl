@@ -402,9 +402,9 @@ while {1} {
 }
 
 # Check the bound
-# Every point of the free rows must lie within the bound. Today's cells are reported as well,
-# except for those that global placement left on a macro or a hard blockage, which detailed
-# placement moves out.
+# A cell's centre on a legal site lies within 0.8 um of a grid point, so every grid point must lie
+# within the bound less that. Today's cells are only reported, because global placement leaves
+# some off the rows, on macros or in blockages, where detailed placement will not leave them.
 set worst_grid [tcl::mathfunc::max {*}$nearest]
 set worst_cell 0
 set worst_name ""
@@ -432,7 +432,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "spare cells: %d clusters, farthest free row point %.1f um and farthest cell %.1f um (%s) from a cluster centre, bound %.1f um" \
   [llength $clusters] [expr {double($worst_grid) / $dbu}] [expr {double($worst_cell) / $dbu}] $worst_name [expr {double($bound) / $dbu}]]
-if {$worst_grid > $bound || $worst_cell > $bound} { error "spare cells: the bound is not met" }
+if {$worst_grid > $bound - round(0.8 * $dbu)} { error "spare cells: the free rows are not all within the bound" }
 
 # Supplies of the new cells
 global_connect
