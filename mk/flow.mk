@@ -184,7 +184,6 @@ TILE_KIND_STAGES := synth=1_synth placed=3_place tree=4_cts global_route=5_1_grt
 
 tile-cell-kinds:
 	@rm -f $(TILE_DIR)/cell_kinds.csv
-	@echo "stage,tap,macro,port_buffer,clock_tree,hold_sram,hold_port,hold_tile,hold_register,slew_load,timing_buffer,logic,total_without_taps_and_macros" > $(TILE_DIR)/cell_kinds.csv
 	@for entry in $(TILE_KIND_STAGES); do \
 	  $(call pnr_script,scripts/cell_kinds.tcl,$(TILE_DIR)/cell_kinds.log,env CELL_KINDS_STAGE=$${entry%%=*} \
 	    CELL_KINDS_ODB=$(TILE_RESULTS)/$${entry#*=}.odb CELL_KINDS_OUT=$(TILE_DIR)/cell_kinds.csv) || exit 1; \

@@ -282,7 +282,6 @@ SHARD_KIND_STAGES := synth=1_synth placed=3_place tree=4_cts global_route=5_1_gr
 .PHONY: shard-cell-kinds
 shard-cell-kinds:
 	@rm -f $(SHARD_DIR)/cell_kinds.csv
-	@echo "stage,tap,macro,port_buffer,clock_tree,hold_sram,hold_port,hold_tile,hold_register,slew_load,timing_buffer,logic,total_without_taps_and_macros" > $(SHARD_DIR)/cell_kinds.csv
 	@for entry in $(SHARD_KIND_STAGES); do \
 	  $(call pnr_script,scripts/cell_kinds.tcl,$(SHARD_DIR)/cell_kinds.log,env CELL_KINDS_STAGE=$${entry%%=*} \
 	    CELL_KINDS_ODB=$(SHARD_RESULTS)/$${entry#*=}.odb CELL_KINDS_OUT=$(SHARD_DIR)/cell_kinds.csv) || exit 1; \
