@@ -19,7 +19,7 @@ spare_report = set -o pipefail; mkdir -p $(4); $(PYTHON) scripts/spare_report.py
   $(foreach lef,$(3),--lef $(lef)) --out $(4) $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_OPTIONS) $(5) \
   2>&1 | tee $(4)/$(1)_spares.log
 
-.PHONY: spare-report spare-report-tile spare-report-top spare-report-placed spare-report-test
+.PHONY: spare-report spare-report-tile spare-report-top spare-report-placed spare-report-test spare-images
 
 spare-report: spare-report-tile spare-report-top
 
@@ -38,3 +38,13 @@ spare-report-placed:
 spare-report-test:
 	@set -o pipefail; mkdir -p $(SPARES_BUILD)/test; $(PYTHON) tests/cases/spares/run_cases.py \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --out $(SPARES_BUILD)/test 2>&1 | tee $(SPARES_BUILD)/test.log
+
+# Pictures of both levels with the spare cells highlighted, from the final DEFs
+# $(call spare_image,DEF,LEFS,PICTURE,WIDTH)
+spare_image = mkdir -p $(dir $(3)) && env FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS="$(2)" FLOW_DEF=$(1) \
+  FLOW_OUT=$(3) FLOW_WIDTH=$(4) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/spare_image.tcl \
+  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }; convert $(3) -colors 64 $(3); echo "picture: $(3)"
+
+spare-images:
+	@$(call spare_image,$(SPARE_TILE_DEF),$(CELL_LEFS),$(SPARES_BUILD)/$(TILE_RUN)/tile_spares.png,700)
+	@$(call spare_image,$(SPARE_SHARD_DEF),$(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF),$(SPARES_BUILD)/$(SHARD_RUN)/top_spares.png,1600)
