@@ -293,6 +293,19 @@ findings are listed here.
        name, with the reason, if the first layout shows them unannotated.
      - ``make flat`` on the first routed layouts with spares; ``make flat-test`` still fails on an
        unannotated logic net
+   * - S5
+     - Found in the first layout with spares. The fixed clusters move the tile's placement, and
+       the tree builder, held to 20 ps of skew, rebuilt the tile's tree one level deeper: the latest
+       sink came 10 ps later (222 against 212 ps at the tree), and so would every top register
+       balanced to it. The latest sink across the hierarchy would then pass the 403.8 ps bound of
+       this release. The same layout with the spare flops left off the clock came out later still
+       (238 ps), so the sinks themselves are not the cause.
+     - medium
+     - The tile's tree may spend 25 ps of skew. The tree builder reported that a limit of about 45
+       ps leaves it room, and the skew across the hierarchy is set by the top's registers, whose arrivals spread over 32 ps
+       against 11 ps for a tile's in release 1.2.
+     - ``make flat`` on the routed levels (latest sink, skew and neighbour skew); the tile's
+       sign-off (hold)
 
 Lesser observations
 -------------------
