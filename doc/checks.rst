@@ -153,46 +153,30 @@ chain under a name that synthesis never gave. Each must fail for its stated reas
 Results
 -------
 
-Figures of the release 1.2 run (``make release`` on a clean checkout of commit a296b1c, run
-``main``), recorded in ``runs/release-1.2.rst``. Release 1.2's top was an ECO on the routed release
-1.1 top, and that commit ran these checks on it with ``make -k eco-checks``, with the flat setup and
-hold slack held to 5 ps and the skew and latest sinks to within 2 ps of the release 1.1 top of the
-same run, and with the scan chains compared against release 1.1's. To run them again, check out
-a296b1c in a clean clone (README, Release 1.2).
+Figures of the release 1.3 run (``make release`` on a clean checkout, run ``main``), recorded in
+``runs/release-1.3.rst``. ``make signoff`` ran every check below on both levels, with the flat setup
+and hold slack held to 5 ps (``FLAT_MARGIN=5``).
 
 =========================== ===================================================================
 Check                       Result
 =========================== ===================================================================
-Flat timing                 setup +24.0 ps at SS, hold +8.1 ps at FF (functional); shift mode
-                            +217.3 and +8.1 ps
-Clock across the hierarchy  skew 32.5 ps at SS and 30.9 ps at FF, as release 1.1; insertion
-                            398.8 ps, 386.0 ps through the divider (release 1.1: 385.9 ps)
-SLVT share                  top 6.44%, whole shard 7.78%
-Pass-through latency        10 flops on every one of the 264 bits
-Scan shift                  the top's chains of 5,204 (16 flops more) and 5,187; every chain
-                            passes, and the comparison with release 1.1 finds the 16 new flops
-Four-state start            no control output unknown after the resets, on the patched RTL
-=========================== ===================================================================
-
-The tile is release 1.1's, so its utilization, channels and hold-buffer share are as below.
-
-Figures of the release 1.1 run (``make release`` on a clean checkout of commit 1ea15f3, run ``main``),
-recorded in ``runs/release-1.1.rst``:
-
-=========================== ===================================================================
-Check                       Result
-=========================== ===================================================================
-Flat timing                 setup +24.0 ps at SS, hold +8.1 ps at FF (functional); shift mode
-                            +219.3 and +8.1 ps
-Clock across the hierarchy  skew 32.5 ps at SS and 30.9 ps at FF; neighbour skew at most
-                            12.3 ps at SS and 11.9 ps at FF; insertion 398.8 ps, 385.9 ps
-                            through the divider
-Tile utilization            59.6% placed (within 57% to 60%), 63.0% final
+Flat timing                 setup +14.7 ps at SS, hold +8.1 ps at FF (functional); shift mode
+                            +285.7 and +8.1 ps; no unannotated driver, the spares' tie nets
+                            included
+Clock across the hierarchy  skew 31.4 ps at SS and 25.2 ps at FF; latest sink 377.0 ps, 375.0 ps
+                            through the divider; neighbouring tiles at most 13.7 ps at SS
+Tile utilization            59.94% placed with the spares (59.61% without), 62.97% routed
+Tile cell area              4,823.3 um2 without the clusters
 Channels between tiles      seven channels of 9.84 um, no cells
-Hold buffers                2.96% of the tile's cell area (1,602 cells)
-SLVT share                  tile 8.0%, top 6.5%, whole shard 7.8%
+Hold buffers                3.33% of the tile's cell area
+SLVT share                  tile 7.92%, top 0.43%, whole shard 6.67%, spares left out
 Pass-through latency        10 flops on every one of the 264 bits
-Scan shift                  tile 6,616 flops; top eight tile chains of 6,616, and 5,188 and
-                            5,187 (inverting) of its own; every chain passes
+Scan shift                  8 x 6,646 and the top's 5,338 and 5,337, spare flops included; every
+                            chain passes
+Scan comparison             every register and spare flop on a chain at both levels; the top's
+                            eight reset synchronizers are the only storage cells off them
+Spare inventory             tile 15 full clusters, largest distance 24.03 um; top 142, 24.44 um
 Four-state start            no control output unknown after the resets
 =========================== ===================================================================
+
+The figures of earlier releases are in their run records in ``runs/``.
