@@ -78,7 +78,7 @@ SHARD_LATE_INPUTS := $(SHARD_TREE_INPUTS) $(SHARD_ROUTE_INPUTS) $(SHARD_FINAL_IN
 SHARD_FLOW_INPUTS := $(SHARD_NETLIST) $(SHARD_SDC) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) \
   $(filter-out flow/ags_shard/save_image.tcl flow/ags_shard/route_estimate.tcl flow/ags_shard/power_sources.py \
   $(SHARD_LATE_INPUTS),$(wildcard flow/ags_shard/*)) \
-  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl
+  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl signoff/pins/ags_shard.pins.csv
 SHARD_SUMS := $(SHARD_DIR)/sums
 
 $(SHARD_SUMS)/place.sum: $(SHARD_NETLIST) flow-always

@@ -63,6 +63,8 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/ags_shard/pdn_channels.tcl
 # regions that the floorplan set, on the same layers
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
+# Every signal pin is then put back where release 1.2 had it, from its pin table
+export SHARD_PIN_TABLE = $(PROJECT_DIR)/signoff/pins/ags_shard.pins.csv
 
 # Routing layers: signals on M2 to M7, supplies up to M9
 export MIN_ROUTING_LAYER = M2

@@ -152,3 +152,4 @@ foreach name $local {
 }
 
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] pin_table.tcl]

@@ -1,29 +1,17 @@
 # Shard scan chains
 # The common stitching orders the top's scan flops west to east and cuts the order into the two
-# chains. Their ports then move to the south edge below each chain's first and last flop, so that
-# neither chain starts or ends with a wire across the die.
+# chains. The scan ports keep release 1.2's places on the south edge, which lie below the chains'
+# ends of that release, and the port buffers move to them.
 
 source [file join [file dirname [info script]] util.tcl]
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 set block [ord::get_db_block]
 
-# South edge track under x, outside the SRAMs' shadows
-proc ::shard_south_track { x } {
+# Move the buffers on a port's net to the port
+proc ::shard_buffer_at_port { port } {
   set block [ord::get_db_block]
-  foreach name [::shard_instances_of fakeram_256x128] {
-    set box [[$block findInst $name] getBBox]
-    if { $x > [$box xMin] - [::shard_dbu 1.0] && $x < [$box xMax] + [::shard_dbu 1.0] } {
-      set x [expr { [$box xMax] + [::shard_dbu 1.0] }]
-    }
-  }
-  return [expr { [::shard_snap $x [::shard_dbu 0.048] down] + [::shard_dbu 0.012] }]
-}
-
-# Move a port and the buffers on its net to the south edge at x
-proc ::shard_move_port { port x } {
-  set block [ord::get_db_block]
-  place_pin -pin_name $port -layer M5 -location [list [::shard_um $x] 0.1] -force_to_die_boundary
+  set x [[[lindex [[$block findBTerm $port] getBPins] 0] getBBox] xMin]
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set cell [$iterm getInst]
     if { [string match BUF* [[$cell getMaster] getName]] } {
@@ -56,8 +44,8 @@ foreach {in_port out_port} $::env(SCAN_CHAIN_PORTS) {
   }
   set first [lindex $flops 0]
   set last [lindex $flops end]
-  ::shard_move_port $in_port [::shard_south_track [lindex [$first getLocation] 0]]
-  ::shard_move_port $out_port [::shard_south_track [lindex [$last getLocation] 0]]
-  utl::report "scan ports: $in_port below [$first getName], $out_port below [$last getName],\
+  ::shard_buffer_at_port $in_port
+  ::shard_buffer_at_port $out_port
+  utl::report "scan chain from $in_port at [$first getName] to $out_port at [$last getName],\
     [llength $flops] flops"
 }
