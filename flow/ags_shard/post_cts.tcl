@@ -116,6 +116,66 @@ detailed_placement
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Bring the early tiles' clock pins up to the latest
+# The builder balances the tile clock pins only to within its own skew, and the first layout
+# with spare cells left them 10.5 ps apart here and 16 ps after routing, which the tiles' own
+# spread adds to and the skew across the hierarchy cannot take. Each tile clock pin has a buffer
+# of its own, so the buffer of a tile more than 4 ps early takes the size of the tree's list that
+# brings the pin closest to the latest, without passing it by more than 1 ps. An added buffer
+# would delay a pin by 30 ps or more.
+set tile_clock_early 4.0
+set tile_clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc ::shard_tile_clock_driver { tile } {
+  set net [[[[ord::get_db_block] findInst $tile] findITerm clk] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || [llength [$net getITerms]] != 2 } {
+    return ""
+  }
+  return $driver
+}
+set tiles [::shard_instances_of ags_tile]
+set arrivals [lmap tile $tiles { get_property [get_pins $tile/clk] arrival_max_rise }]
+set latest [tcl::mathfunc::max {*}$arrivals]
+puts "tile clock pins before: [lmap value $arrivals { format %.1f $value }] ps"
+set resized 0
+foreach tile $tiles arrival $arrivals {
+  if { $latest - $arrival <= $tile_clock_early } {
+    continue
+  }
+  set driver [::shard_tile_clock_driver $tile]
+  if { $driver == "" } {
+    puts "tile clock: $tile/clk shares its buffer, left as it is"
+    continue
+  }
+  set best [[$driver getMaster] getName]
+  set best_gap [expr { $latest - $arrival }]
+  foreach size $tile_clock_sizes {
+    $driver swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set gap [expr { $latest - [get_property [get_pins $tile/clk] arrival_max_rise] }]
+    if { $gap >= -1.0 && abs($gap) < abs($best_gap) } {
+      set best $size
+      set best_gap $gap
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best]
+  puts [format "tile clock: %s driven by %s as %s, %.1f ps before the latest" $tile [$driver getName] \
+    $best $best_gap]
+  incr resized
+}
+estimate_parasitics -placement
+set arrivals [lmap tile $tiles { get_property [get_pins $tile/clk] arrival_max_rise }]
+puts "tile clock pins after $resized resized buffers: [lmap value $arrivals { format %.1f $value }] ps"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Time the ports against the tree
 source [file join [file dirname [info script]] .. common built_tree_sdc.tcl]
 source [file join [file dirname [info script]] port_hold.tcl]
