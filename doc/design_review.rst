@@ -306,6 +306,25 @@ findings are listed here.
        against 11 ps for a tile's in release 1.2.
      - ``make flat`` on the routed levels (latest sink, skew and neighbour skew); the tile's
        sign-off (hold)
+   * - S6
+     - Found in the first layout with spares. The top's pin placer works from a trial placement,
+       and the top's scan ports followed the chain ends, so the new netlist and placement moved 573
+       pin shapes on the south edge. The die would no longer take release 1.3 in place of release
+       1.2.
+     - high
+     - After the placer, every signal pin takes its shape from the release 1.2 pin table and is
+       fixed, and the scan ports keep their places while their buffers move to them.
+     - ``make handoff`` (both abstracts against the pin tables); ``make handoff-pins-test``
+   * - S7
+     - Found in the second layout. With the release 1.2 pins the top's tree left the eight tile
+       clock pins 10.5 ps apart at the tree and 16 ps after routing. With each tile's own spread
+       of about 24 ps, the skew across the hierarchy reached 42.2 ps at SS, over the 37.5 ps of
+       this release.
+     - high
+     - After the tree, the buffer that drives each tile clock pin more than 4 ps early is resized
+       to bring the pin closest to the latest. An added buffer would delay a pin by 30 ps or more.
+     - ``make flat`` (skew, latest sink and neighbour skew); the tile clock pins in the top's tree
+       log
 
 Lesser observations
 -------------------

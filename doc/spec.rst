@@ -327,9 +327,13 @@ whole hierarchy must stay within 100 ps, and neighbouring tiles within 25 ps. Th
 that 25 ps once, on its chain inputs, which are credited with the 20 ps that every chain output
 must hold past its clock (Timing constraints, Tile port budgets).
 
-The tile's own tree is about 195 ps at SS. Its timing view carries that delay as the clock pin's
-clock-tree path, which the top's tree builder counts, so the top reaches each tile's clock pin
-about 195 ps before its own registers, on one branch for all eight pins. The SRAM clock pins are
+The tile's own tree is about 180 ps at SS (195 ps before release 1.3). Its timing view carries
+that delay as the clock pin's clock-tree path, which the top's tree builder counts, so the top
+reaches each tile's clock pin that much before its own registers, on one branch for all eight
+pins. The builder balances the eight pins only to within its own skew, which left them 10.5 ps
+apart in the first layout of release 1.3, and the tiles' own spread adds to that. After the tree,
+the buffer that drives each tile pin more than 4 ps ahead of the latest is resized to bring the
+pin closest to it. The SRAM clock pins are
 taken off the clock net while the tree is built, because the builder would otherwise put them on
 the tiles' branch and clock them about 195 ps early. Each is then hung on the nearest leaf of the
 register tree that the clock port reaches through buffers alone, never behind a clock gate, so
@@ -481,7 +485,9 @@ buffering, so room is left near the pins.
 
 Ports. The ring ports are on the die's west and east edges inside the strip. The pass-through ports
 are on the same edges at the heights of tile 0's and tile 7's pass-through pins. Load, statistics,
-AXI4-Lite, clock, resets and scan are on the south edge.
+AXI4-Lite, clock, resets and scan are on the south edge. Since release 1.3 every signal pin of the
+top is then put back exactly where release 1.2 had it, from the pin table of that release, because
+the pin placer works from a trial placement of each new netlist.
 
 Layers and supply. Tiles route signals on M1 to M6 and end their grid in M6 straps. The top routes
 signals on M1 to M7, never routes the pass-through bus over a tile, and joins the tiles' M6 straps
