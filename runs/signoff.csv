@@ -1,19 +1,19 @@
 name,figure,value
 ags_shard,bench_block_cycles,2048
-ags_shard,cell_area_um2,7718.91
+ags_shard,cell_area_um2,7587.69
 ags_shard,core_area_um2,150274
 ags_shard,die_area_um2,152378
 ags_shard,die_aspect,2.99883
 ags_shard,excepted_endpoints,32
 ags_shard,exceptions,8
-ags_shard,hold_slack_ns,0.006662
+ags_shard,hold_slack_ns,0.006022
 ags_shard,max_delays_ns,0.889
 ags_shard,period_ns,0.889
 ags_shard,power_mw,162.804
-ags_shard,setup_slack_ns,0.012775
+ags_shard,setup_slack_ns,0.030915
 ags_shard,synth_cells,31195
 ags_shard,timed_endpoints,55007
-ags_shard,wire_length_um,746565
+ags_shard,wire_length_um,747027
 ags_tile,bench_block_cycles,2048
 ags_tile,cell_area_um2,4849.15
 ags_tile,core_area_um2,7757.03
