@@ -553,7 +553,10 @@ cell's centre lies within 0.8 um of a grid point, and it spaces the clusters for
   width leaves of the reach, a row in the band between the SRAMs and the tile row, and a column
   beside each end of the tile row. No cluster is placed in a channel or above the tile row. The
   staggered grid and then single clusters cover the rest, each single one where it reaches the most
-  points still uncovered.
+  points still uncovered. On the release 1.3 placement that gives 48 clusters from the free
+  regions, 44 from the grid and 50 single ones, 142 in all, 244.3 um2, or 3.2% of the top's cell
+  area and 0.16 points of its core. The strip's 59,000 um2 of free rows would need at least 51
+  diamonds of 24 um, and the SRAMs, the edges and the seeds' overlap take the rest.
 
 Metal-only ECO. An ECO script finds the nearest unused spare of a kind with the inventory
 (``make spare-report``, option ``--nearest``). To use a gate, it disconnects the gate's inputs from
