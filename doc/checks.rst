@@ -153,29 +153,29 @@ chain under a name that synthesis never gave. Each must fail for its stated reas
 Results
 -------
 
-Figures of the release 1.3 run (``make release`` on a clean checkout, run ``main``), recorded in
+Figures of the release 1.3 run (``make release`` on a clean checkout of commit c5fd9e5, run ``main``), recorded in
 ``runs/release-1.3.rst``. ``make signoff`` ran every check below on both levels, with the flat setup
 and hold slack held to 5 ps (``FLAT_MARGIN=5``).
 
 =========================== ===================================================================
 Check                       Result
 =========================== ===================================================================
-Flat timing                 setup +14.7 ps at SS, hold +8.1 ps at FF (functional); shift mode
-                            +285.7 and +8.1 ps; no unannotated driver, the spares' tie nets
+Flat timing                 setup +21.6 ps at SS, hold +8.1 ps at FF (functional); shift mode
+                            +264.1 and +8.1 ps; no unannotated driver, the spares' tie nets
                             included
-Clock across the hierarchy  skew 31.4 ps at SS and 25.2 ps at FF; latest sink 377.0 ps, 375.0 ps
-                            through the divider; neighbouring tiles at most 13.7 ps at SS
+Clock across the hierarchy  skew 31.8 ps at SS and 24.5 ps at FF; latest sink 363.4 ps, 349.5 ps
+                            through the divider; neighbouring tiles at most 16.8 ps at SS
 Tile utilization            59.94% placed with the spares (59.61% without), 62.97% routed
 Tile cell area              4,823.3 um2 without the clusters
 Channels between tiles      seven channels of 9.84 um, no cells
 Hold buffers                3.33% of the tile's cell area
-SLVT share                  tile 7.92%, top 0.43%, whole shard 6.67%, spares left out
+SLVT share                  tile 7.92%, top 0.55%, whole shard 6.72%, spares left out
 Pass-through latency        10 flops on every one of the 264 bits
 Scan shift                  8 x 6,646 and the top's 5,338 and 5,337, spare flops included; every
                             chain passes
 Scan comparison             every register and spare flop on a chain at both levels; the top's
                             eight reset synchronizers are the only storage cells off them
-Spare inventory             tile 15 full clusters, largest distance 24.03 um; top 142, 24.44 um
+Spare inventory             tile 15 full clusters, largest distance 24.03 um; top 142, 24.33 um
 Four-state start            no control output unknown after the resets
 =========================== ===================================================================
 

@@ -296,36 +296,39 @@ its own and on the release 1.2 abstracts where their folder is present, and fail
 copy of the small case: a moved pin, a wider die, a dropped or renamed pin, a changed direction,
 use or layer, a table without a pin, and inputs that cannot be read. It was run with the release 1.2 folder present
 and passed, and a copy of the top's abstract with its M4 pins on M5 failed with 679 layer
-differences. ``make handoff`` has not yet compared a new layout, because no routed build of
-release 1.3 exists yet.
+differences. In the release 1.3 run, ``make handoff`` found both new abstracts equal to
+their tables (1,138 tile pins and 1,125 top pins).
 
 Figures
 -------
 
-The figures come from the release run, ``make release`` on a clean checkout of commit 1ea15f3
-(run ``main``, run record ``release-1.1``), unless the last column names another run. The clock
-arrivals are from that run's sign-off report and the scan chains from its scan shift check.
-Figures marked estimate rest on the SRAM's typical view or on its estimated power.
+The figures come from the release 1.3 run, ``make release`` on a clean checkout of commit
+c5fd9e5 (run ``main``, run record ``release-1.3``). The clock arrivals are from that run's
+sign-off report and the scan chains from its scan shift check. Figures marked estimate rest on the
+SRAM's typical view or on its estimated power. Release 1.3 keeps release 1.2's pins and outline,
+but the insertion at the top's registers is about 34 ps shorter at SS than release 1.2's, so a die
+that balanced its tree to release 1.2 must be balanced again.
 
-=============================================== ========================================== ===================
-Figure                                          Value                                      Run
-=============================================== ========================================== ===================
+=============================================== ==========================================
+Figure                                          Value
+=============================================== ==========================================
 Outline                                         675.984 x 225.416 um
 Ring input pins, west edge                      91.1 to 102.7 um above the south edge
 Ring output pins, east edge                     2.1 to 107.1 um above the south edge
 Pass-through pins, west and east edges          158.3 to 208.8 um above the south edge
 ``clk`` pin                                     337.98 um from the west edge
-Mean arrival at the top's registers, core clock 384.5, 292.2, 240.2 ps at SS, TT, FF
-Mean arrival at the top's registers, AXI clock  389.1, 295.5, 243.2 ps at SS, TT, FF
-Latest clock sink at SS, core and AXI clock     398.8 ps, 385.9 ps
-Skew over every sink, SS and FF                 32.5 ps, 30.9 ps
-Top setup WNS at SS, hold WNS at FF             +47.4 ps, +6.7 ps
-Flat setup WNS at SS, hold WNS at FF            +24.0 ps, +8.1 ps, shift mode hold +8.1 ps
+Mean arrival at the top's registers, core clock 350.9, 270.3, 224.8 ps at SS, TT, FF
+Mean arrival at the top's registers, AXI clock  351.5, 270.9, 225.6 ps at SS, TT, FF
+Latest clock sink at SS, core and AXI clock     363.4 ps, 349.5 ps
+Skew over every sink, SS and FF                 31.8 ps, 24.5 ps
+Top setup WNS at SS, hold WNS at FF             +30.9 ps, +6.0 ps
+Flat setup WNS at SS, hold WNS at FF            +21.6 ps, +8.1 ps, shift mode hold +8.1 ps
                                                 (estimate)
-Power, workload run at TT, 0.7 V                165.3 mW, each tile 10.11 mW (estimate)
-Static drop, top                                0.79% VDD, 0.82% VSS (5.71 mV) (estimate)
-Static drop, tile                               0.41% VDD, 0.60% VSS at 10.1 mW
-Scan chains 0 to 7 (tiles)                      6,616 flops each, not inverting
-Scan chain 8 (top)                              5,188 flops, not inverting
-Scan chain 9 (top)                              5,187 flops, inverting
-=============================================== ========================================== ===================
+Power, workload run at TT, 0.7 V                162.7 mW, each tile 9.67 mW (estimate)
+Static drop, top                                0.65% VDD, 0.98% VSS (6.89 mV) (estimate)
+Static drop, tile                               0.45% VDD, 0.67% VSS at 9.67 mW
+Scan chains 0 to 7 (tiles)                      6,646 flops each with 30 spare flops, not
+                                                inverting
+Scan chain 8 (top)                              5,338 flops with 232 spare flops, not inverting
+Scan chain 9 (top)                              5,337 flops with 52 spare flops, inverting
+=============================================== ==========================================
