@@ -153,9 +153,9 @@ chain under a name that synthesis never gave. Each must fail for its stated reas
 Results
 -------
 
-Figures of the release 1.3 run (``make release`` on a clean checkout of commit c5fd9e5, run ``main``), recorded in
-``runs/release-1.3.rst``. ``make signoff`` ran every check below on both levels, with the flat setup
-and hold slack held to 5 ps (``FLAT_MARGIN=5``).
+Figures of the release 1.3 run (``make release`` on a clean checkout of commit c5fd9e5, run
+``main``), recorded in ``runs/release-1.3.rst``. ``make signoff`` ran every check below on both
+levels, with the flat setup and hold slack held to 5 ps (``FLAT_MARGIN=5``).
 
 =========================== ===================================================================
 Check                       Result

@@ -31,6 +31,9 @@ of release 1.2 and clusters of spare cells for later metal-only fixes:
 - The top's signal pins are placed from the release 1.2 pin table, and `make handoff` holds both
   abstracts to the release 1.2 pin tables in `signoff/pins/`. After the top's tree, the buffers of
   early tile clock pins are resized to balance the eight pins (design review, S6 and S7).
+- Pins and outline are release 1.2's, but the clock reaches the top's registers about 34 ps earlier
+  at SS (350.9 ps on average), so a die balanced to release 1.2 must balance its tree again
+  (integration guide, Figures).
 
 One `make release` on a clean checkout of that commit, with an empty build folder and home folder,
 on 14 threads of the machine's 15 cores, built both levels to GDS, gave SIGNOFF PASS with the
