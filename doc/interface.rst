@@ -286,7 +286,8 @@ cycle return the old value to the read; the write takes effect after that cycle.
 ====== =============== ====== ============ ============================================================
 Offset Name            Access Reset        Fields
 ====== =============== ====== ============ ============================================================
-0x000  ID              RO     0x41475302   Block identity and version (0x41475301 before release 1.2)
+0x000  ID              RO     0x41475303   Block identity and version (0x41475301 before release 1.2,
+                                           0x41475302 in releases 1.2 and 1.3)
 0x004  CTRL            WO     0            Bit 0 START: writing 1 starts a pass. Reads as zero.
 0x008  STATUS          RO     0            Bit 0 BUSY. Bit 1 LOAD_READY. Bit 2 RING_IN_UP
                                            (``ring_in_tx_up`` seen high). Bit 3 RING_OUT_UP
@@ -302,8 +303,9 @@ Offset Name            Access Reset        Fields
 0x020  CUT_COUNT       RO     0            Bits 15:0: messages dropped by the header-inside-payload
                                            rule, saturating
 0x024  BLOCKS_DONE     RO     0            Bits 15:0: blocks computed in the current or last pass
-0x028  LOST_COUNT      RO     0            Bits 15:0: STATS that this shard declared lost, saturating.
-                                           From release 1.2.
+0x028  LOST_COUNT      RW     0            Bits 15:0: STATS that this shard declared lost, saturating.
+                                           A write with ``WSTRB`` bit 0 set clears it, whatever its
+                                           data. From release 1.2, read only until release 1.3.
 ====== =============== ====== ============ ============================================================
 
 ``OWN_ID``, ``SCALE`` and ``BLOCK_COUNT`` are latched by the core at ``CTRL.START``. Writing them
@@ -314,7 +316,26 @@ they follow the core within two core cycles.
 ``LOST_COUNT`` steps once for each event that sets ``ERROR.STATS_LOST``, that is, for each STATS
 that this shard sends with ``lost`` set by its own declaration (see Lost STATS). A STATS that
 arrives with ``lost`` already set counts nothing here. A core reset clears the count. Release 1.1
-and earlier answer ``SLVERR`` at 0x028. Software tells the two register maps apart by ``ID``.
+and earlier answer ``SLVERR`` at 0x028. Software tells the three register maps apart by ``ID``.
+
+From release 1.4 software can clear ``LOST_COUNT`` between epochs without a core reset, which
+would also end the pass state. Write 0x028 with ``WSTRB`` bit 0 set. The data and the other strobe
+bits are ignored, and the response is ``OKAY``. A write with bit 0 clear changes nothing and is
+also answered ``OKAY``. Each clearing write clears the count exactly once. A read taken after the
+write's response has been handshaken returns the number of STATS declared lost since the clear,
+which includes no step from before it. A saturated count counts again from zero after a clear.
+``ERROR.STATS_LOST`` and every other register are unchanged by the write. Release 1.3 and earlier
+take the write with ``OKAY`` and keep the count.
+
+Let E be the ``axi_clk`` edge that takes the write, that is, the edge on which its last channel
+(AW or W) is taken and ``axi_bvalid`` rises, and name each core cycle by the core edge that starts
+it. The clear is high in core cycle E and zeroes the count on core edge E+1, the core edge in the
+middle of the AXI cycle. The lost-STATS pulse is high in the core cycle k in which the STATS header
+that this shard declares lost is on ``ring_out`` (``ring_out_valid`` and ``ring_out_head`` high). It
+is registered on edge k+1 and steps the count on edge k+2. The pulse in cycle E-1 would step the count on edge E+1, and that
+step is dropped. A pulse in cycle E-2 or earlier is in the count before the clear and is cleared
+with it. A pulse in cycle E or later is counted after the clear, so a pulse in cycle E leaves the
+count at 1. The rule is the same for both ``clk_div_en`` phases.
 
 Crossing rules. A core event that the AXI domain records (an error bit, a counter step) is held in
 the core until the next ``axi_clk`` edge, so a one-cycle event is never lost. A ``CTRL.START`` write
@@ -336,7 +357,21 @@ Case                                             Outcome
 Load beat against a feed read on one SRAM        Cannot happen: ``load_ready`` is low while any
                                                  feed engine runs.
 Ring write against compute read                  Cannot happen: they use different buffers.
-AXI read and write of one register, same cycle   The read returns the old value.
+AXI read and write of one register, same cycle   The read returns the old value. For a clearing
+                                                 write of ``LOST_COUNT`` that is the count before
+                                                 the clear.
+Clearing write of ``LOST_COUNT`` held on one     Clears once, when the second channel is taken,
+channel (AW before W, or W before AW)            from the address and strobe of that write.
+Back-to-back clearing writes of ``LOST_COUNT``   Each clears once. The next write is taken only
+                                                 after the response handshake, so at least two
+                                                 core cycles apart.
+Clearing write while ``axi_bready`` is held low  Clears once. The count goes on counting while
+                                                 the response waits.
+Clearing write during a core reset               The count is zero after both. The reset holds it
+                                                 there until it ends.
+Clearing write during an AXI reset               Not taken while the reset holds the readies low,
+                                                 so nothing is cleared. A write taken before the
+                                                 reset acts clears once.
 START while the statistics are returned          Ignored, ``ERROR.START_REJECTED`` set.
 START while the core is in reset                 Ignored, ``ERROR.START_REJECTED`` set.
 STATS of a block that was not computed           Held in its slot, forwarded unchanged in

@@ -366,6 +366,45 @@ Release 1.2 added the count to the routed release 1.1 top as an ECO, in 174 cell
 flops, their incrementer and saturation, the decode of word 10 for reads and writes, and the new
 ``ID`` value. Since release 1.3 the count is part of the RTL, and both levels are laid out from it.
 
+Clearing the lost count
+-----------------------
+
+Release 1.4 lets software clear ``LOST_COUNT`` by a write (interface description, Registers) and
+changes ``ID`` to 0x41475303. It is made on release 1.3's routed top in the metal layers alone,
+from the spare cells, so the RTL change in ``eco/rtl.patch`` is written in the form that the spare
+gates build.
+
+The clear cannot start at the AXI ports. Every spare flop is clocked by the ungated core clock,
+and the AXI inputs are budgeted at 800 ps of the 1,778 ps ``axi_clk`` period, so a path from an
+AXI input port to a core-clock register would be timed at 889 ps and fail. The request is rebuilt
+instead from AXI registers after the write has been taken: the held write address
+(``aw_addr_held``) and strobe (``w_strb_held``), both loaded on every take, and the response flag
+``b_pending``. The flag rises on the AXI edge E that takes the write and stays high until the
+response handshake. While it is high neither channel is ready, so the held address and strobe are
+those of the write. After the handshake it stays low for at least one AXI cycle before the next
+write can be taken. One core-clock register, ``b_pending_delayed`` in ``ags_core_events``, holds the
+flag one core cycle late, and the clear is
+
+    ``b_pending && !b_pending_delayed && aw_addr_held[11:2] == 10 && w_strb_held[0]``
+
+It is high for exactly core cycle E and zeroes the count on core edge E+1. The register has no
+reset. An AXI reset holds ``b_pending`` low, and the register follows it one core cycle later.
+
+The count has no clock gate, and synthesis merged its synchronous reset into the increment logic
+of each of the 16 bits. The clear therefore joins the reset: wherever the synchronized core reset
+enters the count's next-state logic, it is replaced by the reset or the clear, in the same
+polarity. The count steps one core edge after the registered event (section Lost STATS count), so
+the pulse whose step falls on edge E+1 is the one in core cycle E-1, and the clear drops it. The
+interface description gives the outcome for each pulse around the clear.
+
+``ID`` bit 0 is set for a read of word 0 at the read mux's output, ahead of the read data
+register's hold on ``ar_take`` and its reset, which is where the new ``BLOCK_ID`` constant puts it.
+Ored in after the hold, the decode would set ``RDATA`` bit 0 on any AXI edge with ``ARADDR`` at
+word 0, also while a response waits on ``RREADY`` and during an AXI reset.
+
+The reference model computes the block's results and does not model the registers, so it has no
+change for this release.
+
 Floorplan
 ---------
 
