@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Scan shift simulation
 import argparse
+import csv
 import json
 import random
 import re
@@ -28,10 +29,15 @@ CELL_BENCH = ("ags_scan_cells_tb", "tb/scan/ags_scan_cells_tb.sv")
 REASONS = ("broken", "unknown", "early", "length", "polarity", "crossed", "pattern")
 STORAGE = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SYNCHRONIZER = re.compile(r"^DFFASRHQN")
-COMPARE_REASONS = ("broken", "missing", "extra", "spare", "unscanned")
+COMPARE_REASONS = ("broken", "missing", "extra", "spare", "unscanned", "used", "length")
+SYNTHESIS_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]*$")
 
 # Spare flops of each level, two in every cluster
 SPARE_FLOP = {"tile": re.compile(r"^tile_spare_\d{3}_flop_[01]$"), "top": re.compile(r"^top_spare_\d{3}_flop_[01]$")}
+SPARE_ROLES = ("flop_0", "flop_1", "nand2_0", "nand2_1", "nor2_0", "nor2_1", "inv_0", "inv_1", "aoi21", "oai21", "xor2",
+               "buf", "tielo", "tiehi")
+SPARE_CELL = re.compile(rf"^(tile|top)_spare_(\d{{3}})_({'|'.join(SPARE_ROLES)})$")
+USED_HEADER = ["instance", "cluster", "master", "function", "register"]
 
 
 class CannotRun(Exception):
@@ -53,6 +59,11 @@ def are(count, noun):
 def plain(name):
     """An instance name without the escapes that the netlist writers differ in."""
     return name.replace("\\", "")
+
+
+def rtl_name(name):
+    """A register's RTL name: the instance name without escapes and without the synthesis suffix ($_DFF_P_)."""
+    return SYNTHESIS_SUFFIX.sub("", plain(name))
 
 
 def level_of(module):
@@ -777,10 +788,115 @@ def listing(names, limit=20):
     return " ".join(names[:limit]) + more
 
 
+def by_rtl_name(instances, path):
+    """Storage cells by RTL name, each with its instance name and cell."""
+    table = {}
+    for instance in instances:
+        if not STORAGE.match(instance.cell):
+            continue
+        key = rtl_name(instance.name)
+        if key in table:
+            raise CannotRun(f"{path}: {table[key][0]} and {plain(instance.name)} share the RTL name {key}")
+        table[key] = (plain(instance.name), instance.cell)
+    return table
+
+
+def read_used_spares(path):
+    """Rows of a used-spare list, and the lines that could not be taken."""
+    rows, problems = [], []
+    header = None
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise CannotRun(f"cannot read the used-spare list {path}: {error.strerror}")
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        where = f"{path}:{number}"
+        fields = [field.strip() for field in next(csv.reader([line]))]
+        if header is None:
+            header = fields
+            if fields != USED_HEADER:
+                problems.append(f"{where}: the header must be {','.join(USED_HEADER)}, found {line.strip()}")
+            continue
+        if len(fields) != len(USED_HEADER):
+            problems.append(f"{where}: {len(fields)} fields, expected {len(USED_HEADER)}: {line.strip()}")
+            continue
+        row = dict(zip(USED_HEADER, fields))
+        row["where"] = where
+        rows.append(row)
+    if header is None:
+        problems.append(f"{path}: no header line")
+    return rows, problems
+
+
+def used_flops_of(module, level, spares):
+    """Spare flops whose D has left the cluster's tie-low net: used by an ECO."""
+    used = {}
+    for instance in module.instances:
+        name = plain(instance.name)
+        if name not in spares:
+            continue
+        low = re.sub(r"_flop_[01]$", "_low", name)
+        net = plain(instance.pins["D"][0]) if len(instance.pins.get("D", [])) == 1 else None
+        if net != low:
+            used[name] = net
+    return used
+
+
+def judge_used_list(arguments, module, level, used_flops, found):
+    """Checks the used-spare list against the netlist; returns the registers that listed spare flops implement."""
+    rows, problems = read_used_spares(arguments.used_spares)
+    for problem in problems:
+        found.setdefault("used", []).append(problem)
+    cells = {plain(instance.name): instance.cell for instance in module.instances}
+    implemented = {}
+    listed = set()
+    for row in rows:
+        where, instance = row["where"], row["instance"]
+        match = SPARE_CELL.match(instance)
+        if not match or match.group(1) != level or instance not in cells:
+            found.setdefault("used", []).append(f"{where}: {instance} is not a spare cell of the {level} in the "
+                                                f"netlist")
+            continue
+        if instance in listed:
+            found.setdefault("used", []).append(f"{where}: {instance} is listed twice")
+            continue
+        listed.add(instance)
+        cluster, role = match.group(2), match.group(3)
+        if not row["cluster"].isdigit() or int(row["cluster"]) != int(cluster):
+            found.setdefault("used", []).append(f"{where}: {instance} is in cluster {cluster}, not {row['cluster']}")
+        if row["master"] != cells[instance]:
+            found.setdefault("used", []).append(f"{where}: {instance} is {cells[instance]} in the netlist, "
+                                                f"not {row['master']}")
+        if not row["function"]:
+            found.setdefault("used", []).append(f"{where}: {instance} has no function")
+        if not role.startswith("flop"):
+            if row["register"]:
+                found.setdefault("used", []).append(f"{where}: {instance} is a gate, but names register "
+                                                    f"{row['register']}")
+            continue
+        if instance not in used_flops:
+            found.setdefault("used", []).append(f"{where}: {instance} is on the list, but its D is still on its "
+                                                f"cluster's tie-low net")
+        register = row["register"]
+        if not register:
+            found.setdefault("used", []).append(f"{where}: {instance} is a flop and names no register")
+        elif register in implemented:
+            found.setdefault("used", []).append(f"{where}: {register} is implemented by both {implemented[register]} "
+                                                f"and {instance}")
+        else:
+            implemented[register] = instance
+    flops = sum(1 for instance in listed if SPARE_FLOP[level].match(instance))
+    say(f"used-spare list {arguments.used_spares}: {len(rows)} spares, {flops} of them flops")
+    return implemented, listed
+
+
 def compare_synthesized(arguments):
     """Chains of a placed or routed netlist against the synthesized netlist of the same run: every register
-    on a chain under its name, spare flops of the level as the only others, every spare flop on a chain,
-    and the reset synchronizers as the only storage cells off the chains."""
+    on a chain under its RTL name or as the spare flop that an ECO's used-spare list names for it, spare flops
+    of the level as the only others, every spare flop on a chain, and the reset synchronizers as the only
+    storage cells off the chains."""
     folder = Path(arguments.out)
     say(f"tracing {arguments.netlist}")
     module, _, chains, problems, _ = trace_design(arguments.netlist, arguments.platform, folder / "models",
@@ -792,20 +908,29 @@ def compare_synthesized(arguments):
     for message in broken:
         found.setdefault("broken", []).append(message)
 
+    # Chain lengths, for the record and against the expected ones
+    lengths = ",".join("broken" if chain["length"] is None else str(chain["length"]) for chain in chains)
+    say(f"chain lengths in flops, chain 0 first: {lengths}")
+    if arguments.expect_lengths:
+        if lengths != arguments.expect_lengths:
+            found.setdefault("length", []).append(f"chain lengths {lengths}, expected {arguments.expect_lengths}")
+        else:
+            say("chain lengths as expected")
+
     # Registers of the synthesized netlist
     say(f"reading the synthesized netlist {arguments.synthesized}")
     modules, _ = read_netlist(arguments.synthesized)
     synthesized = only_module(modules, arguments.synthesized)
     if synthesized.name != module.name:
         raise CannotRun(f"{arguments.synthesized} holds {synthesized.name}, not {module.name}")
-    registers = {plain(instance.name): instance.cell for instance in synthesized.instances
-                 if STORAGE.match(instance.cell)}
-    synchronizers = {name for name, cell in registers.items() if SYNCHRONIZER.match(cell)}
+    registers = by_rtl_name(synthesized.instances, arguments.synthesized)
+    synchronizers = {name for name, (_, cell) in registers.items() if SYNCHRONIZER.match(cell)}
     if not registers:
         raise CannotRun(f"{arguments.synthesized} holds no register")
 
     # Storage cells of the layout, on and off the chains
     storage = {plain(instance.name): instance.cell for instance in module.instances if STORAGE.match(instance.cell)}
+    layout = by_rtl_name(module.instances, arguments.netlist)
     chained = {plain(name) for chain in chains for name in chain["flops"]}
     spares = {name for name in storage if SPARE_FLOP[level].match(name)}
     scanned = registers.keys() - synchronizers
@@ -813,18 +938,50 @@ def compare_synthesized(arguments):
     say(f"layout: {len(storage)} storage cells, {len(chained)} on {plural(len(chains), 'chain')}, "
         f"{len(spares)} spare flops of the {level}")
 
-    # Every register on a chain under its own name
-    absent = sorted(registers.keys() - storage.keys())
-    off_chain = sorted((scanned & storage.keys()) - chained)
-    say(f"registers on a chain: {len(scanned & chained)} of {len(scanned)}")
+    # Spare flops used by an ECO, each on the list with the register that it implements
+    used_flops = used_flops_of(module, level, spares)
+    implemented, listed = {}, set()
+    if arguments.used_spares:
+        implemented, listed = judge_used_list(arguments, module, level, used_flops, found)
+    say(f"spare flops with D off their cluster's tie-low net: {len(used_flops)}")
+    unlisted = sorted(set(used_flops) - listed)
+    if unlisted:
+        found.setdefault("used", []).append(
+            f"{are(len(unlisted), 'spare flop')} used, with D off the cluster's tie-low net, but not on the "
+            f"used-spare list: {' '.join(f'{name} (D on {used_flops[name]})' for name in unlisted)}")
+    located = {name: cell_name for name, (cell_name, _) in layout.items()}
+    for register, spare in sorted(implemented.items()):
+        if register not in registers:
+            found.setdefault("used", []).append(f"{spare} is listed as {register}, which is not a register of the "
+                                                f"synthesized netlist")
+        elif register in layout:
+            found.setdefault("used", []).append(f"{spare} is listed as {register}, which the layout also holds "
+                                                f"under its own name {layout[register][0]}")
+        else:
+            located[register] = spare
+            chain = next((chain["chain"] for chain in chains if spare in map(plain, chain["flops"])), None)
+            say(f"register {register} ({registers[register][0]}) is the used spare flop {spare}, "
+                f"{'on no chain' if chain is None else f'on chain {chain}'}")
+
+    # Every register on a chain under its RTL name
+    renamed = sorted(registers[name][0] for name in scanned if name in layout and layout[name][0] != registers[name][0])
+    if renamed:
+        say(f"{are(len(renamed), 'register')} in the layout with another synthesis suffix: {listing(renamed)}")
+    absent = sorted(registers[name][0] for name in registers.keys() - located.keys())
+    off_chain = sorted(located[name] if located[name] == layout.get(name, ("",))[0] else
+                       f"{registers[name][0]} (as {located[name]})"
+                       for name in scanned & located.keys() if located[name] not in chained)
+    say(f"registers on a chain: {len(scanned) - len(absent) - len(off_chain)} of {len(scanned)}")
     if absent:
-        found.setdefault("missing", []).append(f"{are(len(absent), 'register')} not in the layout under its name: "
-                                               f"{listing(absent)}")
+        listed_too = " nor on the used-spare list" if arguments.used_spares else ""
+        found.setdefault("missing", []).append(f"{are(len(absent), 'register')} not in the layout under its name"
+                                               f"{listed_too}: {listing(absent)}")
     if off_chain:
         found.setdefault("missing", []).append(f"{are(len(off_chain), 'register')} on no chain: {listing(off_chain)}")
 
     # Spare flops as the only other chain flops
-    others = sorted(chained - scanned - spares)
+    register_cells = {located[name] for name in scanned & located.keys()}
+    others = sorted(chained - register_cells - spares)
     if others:
         found.setdefault("extra", []).append(f"{are(len(others), 'chain flop')} neither a register of the synthesized "
                                              f"netlist nor a spare flop of the {level}: {listing(others)}")
@@ -840,13 +997,26 @@ def compare_synthesized(arguments):
     allowed = [name for name in unchained if SYNCHRONIZER.match(storage[name])]
     say(f"storage cells off the chains: {len(unchained)}, {len(allowed)} of them reset synchronizers"
         f"{': ' + listing(allowed, 50) if allowed else ''}")
-    stray = [name for name in unchained if name not in allowed and name not in scanned and name not in spares]
+    stray = [name for name in unchained if name not in allowed and name not in register_cells and name not in spares]
     if stray:
         found.setdefault("unscanned", []).append(f"{are(len(stray), 'storage cell')} off the chains and not a reset "
                                                  f"synchronizer: {listing(stray)}")
+
+    # Figures for the run record
+    record = {"netlist": arguments.netlist, "synthesized": arguments.synthesized,
+              "used_spares": arguments.used_spares, "chain_lengths": [chain["length"] for chain in chains],
+              "chains": [{"chain": chain["chain"], "length": chain["length"], "inverting": chain["inverting"],
+                          "own_flops": len(chain["flops"]), "blocks": chain["blocks"],
+                          "spare_flops": len(chain["spares"]) + chain["block_spares"]} for chain in chains],
+              "registers": len(scanned), "synchronizers": len(synchronizers), "spare_flops": len(spares),
+              "used_spare_flops": {spare: register for register, spare in implemented.items()},
+              "findings": found}
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "compare.json").write_text(json.dumps(record, indent=1) + "\n")
+    used = f", {len(implemented)} of them as used spare flops" if implemented else ""
     return compare_verdict(found, arguments, "the chains do not hold the synthesized registers and the spares alone",
-                           f"every register of the synthesized netlist and {plural(len(spares), 'spare flop')} on "
-                           f"the chains, {len(allowed)} reset synchronizers off them")
+                           f"every register of the synthesized netlist{used} and {plural(len(spares), 'spare flop')} "
+                           f"on the chains ({lengths} flops), {len(allowed)} reset synchronizers off them")
 
 
 def command_compare_test(arguments):
@@ -884,6 +1054,64 @@ def command_compare_test(arguments):
     return 0
 
 
+def edited(text, edits, path):
+    """Text with each [old, new] pair of a case replaced, every old text found exactly once."""
+    for old, new in edits:
+        if text.count(old) != 1:
+            raise CannotRun(f"{path}: the case's edit {old!r} matches {text.count(old)} times, not once")
+        text = text.replace(old, new)
+    return text
+
+
+def command_compare_cases(arguments):
+    """Small netlists against their synthesized netlists and used-spare lists, each case with its outcome."""
+    cases_path = Path(arguments.cases)
+    here = cases_path.parent
+    cases = tomllib.loads(cases_path.read_text())["case"]
+    folder = Path(arguments.out)
+    wrong = []
+    for case in cases:
+        name, expect = case["name"], case["expect"]
+        unknown = set(expect.split(",")) - set(COMPARE_REASONS) - {"", "cannot-run"}
+        if unknown:
+            raise CannotRun(f"case {name} expects unknown reasons {sorted(unknown)}")
+        case_folder = folder / name
+        case_folder.mkdir(parents=True, exist_ok=True)
+        run = argparse.Namespace(platform=arguments.platform, out=str(case_folder), block=None, sram=None,
+                                 allow_no_spares=False, expect_lengths=case.get("lengths", ""),
+                                 expect_fail="" if expect == "cannot-run" else expect, used_spares=None)
+        say(f"case {name}: {case['description']}")
+
+        # Copy the inputs with the case's edits
+        for key in ("netlist", "synthesized", "used_spares"):
+            source = case[key] if key != "used_spares" else case.get(key)
+            if source is None:
+                continue
+            copy = case_folder / Path(source).name
+            if (here / source).exists():
+                copy.write_text(edited((here / source).read_text(), case.get(f"edit_{key}", []), here / source))
+            else:
+                copy.unlink(missing_ok=True)
+            setattr(run, key, str(copy))
+        try:
+            status = compare_synthesized(run)
+            ran = True
+        except CannotRun as error:
+            say(f"FAIL: cannot run: {error}")
+            ran = False
+        good = not ran if expect == "cannot-run" else ran and status == 0
+        if good:
+            say(f"case {name}: {'passed' if not expect else 'failed (' + expect + ')'} as it must")
+        else:
+            wrong.append(name)
+            say(f"case {name}: WRONG OUTCOME, expected {expect or 'a pass'}")
+    if wrong:
+        say(f"FAIL: {len(wrong)} of {len(cases)} cases gave the wrong outcome: {', '.join(wrong)}")
+        return 1
+    say(f"PASS: all {len(cases)} cases gave their expected outcome")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a netlist")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -906,13 +1134,24 @@ def main():
             command.add_argument("--synthesized", required=True, help="synthesized netlist of the same run")
             command.add_argument("--allow-no-spares", action="store_true",
                                  help="pass a layout without spare cells, as those before release 1.3")
+            command.add_argument("--used-spares", help="used-spare list of an ECO (CSV: instance, cluster, master, "
+                                                       "function, register), whose spare flops implement the "
+                                                       "registers that it names")
+            command.add_argument("--expect-lengths", default="",
+                                 help="chain lengths in flops that the chains must have, chain 0 first, "
+                                      "comma-separated")
         if name == "compare":
             command.add_argument("--expect-fail", default="", help=f"reasons that a bad input must give, of "
                                                                    f"{', '.join(COMPARE_REASONS)}")
+    cases = commands.add_parser("compare-cases")
+    cases.add_argument("--platform", required=True)
+    cases.add_argument("--out", required=True)
+    cases.add_argument("--cases", required=True, help="cases of small netlists with their expected outcomes")
     arguments = parser.parse_args()
     try:
         return {"run": command_run, "trace": command_trace, "defect": command_defect, "test": command_test,
-                "compare": compare_synthesized, "compare-test": command_compare_test}[arguments.command](arguments)
+                "compare": compare_synthesized, "compare-test": command_compare_test,
+                "compare-cases": command_compare_cases}[arguments.command](arguments)
     except (CannotRun, OSError, KeyError, ValueError) as error:
         say(f"FAIL: cannot run: {error}")
         return 1
