@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Spare cell inventory
 import argparse
+import csv
 import json
 import re
 import sys
@@ -21,6 +22,7 @@ FLOP_ROLES = {"flop_0", "flop_1"}
 SCAN_PORTS = {"tile": ["scan_out"], "top": ["scan_out[8]", "scan_out[9]"]}
 CHAIN_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 FUNCTION = re.compile(r"^([A-Z][A-Z0-9]*)x")
+USED_HEADER = ["instance", "cluster", "master", "function", "register"]
 CATEGORIES = ("unreadable", "cluster", "fixed", "floating", "tie", "output", "flop", "chain", "used",
               "distance")
 
@@ -566,6 +568,41 @@ def trace_chain(net, source, netlist, scan_ports):
     return ends, strays
 
 
+def judge_used(instance, role, tie_nets, netlist, scan_ports, report):
+    """A used spare is connected: its logic inputs off the cluster's tie nets, its output loaded, and a
+    flop still on its chain."""
+    pins = netlist.layout.pin_net
+    ties = set(tie_nets.values())
+    inputs = ["D"] if role in FLOP_ROLES else netlist.signal_pins(instance, "INPUT")
+    for pin in inputs:
+        net = pins.get((instance, pin))
+        if net in ties:
+            report.fault("used", f"{instance} is on the used list, but {instance}/{pin} is still on its "
+                                 f"cluster's {net}")
+    if role not in FLOP_ROLES:
+        for pin in netlist.signal_pins(instance, "OUTPUT"):
+            net = pins.get((instance, pin))
+            if net is None or not netlist.loads(net, (instance, pin)):
+                report.fault("used", f"{instance} is on the used list, but {instance}/{pin} drives nothing")
+        return None
+    for pin in ("CLK", "SE", "SI"):
+        net = pins.get((instance, pin))
+        if net is not None and netlist.is_tie(net):
+            report.fault("flop", f"{instance}/{pin} is on net {net}, which a tie cell drives")
+    net = pins.get((instance, "QN"))
+    if net is None:
+        report.fault("used", f"{instance} is on the used list, but {instance}/QN has no net")
+        return None
+    ends, strays = trace_chain(net, (instance, "QN"), netlist, scan_ports)
+    if not strays:
+        report.fault("used", f"{instance} is on the used list, but {instance}/QN reaches no pin outside the scan chain")
+    if not ends:
+        report.fault("chain", f"{instance}/QN reaches no scan input and no scan output port")
+    elif len(ends) > 1:
+        report.fault("chain", f"{instance}/QN forks to {len(ends)} chain elements: {', '.join(ends[:4])}")
+    return ends[0] if len(ends) == 1 else None
+
+
 def judge_spares(clusters, netlist, used, scan_ports, report):
     for cluster in clusters:
         names = {cell["instance"] for cell in cluster["cells"]}
@@ -573,17 +610,20 @@ def judge_spares(clusters, netlist, used, scan_ports, report):
                     "high": f"{cluster['level']}_spare_{cluster['number']}_high"}
         for cell in cluster["cells"]:
             instance, role = cell["instance"], cell["role"]
-            if instance in used:
-                continue
             if function_of(cell["master"]) != ROLES[role]:
                 continue
+            before = len(report.faults)
             judge_inputs(instance, netlist, report)
-            if role in TIE_ROLES:
+            if instance in used:
+                cell["chain"] = judge_used(instance, role, tie_nets, netlist, scan_ports, report)
+            elif role in TIE_ROLES:
                 judge_tie(instance, role, names, tie_nets, netlist, report)
             elif role in FLOP_ROLES:
                 cell["chain"] = judge_flop(instance, tie_nets, netlist, scan_ports, report)
             else:
                 judge_gate(instance, role, tie_nets, netlist, report)
+            judged = "connected" if instance in used else "tied"
+            cell["judged"] = judged if len(report.faults) == before else "faulty"
 
 
 # Distance to the nearest full cluster
@@ -664,7 +704,12 @@ def write_outputs(out, summary, clusters, report):
              f"Bound: {summary['bound_um']:.3f} um, Manhattan, from each standard cell's centre to the centre "
              "of the nearest full cluster"]
     if summary["used"]:
-        lines.append(f"Used by an ECO: {len(summary['used'])} spares, whose clusters do not count as full")
+        lines.append(f"Used by an ECO: {len(summary['used'])} spares, {summary['used_connected']} of them judged "
+                     f"connected. Their clusters do not count as full.")
+    if not summary["distance_judged"]:
+        lines.append("The distance is reported, not judged. After an ECO a used cluster no longer counts as full, "
+                     "so the coverage by full clusters and the largest distance are figures, and the verdict does "
+                     "not depend on them.")
     lines += ["", "Clusters", ""]
     lines += table(["Cluster", "Centre x", "Centre y", "Cells", "Used", "State"],
                    [[cluster["number"], um((cluster["centre_um"] or (None, None))[0]),
@@ -680,6 +725,7 @@ def write_outputs(out, summary, clusters, report):
     lines += ["", "Figures", ""]
     rows = [["Full clusters", f"{summary['clusters']['full']} of {summary['clusters']['total']}"],
             ["Spare cells", str(summary["spare_cells"])],
+            ["Used spares judged connected", f"{summary['used_connected']} of {len(summary['used'])}"],
             ["Spare cell area", f"{area['spare_um2']:.3f} um2"],
             ["Standard cell area, fill and taps excluded", f"{area['standard_um2']:.3f} um2"],
             ["Spare share of the standard cell area", f"{area['share_percent']:.3f}%"]]
@@ -703,10 +749,10 @@ def write_outputs(out, summary, clusters, report):
         else:
             lines.append(f"Nearest unused {answer['kind']}: none left")
     lines += ["", "Cells of each cluster", ""]
-    lines += table(["Instance", "Role", "Master", "x", "y", "Orient", "Status", "Used", "Scan chain to"],
+    lines += table(["Instance", "Role", "Master", "x", "y", "Orient", "Status", "Used", "Judged", "Scan chain to"],
                    [[cell["instance"], cell["role"], cell["master"], um(cell["x_um"]), um(cell["y_um"]),
                      cell["orient"] or "-", cell["status"], "yes" if cell["used"] else "no",
-                     cell.get("chain") or "-"]
+                     cell.get("judged") or "-", cell.get("chain") or "-"]
                     for cluster in clusters for cell in cluster["cells"]])
     lines += ["", "Faults", ""]
     if report.faults:
@@ -724,17 +770,36 @@ def write_outputs(out, summary, clusters, report):
 
 
 def read_used(path):
+    """Spares of a used list: one instance name a line, or the ECO's CSV list, which begins with its header."""
     used = []
     try:
         text = Path(path).read_text()
     except OSError as error:
         raise Unreadable(f"cannot open the used list {path}: {error.strerror}")
-    for line in text.splitlines():
+    table = None
+    for number, line in enumerate(text.splitlines(), 1):
+        where = f"{path}:{number}"
+        if table:
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = [field.strip() for field in next(csv.reader([line]))]
+            if len(fields) != len(USED_HEADER) or not fields[0]:
+                raise Unreadable(f"{where}: {len(fields)} fields, expected {len(USED_HEADER)} with an instance: "
+                                 f"{line.strip()}")
+            used.append({"instance": unescape(fields[0]), "cluster": fields[1], "master": fields[2], "where": where})
+            continue
         line = line.split("#", 1)[0].strip()
-        if line:
-            if len(line.split()) != 1:
-                raise Unreadable(f"{path}: one instance name a line, found '{line}'")
-            used.append(unescape(line))
+        if not line:
+            continue
+        if table is None and "," in line:
+            if [field.strip() for field in line.split(",")] != USED_HEADER:
+                raise Unreadable(f"{where}: a CSV used list must begin with the header {','.join(USED_HEADER)}")
+            table = True
+            continue
+        table = False
+        if len(line.split()) != 1:
+            raise Unreadable(f"{where}: one instance name a line, found '{line}'")
+        used.append({"instance": unescape(line), "where": where})
     return used
 
 
@@ -753,7 +818,7 @@ def parse_nearest(values):
 def run(arguments, report):
     started = time.time()
     requests = parse_nearest(arguments.nearest)
-    used = read_used(arguments.used) if arguments.used else []
+    used_rows = read_used(arguments.used) if arguments.used else []
     macros = read_lefs(arguments.lef)
     say(f"{len(macros)} macros from {len(arguments.lef)} LEF files")
     say(f"reading {arguments.def_path}")
@@ -767,10 +832,22 @@ def run(arguments, report):
     # Group the spares by cluster
     found = find_clusters(layout, arguments.level, report)
     spare_names = {name for roles in found.values() for name in roles.values()}
-    for name in used:
+    used = set()
+    for row in used_rows:
+        name = row["instance"]
         if name not in spare_names:
             report.fault("used", f"{name} is on the used list but is not a spare of level {arguments.level}")
-    used = set(used)
+            continue
+        if name in used:
+            report.fault("used", f"{row['where']}: {name} is on the used list twice")
+        used.add(name)
+        if "master" in row:
+            master = layout.components[name]["master"]
+            cluster = re.match(rf"^{arguments.level}_spare_(\d{{3}})_", name).group(1)
+            if row["master"] != master:
+                report.fault("used", f"{row['where']}: {name} is {master} in the DEF, not {row['master']}")
+            if not row["cluster"].isdigit() or int(row["cluster"]) != int(cluster):
+                report.fault("used", f"{row['where']}: {name} is in cluster {cluster}, not {row['cluster']}")
     clusters = []
     for number in sorted(found):
         cluster = judge_cluster(number, found[number], layout, macros, used, report)
@@ -782,9 +859,12 @@ def run(arguments, report):
     say(f"{len(clusters)} clusters, {sum(cluster['full'] for cluster in clusters)} full, "
         f"{sum(cluster['used'] for cluster in clusters)} with used spares, {len(spare_names)} spare cells")
 
-    # Judge the connections of every unused spare
-    say("judging spare connections")
+    # Judge the used spares as connected and every other spare as tied
+    say(f"judging spare connections: {len(used)} used spares as connected, the others as tied")
     judge_spares(clusters, netlist, used, scan_ports, report)
+    judged = [cell.get("judged") for cluster in clusters for cell in cluster["cells"]]
+    say(f"used spares connected: {judged.count('connected')} of {len(used)}; spares tied: {judged.count('tied')} "
+        f"of {len(spare_names) - len(used)}")
 
     # Count by kind and area
     by_kind = {}
@@ -806,6 +886,9 @@ def run(arguments, report):
 
     # Measure the distance of every other standard cell
     say(f"measuring the distance of every standard cell to the nearest full cluster, bound {arguments.bound:.3f} um")
+    if arguments.report_distance:
+        say("the distance is reported, not judged: after an ECO a used cluster no longer counts as full, so the "
+            "coverage and the largest distance are figures and the verdict does not depend on them")
     coverage = measure_distance(layout, macros, clusters, spare_names, arguments.bound)
     worst = coverage["worst"]
     if coverage["unplaced"]:
@@ -819,12 +902,17 @@ def run(arguments, report):
             message = (f"{worst['cell']} is {worst['distance_um']:.3f} um from the nearest full cluster "
                        f"({worst['cluster']}), over {arguments.bound:.3f} um; "
                        f"{plural(coverage['cells'] - coverage['within'], 'cell')} beyond the bound")
-            if arguments.allow_distance:
+            if arguments.report_distance:
+                report.note(f"reported, not judged: {message}")
+            elif arguments.allow_distance:
                 report.note(f"allowed after the ECO: {message}")
             else:
                 report.fault("distance", message)
     elif clusters and coverage["cells"]:
-        report.fault("cluster", "no cluster is full, so no standard cell is within reach of one")
+        if arguments.report_distance:
+            report.note("reported, not judged: no cluster is full, so no standard cell is within reach of one")
+        else:
+            report.fault("cluster", "no cluster is full, so no standard cell is within reach of one")
 
     answers = nearest_spares(requests, clusters, macros, layout, used)
     for answer in answers:
@@ -837,7 +925,9 @@ def run(arguments, report):
     summary = {
         "level": arguments.level, "design": layout.design, "def": arguments.def_path,
         "bound_um": arguments.bound, "distance_allowed": arguments.allow_distance,
+        "distance_judged": not arguments.report_distance,
         "used": sorted(used),
+        "used_connected": sum(cell.get("judged") == "connected" for cluster in clusters for cell in cluster["cells"]),
         "clusters": {"total": len(clusters), "full": sum(cluster["full"] for cluster in clusters),
                      "used": sum(cluster["used"] for cluster in clusters),
                      "incomplete": sum(not cluster["complete"] for cluster in clusters)},
@@ -859,18 +949,23 @@ def main():
     parser = argparse.ArgumentParser(
         description="Lists the spare cell clusters of a level's DEF, judges their connections and measures "
                     "how far every standard cell lies from the nearest full cluster. Exits 1 on any fault.",
-        epilog="With --used, the listed spares are taken as connected by an ECO and their clusters are no "
-               "longer full. The distance bound is still judged unless --allow-distance is given, which turns a "
-               "distance over the bound into a note, since a used cluster leaves a hole that only a new base "
-               "layout can fill.")
+        epilog="With --used, the listed spares must be connected by an ECO (inputs off the cluster's tie nets, "
+               "outputs loaded) and their clusters are no longer full. The distance bound is still judged unless "
+               "--report-distance is given, which reports the coverage and the largest distance without judging "
+               "them, or --allow-distance, which turns a distance over the bound into a note, since a used "
+               "cluster leaves a hole that only a new base layout can fill.")
     parser.add_argument("--def", dest="def_path", required=True, help="the level's DEF")
     parser.add_argument("--lef", action="append", default=[], help="cell and block LEF files")
     parser.add_argument("--level", required=True, choices=sorted(SCAN_PORTS), help="the name prefix of the spares")
     parser.add_argument("--out", required=True, help="folder for LEVEL_spares.txt and LEVEL_spares.json")
     parser.add_argument("--bound", type=float, default=BOUND_UM, help="largest distance in um (default %(default)s)")
-    parser.add_argument("--used", help="file of spares used by an ECO, one instance name a line")
+    parser.add_argument("--used", help="file of spares used by an ECO: one instance name a line, or the ECO's "
+                                       "used-spare list (CSV with the header " + ",".join(USED_HEADER) + ")")
     parser.add_argument("--allow-distance", action="store_true",
                         help="report a distance over the bound as a note instead of a fault (for use with --used)")
+    parser.add_argument("--report-distance", action="store_true",
+                        help="report the coverage by full clusters and the largest distance without judging them, "
+                             "as after an ECO")
     parser.add_argument("--nearest", nargs=3, action="append", default=[], metavar=("KIND", "X", "Y"),
                         help="print the nearest unused spare of KIND to the point (um); repeated requests each "
                              "take another spare")

@@ -53,10 +53,38 @@ def flop_output(text):
     return replace(text, "( hold2 Y ) ( output1 A )", "( hold2 Y ) ( output1 A ) ( u_and A )")
 
 
-# Cases: name, edit, extra options, used list, expected faults as (category, text in the message)
+# Spares used by an ECO: each input taken off the tie net, the output driving logic
+
+def used_gate(text):
+    """The spare inverter takes u_inv's place, from in_b to n3."""
+    return gate_output(move_pin(text, "( tile_spare_001_inv_1 A )", "in_b"))
+
+
+def used_nand(text):
+    """The spare NAND2 takes u_nand's place, from in_a and in_b to n1."""
+    text = move_pin(text, "( tile_spare_001_nand2_0 A )", "in_a")
+    text = move_pin(text, "( tile_spare_001_nand2_0 B )", "in_b")
+    return replace(text, "( u_nand Y )", "( tile_spare_001_nand2_0 Y )")
+
+
+def used_flop(text):
+    """The spare flop registers n1, and its QN drives u_and/B beside the chain."""
+    text = move_pin(text, "( tile_spare_002_flop_0 D )", "n1")
+    return move_pin(text, "( u_and B )", "chain_7")
+
+
+USED_CSV = """# Used spare cells of the case's ECO
+instance,cluster,master,function,register
+tile_spare_001_inv_1,001,INVx1_ASAP7_75t_R,"in_b inverted, in place of u_inv",
+tile_spare_002_flop_0,002,SDFHx1_ASAP7_75t_R,n1 delayed one cycle,u_ctrl.state_delayed
+"""
+
+
+# Cases: name, edit, extra options, used list (names, or the text of a CSV list), expected faults as
+# (category, text in the message)
 # Each bad input holds one fault, and fails on it alone unless the fault brings its consequence with
-# it: a missing driver floats every load, a cut cluster leaves a hole, and an open QN leaves the next
-# SI undriven.
+# it: a missing driver floats every load, a cut cluster leaves a hole, an open QN leaves the next
+# SI undriven, and a used gate left off the list is both off its tie net and driving logic.
 CASES = [
     ("good", None, [], None, []),
     ("floating_input", lambda text: replace(text, " ( tile_spare_001_nor2_0 B )", ""), [], None,
@@ -103,11 +131,37 @@ CASES = [
      [("unreadable", "no LEF holds NAND2x9_ASAP7_75t_R")]),
     ("truncated", lambda text: text[:text.index("    - chain_4")], [], None,
      [("unreadable", "ends without END DESIGN")]),
-    ("used_hole", gate_output, [], ["tile_spare_001_inv_1"],
+    ("used_hole", used_gate, [], ["tile_spare_001_inv_1"],
      [("distance", "u_inv is 30.")]),
-    ("used", gate_output, ["--allow-distance"], ["tile_spare_001_inv_1"], []),
+    ("used", used_gate, ["--allow-distance"], ["tile_spare_001_inv_1"], []),
     ("used_unknown", None, [], ["tile_spare_009_nand2_0"],
      [("used", "tile_spare_009_nand2_0 is on the used list but is not a spare of level tile")]),
+    ("used_reported", used_gate, ["--report-distance"], ["tile_spare_001_inv_1"], []),
+    ("used_gate", used_nand, ["--report-distance"], ["tile_spare_001_nand2_0"], []),
+    ("used_gate_unlisted", lambda text: used_flop(used_gate(text)), ["--report-distance"], ["tile_spare_002_flop_0"],
+     [("tie", "tile_spare_001_inv_1/A is on net in_b, not on its cluster's tile_spare_001_low"),
+      ("output", "tile_spare_001_inv_1/Y drives 1 pin on net n3")]),
+    ("used_gate_tied", None, ["--report-distance"], ["tile_spare_001_nand2_0"],
+     [("used", "tile_spare_001_nand2_0/A is still on its cluster's tile_spare_001_high"),
+      ("used", "tile_spare_001_nand2_0/B is still on its cluster's tile_spare_001_high"),
+      ("used", "tile_spare_001_nand2_0/Y drives nothing")]),
+    ("used_flop", used_flop, ["--report-distance"], ["tile_spare_002_flop_0"], []),
+    ("used_flop_unloaded", lambda text: move_pin(text, "( tile_spare_002_flop_0 D )", "n1"), ["--report-distance"],
+     ["tile_spare_002_flop_0"],
+     [("used", "tile_spare_002_flop_0/QN reaches no pin outside the scan chain")]),
+    ("used_flop_unlisted", used_flop, ["--report-distance"], None,
+     [("flop", "tile_spare_002_flop_0/D is on net n1"),
+      ("chain", "tile_spare_002_flop_0/QN reaches u_and/B, which is not the scan chain")]),
+    ("used_csv", lambda text: used_flop(used_gate(text)), ["--report-distance"], USED_CSV, []),
+    ("used_csv_master", lambda text: used_flop(used_gate(text)), ["--report-distance"],
+     USED_CSV.replace("001,INVx1_ASAP7_75t_R", "001,INVx2_ASAP7_75t_R"),
+     [("used", "tile_spare_001_inv_1 is INVx1_ASAP7_75t_R in the DEF, not INVx2_ASAP7_75t_R")]),
+    ("used_csv_malformed", lambda text: used_flop(used_gate(text)), ["--report-distance"],
+     USED_CSV.replace("n1 delayed one cycle,", "n1 delayed one cycle;"),
+     [("unreadable", "4 fields, expected 5")]),
+    ("used_csv_header", lambda text: used_flop(used_gate(text)), ["--report-distance"],
+     USED_CSV.replace("instance,cluster,master,function,register\n", ""),
+     [("unreadable", "a CSV used list must begin with the header")]),
 ]
 
 
@@ -118,7 +172,11 @@ def run_report(name, def_path, lefs, out, options, used_list):
     command += options
     for lef in lefs:
         command += ["--lef", lef]
-    if used_list is not None:
+    if isinstance(used_list, str):
+        used_path = out / f"{name}.csv"
+        used_path.write_text(used_list)
+        command += ["--used", str(used_path)]
+    elif used_list is not None:
         used_path = out / f"{name}.used"
         used_path.write_text("# spares used by the case's ECO\n" + "\n".join(used_list) + "\n")
         command += ["--used", str(used_path)]
@@ -203,16 +261,45 @@ def main():
         passed += 1
         say("used_coverage: lower after the ECO, and noted, as it should")
 
+    # With the distance reported, the report must say that it is not judged, and still give the figures
+    reported = summaries.get("used_reported")
+    problems = []
+    text_path = out / "used_reported" / "tile_spares.txt"
+    if not reported or "coverage" not in reported or not text_path.exists():
+        problems.append("no report")
+    else:
+        if reported["distance_judged"]:
+            problems.append("the summary says that the distance was judged")
+        if not used or reported["coverage"]["share_percent"] != used["coverage"]["share_percent"]:
+            problems.append("the coverage differs from that of the run with --allow-distance")
+        if not any(note.startswith("reported, not judged: u_inv is 30.") for note in reported["notes"]):
+            problems.append("the largest distance is not noted as reported")
+        if "The distance is reported, not judged." not in text_path.read_text():
+            problems.append("the text report does not say that the distance is not judged")
+        if reported["used_connected"] != 1:
+            problems.append(f"{reported['used_connected']} used spares judged connected, expected 1")
+    if problems:
+        failed += 1
+        say(f"used_reported_text: FAILED: {'; '.join(problems)}")
+    else:
+        passed += 1
+        say(f"used_reported_text: coverage {reported['coverage']['share_percent']:.2f}% and largest distance "
+            f"{reported['distance']['distance_um']:.3f} um reported, not judged, as it should")
+
     # Nearest unused spares, each request taking another
     requests = ["--nearest", "nand2", "44", "3", "--nearest", "nand2", "44", "3", "--nearest", "flop", "0", "0"]
     checks = [
-        ("nearest", None, ["tile_spare_001_nand2_0", "tile_spare_001_nand2_1", "tile_spare_000_flop_0"]),
-        ("nearest_used", ["tile_spare_001_nand2_0"], ["tile_spare_001_nand2_1", "tile_spare_000_nand2_1",
-                                                     "tile_spare_000_flop_0"]),
+        ("nearest", None, None, ["tile_spare_001_nand2_0", "tile_spare_001_nand2_1", "tile_spare_000_flop_0"]),
+        ("nearest_used", used_nand, ["tile_spare_001_nand2_0"],
+         ["tile_spare_001_nand2_1", "tile_spare_000_nand2_1", "tile_spare_000_flop_0"]),
     ]
-    for name, used_list, wanted in checks:
+    for name, edit, used_list, wanted in checks:
         options = requests + (["--allow-distance"] if used_list else [])
-        result, _ = run_report(name, GOOD, arguments.lef, out, options, used_list)
+        def_path = GOOD
+        if edit is not None:
+            def_path = out / f"{name}.def"
+            def_path.write_text(edit(good_text))
+        result, _ = run_report(name, def_path, arguments.lef, out, options, used_list)
         answers = [line.split()[2] for line in result.stdout.splitlines() if line.startswith("nearest: ")]
         if result.returncode == 0 and answers == wanted:
             passed += 1
