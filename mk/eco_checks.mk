@@ -15,9 +15,10 @@ ECO_FLAT_DIR ?= build/flat_eco/$(RUN)
 
 eco_check_make = $(MAKE) --no-print-directory TILE_RUN=$(TILE_RUN) SHARD_RUN=$(RUN)
 
-.PHONY: eco-checks eco-flat eco-layout-checks eco-scan-shift eco-reset-xcheck eco-reset-xcheck-selftest
+.PHONY: eco-checks eco-flat eco-layout-checks eco-scan-shift eco-reset-xcheck eco-reset-xcheck-selftest \
+  eco-base-sums layout-sums-test
 
-eco-checks: eco-used-spares eco-new-paths eco-reset-xcheck eco-scan-shift scan-compare-eco eco-layout-checks \
+eco-checks: eco-base-sums eco-used-spares eco-new-paths eco-reset-xcheck eco-scan-shift scan-compare-eco eco-layout-checks \
   eco-flat spare-report-eco eco-netlist-bench mask-list
 
 # Flat timing and clock arrival, with the clock figures of release 1.3 as the reference
@@ -51,3 +52,15 @@ eco-reset-xcheck: eco-src
 
 eco-reset-xcheck-selftest: eco-src
 	@$(MAKE) --no-print-directory reset-xcheck-selftest $(eco_xcheck) XCHECK_SELFTEST_OUT=$(BUILD)/xcheck_eco/no_state_reset
+
+# The tile and the release 1.3 top of the run, against the release 1.3 layouts by content checksum
+ECO_BASE_SUMS := eco/release-1.3.sums
+
+eco-base-sums:
+	@$(PYTHON) scripts/layout_sums.py --name ags_tile --table $(ECO_BASE_SUMS) \
+	  --def build/flow/ags_tile/$(TILE_RUN)/ags_tile.final.def --gds $(TILE_GDS)
+	@$(PYTHON) scripts/layout_sums.py --name ags_shard --table $(ECO_BASE_SUMS) \
+	  --def $(ECO_BASE_DIR)/ags_shard.final.def --gds $(ECO_BASE_DIR)/results/asap7/ags_shard/base/6_final.gds
+
+layout-sums-test:
+	@$(PYTHON) tests/cases/layout_sums/run_cases.py
