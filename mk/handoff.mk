@@ -1,12 +1,21 @@
 # Hand-off views
 # Use: make handoff RUN=name TILE_RUN=name SHARD_RUN=name. Every view of both levels goes to
 # build/handoff/RUN, copied or written from the routed databases of the tile's run TILE_RUN and the
-# top's run SHARD_RUN. Each level's abstract must keep the outline and pins of release 1.2 in
-# signoff/pins. Nothing in the run folders is built again, so a missing file stops the target:
-# build the runs first (make signoff, or the levels' -views and -final targets).
+# top's run SHARD_RUN. The top is that of release 1.4, the ECO's database in build/eco/SHARD_RUN;
+# HANDOFF_TOP=base hands off the release 1.3 top in build/flow_shard/SHARD_RUN instead. Each level's
+# abstract must keep the outline and pins of release 1.2 in signoff/pins. Nothing in the run folders
+# is built again, so a missing file stops the target: build the runs first (make signoff, or the
+# levels' -views and -final targets and the eco- targets).
 
 SHARD_RUN ?= main
+HANDOFF_TOP ?= eco
+ifeq ($(HANDOFF_TOP),eco)
+SHARD_VIEW_DIR ?= build/eco/$(SHARD_RUN)
+else ifeq ($(HANDOFF_TOP),base)
 SHARD_VIEW_DIR ?= build/flow_shard/$(SHARD_RUN)
+else
+$(error HANDOFF_TOP is eco or base)
+endif
 HANDOFF_DIR = build/handoff/$(RUN)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
