@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements before any design work, by readers who had no part in
 it. Each row gives the failing case that was worked through, its severity, the fix now in the
 specification or the reason for none, and the test or run that must show it. Rows T1 to T5 come
-from a second reading of the plan, done in the same way. Test names are the testbench runs listed
+from a second reading of the plan, done in the same way, and rows N1 to N5 from the reading of
+release 1.4's plan. Test names are the testbench runs listed
 in the verification plan (``doc/verification.rst``).
 
 Findings
@@ -325,6 +326,65 @@ findings are listed here.
        to bring the pin closest to the latest. An added buffer would delay a pin by 30 ps or more.
      - ``make flat`` (skew, latest sink and neighbour skew); the tile clock pins in the top's tree
        log
+   * - N1
+     - Release 1.4's plan. The spare script holds every spare gate, tie cell and tie net
+       (dont_touch), and a spare flop's D is on the low tie net. The database refuses to move a held
+       gate's input off its tie net or to connect its output, and the resizer skips held cells and
+       adds new ones, which the base-layers check of the frozen table fails.
+     - high
+     - The ECO stage clears the hold on exactly the chosen spares and their tie nets, edits, and
+       sets it again. No repair command runs. A hold or slew fix would be a scripted connection of
+       a named spare buffer or inverter pair, judged with the timer; none was needed.
+     - ``make eco-layout``; sign-off's frozen check (base layers, pins, outline, clock tree, M8 and
+       M9 kept); ``make eco-new-paths``
+   * - N2
+     - The count steps from the registered event, one core edge after the lost-STATS pulse. With
+       the clear high in the core cycle after the AXI edge E that took the write, a pulse in that
+       cycle is counted (count 1 after the clear), and the pulse one cycle earlier is dropped. The
+       bench accepted a ``LOST_COUNT`` read one core cycle early or late.
+     - medium
+     - The interface description (Registers) names edge E+1 for the clear and the pulse in core
+       cycle E-1 as the one whose step is dropped.
+     - Bench cases with the pulse in cycles E-2, E-1 and E at both ``axi_clk`` phases, compared
+       exactly (``doc/verification.rst``, release 1.4)
+   * - N3
+     - ``r_data`` has no clock gate: its D holds the reset and the ``ar_take`` hold. The word-0
+       decode ORed in there would set ``RDATA`` bit 0 on any AXI edge with ``ARADDR`` at word 0: a
+       ``LOST_COUNT`` read of 4 becomes 5 while ``RVALID`` waits on ``RREADY``, and bit 0 is 1 during
+       an AXI reset.
+     - medium
+     - The ID bit joins at the read mux's output, ahead of the hold and the reset: the ECO ORs the
+       existing net of a word-0 read taken out of reset into the old next value.
+     - Equivalence against the resynthesized patched RTL; bench reads held by ``RREADY`` low with
+       ``ARADDR`` at 0 and reads during and after an AXI reset
+   * - N4
+     - The 25 um spare reach stays a release bar, but a cluster with one used cell is no longer
+       full, and the clear and the ID need about twelve two-input gates in at least three clusters.
+     - medium
+     - After the ECO the reach is reported, not judged: used spares must be connected and the rest
+       tied, and coverage and largest distance are given. The ECO fills the clusters on the path
+       first and uses three, the least that its six NAND2 and six NOR2 allow.
+     - ``make spare-report-eco`` with ``eco/used_spares.csv``
+   * - N5
+     - The patched RTL's new register (``b_pending`` delayed) is a spare flop
+       (``top_spare_NNN_flop_k``) in the layout. The scan comparison looks up every synthesized
+       register by name and would fail on it, and against release 1.3's netlist it passes without
+       checking it. Renaming the spare would change the frozen clock tree's sinks.
+     - medium
+     - The used-spare list names the RTL register that each used flop implements, and the scan
+       comparison, the list of new paths and the run record read it.
+     - ``make scan-compare-eco`` against the resynthesized patched netlist;
+       ``make scan-compare-eco-test`` (a used spare left out of the list fails)
+   * - N6
+     - Found in the ECO stage. The core reset enters the count's 16 D cones at 18 pins: 3 read it
+       high in reset (the count's enable and two next-value gates) and 15 read it low. A clear
+       joined to one polarity alone would open the enable without zeroing the value, or the
+       reverse, and the count would load a wrong value.
+     - high
+     - The stage walks the cones, follows the reset through buffers and inverters with its
+       polarity, and moves each of the 18 pins to the reset-or-clear net of its polarity. A pin
+       whose gate also feeds logic outside the cones stops the stage.
+     - Equivalence against the resynthesized patched RTL; the stage's log
 
 Lesser observations
 -------------------
