@@ -150,6 +150,57 @@ copies of it (``tests/cases/scan_defects/compare.toml``): a spare flop taken off
 register taken off the chain, a spare flop renamed for the other level, and a register taken off the
 chain under a name that synthesis never gave. Each must fail for its stated reasons alone.
 
+Mask list
+---------
+
+A metal-only ECO must leave every mask below M1 and V1 as it was. ``make mask-list RUN=name
+TILE_RUN=name`` compares the ECO top's GDS (``MASK_ECO_GDS``, by default in ``build/eco/RUN``) with
+the GDS of the top that the ECO starts from (``MASK_BASE_GDS``, by default in
+``build/flow_shard/RUN``). Both files hold the merged tile, SRAM and standard cells. The shapes of
+the top cell are compared flattened, for every layer and datatype found in either file, by the XOR
+of the two regions. A layer differs when that XOR is not empty, when its shape count changes, or
+when a label on it is moved, added, removed or renamed. The layers are named at run time from the
+platform's KLayout layer properties and technology (``asap7.lyp`` and ``asap7.lyt``).
+
+Only the metal layers M1 to M9 and the via layers V1 to V9 may differ, with their pin and label
+datatypes. The comparison fails when any of these holds:
+
+- a layer below them differs (well, fin, gate, gate cut, active, implants, LIG, LISD, V0, threshold
+  and boundary layers, the die area),
+- a layer that the kit does not name differs,
+- the tile cell ``ags_tile`` in the top's GDS differs on any layer, metal included,
+- the tile's own GDS files (``MASK_TILE_GDS`` of ``TILE_RUN``, and ``MASK_BASE_TILE_GDS``, which is
+  the same file unless you name release 1.3's) differ once the dates in them are set to zero.
+
+When an input is missing or cannot be read, or the top or tile cell is not found, the comparison
+stops with exit status 2 and writes no list. Otherwise ``build/masks/RUN/ags_shard.mask_list.txt``
+lists the changed layers with their names, shape and label counts in each file, and the shapes and
+area of the XOR, followed by the verdict. A CSV and a JSON file beside it hold every layer.
+``MASK_LIST_HANDOFF`` names the text list, which goes to the hand-off views. The layers are
+compared in four processes (``MASK_JOBS``).
+
+The comparison was run on the release 1.3 top (about 2.5 million instances at its top level, fill
+and vias included) against three inputs:
+
+=============================================== ======================================= ==========
+Input against the release 1.3 top               Result                                  Time
+=============================================== ======================================= ==========
+Copy of the top from run tb2, equal apart from  PASS, no layer listed, tile cell and    113 s
+its dates                                       tile GDS equal
+The same copy with an M2 wire and a V1 via      PASS, M2 (20/0) and V1 (21/0) listed    109 s
+added at the top
+The same copy with one buffer moved by a site   FAIL, 14 layers below M1 listed, with   163 s
+                                                M1 and its pin labels
+=============================================== ======================================= ==========
+
+``make mask-list-test`` writes a small top in ASAP7 layers and copies of it
+(``tests/cases/mask_list/make_cases.py``), and runs the comparison on each as
+``tests/cases/mask_list/cases.csv`` lists. A moved cell, a changed gate or active shape, a V0 shape,
+an unnamed layer, an M2 wire added inside the tile and a changed tile GDS must fail. Equal files
+with different dates, an M2 wire with a V1 via, and moved, renamed or duplicated labels must pass
+with exactly their layers listed. Missing, truncated and unreadable inputs and unknown cells must
+stop. The test takes under 10 s.
+
 Results
 -------
 
