@@ -32,6 +32,17 @@ Scan chains                 every register and spare flop on a      ``make scan-
 Four-state start            no control output unknown after reset   ``make reset-xcheck``
 Pins and outline            die and every pin of both abstracts     ``make handoff``
                             equal to release 1.2's
+ECO top: clock              skew and latest sink within 0.5 ps of   ``make eco-flat``
+                            the release 1.3 top's
+ECO top: chains             the used spare flop stands for its RTL  ``make scan-compare-eco``
+                            register, chain lengths as release 1.3
+ECO top: spares             used spares connected, the rest tied;   ``make spare-report-eco``
+                            coverage and distance reported
+ECO top: masks              only M1 to M9 and V1 to V9 differ from  ``make mask-list``
+                            the release 1.3 top, the tile unchanged
+Base layouts                tile and release 1.3 top equal to the   ``make eco-base-sums``
+                            release 1.3 run by content checksum
+ECO top: new paths          slack of each path that the ECO made    ``make eco-new-paths``
 =========================== ======================================= =========================================
 
 Each command takes ``TILE_RUN`` and ``SHARD_RUN``, the flow runs whose files it reads. The tests
@@ -149,6 +160,24 @@ scan-compare-test`` runs the comparison on the tile of ``TILE_RUN``, which must 
 copies of it (``tests/cases/scan_defects/compare.toml``): a spare flop taken off the chain, a
 register taken off the chain, a spare flop renamed for the other level, and a register taken off the
 chain under a name that synthesis never gave. Each must fail for its stated reasons alone.
+
+``make scan-compare-eco`` compares the release 1.4 top with the resynthesized patched RTL
+(``build/eco/synth/ags_shard.v``) and reads the used-spare list (``eco/used_spares.csv``). A spare flop
+whose ``D`` is off its cluster's low net is a used spare: it must be on the list, which names the RTL
+register that it implements, and it must stand on a chain in that register's place. Registers are
+matched by their RTL names, without escapes and without the synthesis suffix (``$_DFF_P_`` and the
+like). The comparison also fails on a listed flop that is still tied, an unknown or repeated
+instance, a gate row that names a register, a wrong master or cluster, a malformed line and a
+missing list (reason ``used``), and on chain lengths other than release 1.3's (``length``, from
+``SCAN_ECO_LENGTHS``). ``make scan-compare-eco-test`` runs 15 cases on a small top before and after an
+ECO (``tests/cases/scan_eco``): the right list passes, and a flop left out, a wrong register name, no
+list and each bad list fail for their stated reasons.
+
+``make eco-base-sums`` holds the run's tile and release 1.3 top to the release 1.3 run
+(``eco/release-1.3.sums``): the final DEF byte for byte, the GDS with the dates of its library and
+structures set to zero, which are the only bytes in which two builds of one layout differ. ``make
+layout-sums-test`` sees it fail on a moved shape, a changed DEF, a cut or missing GDS, a malformed
+table and a level missing from it.
 
 Mask list
 ---------

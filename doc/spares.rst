@@ -105,21 +105,25 @@ After an ECO
 ------------
 
 An ECO that uses spares connects their inputs and outputs to logic, which the report would take
-for faults. List the spares that it used in a file, one instance name a line (``#`` starts a
-comment), and pass it::
+for faults. Pass the list of the spares that it used, either one instance name a line (``#``
+starts a comment) or the ECO's CSV list (``instance,cluster,master,function,register``, as
+``eco/used_spares.csv``)::
 
-    make -k spare-report TILE_RUN=RUN SHARD_RUN=RUN SPARE_USED=FILE SPARE_OPTIONS=--allow-distance
+    make -k spare-report TILE_RUN=RUN SHARD_RUN=RUN SPARE_USED=FILE SPARE_OPTIONS=--report-distance
 
-A used spare is judged as connected. It must still exist and stay fixed, and its place is
-reported, but its pins may be on any net. Its cluster no longer counts as full. Every other spare
-is judged as before, so a cell of the ECO that lands on a spare's output or tie net is still
-caught.
+A used spare is judged as connected. It must still exist and stay fixed. A gate's inputs must be
+off its cluster's tie nets and driven, and its output must have a load. A flop's ``D`` must be off
+the tie nets and driven, its ``QN`` must reach logic beyond the chain, and it must stay on exactly
+one chain. With the CSV list, the master and cluster of each row must match the layout. Its
+cluster no longer counts as full. Every other spare is judged tied as before, so a spare that an
+ECO changed but left off the list fails, and so does a listed spare that is still tied.
 
 A used cluster leaves a hole, which only a new base layout can fill, so after an ECO the coverage
 and the largest distance are figures to report. With ``--used`` the bound is still judged by
-default. Add ``--allow-distance`` to turn a distance over the bound into a note in the report
-(``allowed after the ECO: ...``), and quote the coverage and the largest distance in the ECO's run
-record.
+default. ``--report-distance`` keeps coverage and distance out of the verdict, and the report and
+the JSON (``distance_judged: false``) say so. ``--allow-distance`` instead turns a distance over the
+bound into a note (``allowed after the ECO: ...``). ``make spare-report-eco RUN=RUN`` runs the report
+on the release 1.4 top with ``eco/used_spares.csv`` and ``--report-distance``.
 
 Picking spares for an ECO
 -------------------------

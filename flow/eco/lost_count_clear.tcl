@@ -216,15 +216,13 @@ foreach {kind where role} $requests {
 puts "eco: $query"
 exec {*}$query > $out/spare_query.log 2>@1
 set answers {}
-set report [open [file join $out query top_spares.txt]]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {^Nearest unused (\S+) to \(([-0-9.]+), ([-0-9.]+)\): (\S+) } $line -> kind x y inst]} {
+set log [open $out/spare_query.log]
+foreach line [split [read $log] "\n"] {
+  if {[regexp {^nearest: (\S+) (\S+) } $line -> kind inst]} {
     lappend answers $kind $inst
-  } elseif {[string match "Nearest unused*none left*" $line]} {
-    error "eco: $line"
   }
 }
-close $report
+close $log
 if {[llength $answers] != [llength $requests] / 3 * 2} { error "eco: the query answered [expr {[llength $answers] / 2}] requests" }
 set index 0
 foreach {kind where role} $requests {
