@@ -583,3 +583,239 @@ control logic, as on release 1.2's patched copy, and the bench passed on the rou
 the count's saturation compare stuck at 0 and bit 0 of the count inverted, and both were caught (run
 ``stat_stall``). Its six survivors were all in release 1.1 logic and are the kinds listed above under
 Mutants and coverage.
+
+Release 1.4: clearing LOST_COUNT
+--------------------------------
+
+Release 1.4 lets software clear ``LOST_COUNT`` by a write of 0x028 with ``WSTRB`` bit 0 set and
+changes ``ID`` to 0x41475303 (interface description, Registers). It is an ECO, so ``tb/`` stays as
+release 1.3 left it and the testbench change is ``eco/tb.patch``. ``make eco-src`` applies it with
+``eco/rtl.patch`` to a copy in ``build/eco/src``, and ``designs/ags_shard_eco.json`` runs that bench
+on that RTL with the same twelve runs and plusargs as release 1.3. The new cases sit in
+``phase_even`` and ``phase_odd``, which give both ``clk_div_en`` phases, and in ``core_reset`` and
+``axi_reset``.
+
+A pulse placed against the clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench sees the lost-STATS pulse at the ports, as the core cycle in which the header of a STATS
+that the shard declares lost is on ``ring_out``. It makes one with a forwarded BLOCK of 512 random
+payload flits, which holds a slot, and a reset of the upstream partner two cycles long, which
+declares that slot's STATS lost. The reset is started a tenth of a nanosecond after a falling edge,
+so it acts on the next one whatever the order of the processes at that edge. On an idle link with
+every credit back, the header then leaves a fixed number of core cycles after the partner's reset
+starts (14 in both phase runs, on the RTL and on the netlists). The first use in a run measures that
+latency. Each placed case then picks an ``axi_clk`` edge E ahead, starts the partner's reset so that
+the pulse falls in cycle E minus the case's offset, and launches the clearing write so that its last
+channel is taken on E. When the case is over, the bench checks at the ports that the write was taken
+on E and the pulse fell where it was placed, and fails the run otherwise. Each lost STATS costs
+about 560 core cycles, because the BLOCK crosses the link at one flit per cycle.
+
+The model of the count records the edge of every clearing write from the handshakes on the AXI
+port (0x028 with ``WSTRB`` bit 0 set, on the edge that takes its last channel). The count at a cycle
+holds the pulses since the last core reset and since the last clear that has acted by then. A clear
+taken on E zeroes the count on core edge E+1, so it holds the pulses from cycle E on. The pulse in
+cycle E-1 would step the count on E+1 and is dropped.
+
+Exact checks and the tolerance that remains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new check of ``LOST_COUNT`` reads it on a quiet link, at least 12 core cycles after the last
+pulse, and compares it with exactly the number that the interface description gives for the case.
+The bench's model must give the same number. The clear's outcome is exact to the core cycle,
+because the pulse and the clear's edge are placed to the cycle and checked at the ports.
+
+The tolerance of the older checks remains where every read of ``LOST_COUNT`` on the AXI port is
+judged against the model, whichever task made it. A read taken on edge R must equal the model of
+cycle R-4, R-3 or R-2, that is the RTL's latency or one core cycle either way. This matters for
+the reads made while lost STATS leave (every 8 cycles in ``forward`` and ``link_reset``). It stays
+because the interface description says that the copies of core state follow the core within two
+core cycles, and fixes no exact latency from a pulse to a read. The window is three values and not
+a range, because a clear inside it makes the model fall.
+
+Cases and their outcomes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================== ======================================================= ==========================================
+Run                      Case                                                    Outcome that the bench requires
+======================== ======================================================= ==========================================
+phase_even and phase_odd ``ID``                                                  0x41475303, in every read of it
+\                        Pulse in cycle E, E+1, E-1, E-2 and E-3 of a clearing   1, 1, 0, 0 and 0, exactly. The count is 1
+                         write with both channels taken on E                     or more before each clear, or the pulse
+                                                                                 puts it there before E+1.
+\                        Clear in mid-count (3), with a read of 0x028            The read returns 3, then 0.
+                         presented with the write and taken on the same edge     ``ERROR.STATS_LOST`` stays set. Two more
+                                                                                 lost STATS read 2.
+\                        Writes of 0x028 with ``WSTRB`` E, 2, 0 and C and data   ``OKAY`` and the count kept. The addresses
+                         all ones, writes of the ten addresses one bit away from answer ``SLVERR``, but for ``CUT_COUNT``
+                         0x028, and two writes that do not clear with 0x028 and  and ``STATUS``.
+                         strobe 1 on their idle channels
+\                        ``WSTRB`` 1 with data all ones, ``WSTRB`` F with data   0, each answered ``OKAY``
+                         zero
+\                        AW three AXI cycles ahead of W, and W three ahead of    0: the clear acts when the second channel
+                         AW, with the pulse in the cycle before the second       is taken and drops that pulse
+                         channel's edge
+\                        Two clearing writes back to back, the second offered    0, then 1 after one more lost STATS.
+                         in the AXI cycle that starts on the first one's         The second write is taken on E+4.
+                         response handshake, with the pulse in cycle E+1 of the
+                         first
+\                        ``BREADY`` held low for 12 AXI cycles after the         1 in a read while the response waits, and
+                         clearing write, pulse in cycle E+2                      1 after it
+\                        A read of ``LOST_COUNT`` (4) held by ``RREADY`` low for ``RDATA`` stays 4 while ``RVALID`` waits,
+                         8 AXI cycles with ``ARADDR`` at word 0, then ``ID`` and and each read returns its value
+                         ``LOST_COUNT`` again
+core_reset               Clearing write during a core reset, the count at 2      ``OKAY``, 0 during the reset and in the
+                                                                                 first AXI cycle after it, 1 after one
+                                                                                 lost STATS
+\                        Clearing write taken on the first core edge after       0, then 1 after one lost STATS
+                         ``rst_n`` rises
+axi_reset                A clearing write (``WSTRB`` F) and a read of ``ID``     Nothing taken and the count kept (2).
+                         offered through an AXI reset of 32 core cycles          ``RDATA`` bit 0 stays 0 through the reset
+                                                                                 and 16 cycles after it with ``ARADDR`` at
+                                                                                 word 0, and a read held by ``RREADY``
+                                                                                 returns 2.
+\                        Clearing write taken on E, AXI reset asserted in core   The response is dropped, the count is 0
+                         cycle E with the response still held                    after the reset and 1 after one lost STATS
+======================== ======================================================= ==========================================
+
+The saturated count is tested on the counter alone, because 65,535 lost STATS would take about 37
+million core cycles at the ports. ``tests/unit/tb_core_events_clear.sv`` places the patched
+``ags_core_events`` and compares the count with its own model in every cycle. It clears with a
+pulse in each cycle from E-3 to E+2, with the response after one and after three AXI cycles,
+clears after a response held for 20 AXI cycles (once), clears counts of 511, 32,768 and 65,535,
+counts again from zero after the clear at the top, clears at the top with the event high throughout,
+clears in a core reset, and ends with 20,000 cycles of random writes and pulses (632 clears in all,
+185 of them with a step dropped). ``make eco-counter`` runs it.
+
+Changed lines of the release 1.3 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch adds the cases above and changes these lines. Every other check of ``tb/`` runs as it
+was written.
+
+=============================== =================================================================================
+Place                           Change and reason
+=============================== =================================================================================
+``tb/ags_tb_pkg.sv``,           0x41475302 becomes 0x41475303, the release 1.4 ``ID``.
+``ID_VALUE``
+``lost_model``                  Counts from the last clear that has acted, as above.
+``check_lost_read``             The window is the model of three cycles, not the range between the first and
+                                the last, as above.
+Write monitor                   Also records the edge of each clearing write of ``LOST_COUNT``.
+``link_reset``, writes before   Release 1.3 wrote all ones and zero with every strobe, and both had to keep the
+the core reset on an idle link  count. They now use ``WSTRB`` E and 2, which still must keep it, so that the
+                                core reset after them still clears a count that is not zero.
+``startup``                     The outputs are judged from cycle ``+monitors_from`` (3 unless a run sets it),
+                                because a netlist from an unknown start needs 8.
+AXI master                      Keeps its valids up in an AXI reset while a case offers a transfer there on
+                                purpose.
+=============================== =================================================================================
+
+Mutants of the clear and the ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-mutants`` (``scripts/eco_mutants.py``) applies each change below as a text edit to a copy of
+``build/eco/src/rtl`` and runs ``phase_even``, ``phase_odd``, ``core_reset``, ``axi_reset``,
+``link_reset``, ``reset_lengths`` and the counter bench on it, in the simulator of ``tools/``,
+two-state from zeros. The unchanged copy must pass every run, and each change must fail at least
+one.
+
+================================================================ ==========================================
+Change                                                           Runs that fail
+================================================================ ==========================================
+Clear without the strobe check                                   phase_even, phase_odd, link_reset
+Clear on any address                                             phase_even, phase_odd, core_reset,
+                                                                 axi_reset, link_reset
+Clear decoded at 0x02C                                           phase_even, phase_odd, axi_reset
+Clear on strobe bit 1                                            phase_even, phase_odd, axi_reset,
+                                                                 link_reset
+Clear for two core cycles                                        phase_even, phase_odd, counter
+Clear for as long as the response waits                          phase_even, phase_odd, counter
+Clear on the response handshake                                  phase_even, phase_odd, counter
+Clear one core cycle late                                        phase_even, phase_odd, counter
+Clear address from ``axi_awaddr``                                phase_even, phase_odd, axi_reset
+Clear strobe from ``axi_wstrb``                                  phase_even, phase_odd, axi_reset
+Clear from ``write_fire`` and the write port's decode            phase_even, phase_odd
+Clear from ``write_fire`` with the held registers                phase_even, phase_odd, core_reset,
+                                                                 axi_reset
+Clear lost while ``BREADY`` is low (``b_pending`` and            phase_even, phase_odd, axi_reset
+``axi_bready``)
+Clear that misses the count's top byte                           counter
+Clear missed at saturation                                       counter
+Event wins over the clear at the dropped edge                    phase_even, phase_odd, counter
+Step at the dropped edge kept after the clear (count 1)          phase_even, phase_odd, counter
+``ERROR.STATS_LOST`` cleared with the count                      phase_even, phase_odd
+Read taken with the clearing write returns the cleared count     phase_even, phase_odd
+``ID`` unchanged, 0x41475302                                     phase_even, phase_odd, core_reset,
+                                                                 axi_reset, reset_lengths
+``ID`` bit 0 ORed into the read data register after its hold     phase_even, phase_odd, axi_reset
+The same, and in its reset too                                   phase_even, phase_odd, axi_reset
+``RDATA`` bit 0 from ``ARADDR`` at word 0 in the AXI reset alone axi_reset
+================================================================ ==========================================
+
+All 23 are caught, in 2 minutes on 4 threads. The top byte and the saturation are caught by the
+counter bench alone, because no run at the ports reaches a count of 256. ``make eco-mutants-test``
+adds a clear missed at 65,534, where no bench clears, and passes only when that change is reported
+as the one survivor, which it is.
+
+Runs on a netlist
+~~~~~~~~~~~~~~~~~
+
+``make eco-netlist-bench`` (``scripts/eco_netlist_bench.py``) runs ``phase_even``, ``phase_odd``,
+``core_reset``, ``axi_reset`` and ``link_reset`` of the patched bench on a netlist of the top,
+``ECO_BENCH_NETLIST``, by default ``build/eco/$(RUN)/ags_shard.final.v``, the routed ECO top. The tile
+is its netlist from ``build/flow/ags_tile/$(TILE_RUN)``, the cells are the kit's models of all three
+thresholds, and the SRAM is the kit's model with each write replacing its word. The simulator runs in
+four states from an unknown start, so the outputs are judged from core cycle 8
+(``+monitors_from=8``). The bench holds ``scan_en`` and ``test_mode`` low. The target prints each
+run's verdict and fails if any fails. ``make eco-netlist-bench-test`` runs the same on the release
+1.3 top of run ``RUN`` and passes only when some run fails there.
+
+Results
+~~~~~~~
+
+These runs were made on ``build/eco/src`` as ``make eco-src`` writes it from ``eco/rtl.patch`` and
+this ``eco/tb.patch`` (the run with coverage and mutants on a copy that differed from it in two
+comments alone)::
+
+    signoff run signoff/ags_shard_eco.toml --only lock,design,bench --out build/ecotb/bench -j 4
+    signoff run signoff/ags_shard_eco.toml --only lock,design,bench,coverage,mutants --out build/ecotb/mut -j 4
+    make eco-counter eco-mutants eco-mutants-test
+    make eco-netlist-bench ECO_BENCH_NETLIST=build/eco/synth/ags_shard.v TILE_RUN=spares2
+    make eco-netlist-bench-test RUN=spares2 TILE_RUN=spares2
+    make eco-netlist-bench RUN=tb2 TILE_RUN=spares2
+
+=================================== ==================================================================
+Run                                 Result
+=================================== ==================================================================
+Bench through the sign-off command  ``SIGNOFF PARTIAL``, bench 15 of 15 items, ``bench_block_cycles``
+                                    2,048. The twelve runs took 9.5 to 14.7 s of simulation together
+                                    in four runs of the command on a shared machine, against 8.8 s
+                                    for ``tb/`` unpatched on the same RTL.
+Coverage (second command)           Lines 99.72% (1,447 of 1,451), branches 99.50% (599 of 602), as
+                                    in release 1.3. The three branches left are release 1.3's (Mutants
+                                    and coverage).
+Sign-off mutants (second command)   28 of 30 over all modules and 16 of 20 in control logic, as in
+                                    release 1.3. The six survivors are of the kinds listed under
+                                    Mutants and coverage. None of the draw fell in the clear's logic.
+Patched bench on ``rtl/``           ``SIGNOFF FAIL``. ``phase_even`` and ``phase_odd`` fail with 64
+                                    errors each, 61 of them of ``LOST_COUNT``, ``axi_reset`` with 5 of
+                                    ``LOST_COUNT`` and 1 of ``ID``, ``core_reset`` and
+                                    ``reset_lengths`` on ``ID``. The other seven runs pass.
+``make eco-counter``                Pass.
+``make eco-mutants``                Pass, 23 of 23 caught.
+``make eco-mutants-test``           Pass, the one added change survives.
+Netlist runs on the resynthesized   Pass, 5 of 5, 4 to 6 s each.
+patched RTL (``build/eco/synth``)
+Netlist runs on the release 1.3     ``phase_even``, ``phase_odd``, ``core_reset`` and ``axi_reset``
+top of run ``spares2`` (the test)   fail and ``link_reset`` passes, so the test passes.
+Netlist runs on the routed ECO top  Pass, 5 of 5. That layout (``build/eco/tb2``, written at 12:33
+of run ``tb2``                      on the day of these runs) was still being worked on and is not the
+                                    release's.
+=================================== ==================================================================
+
+The patched bench on ``rtl/`` is the bench's failing input: the release 1.3 RTL keeps the count
+through a write of 0x028 and reads ``ID`` as 0x41475302. It ran through the sign-off command
+(``--only design,bench``) with a copy of ``signoff/ags_shard_eco.toml`` in the build folder whose
+design description lists the files of ``rtl/`` in place of those of ``build/eco/src/rtl``. The clear's cases of ``core_reset`` pass
+there, since a core reset zeroes the count as well, and that run fails on ``ID`` alone.
