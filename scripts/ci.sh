@@ -42,6 +42,18 @@ step bench_ags_tile signoff run signoff/ags_tile.toml --only lock,design,bench,c
 step lost_count_bench make lost-count-bench
 step lost_count_bench_test make lost-count-bench-test
 
+# Release 1.4: the patches on a copy, the patched bench on the patched RTL, and its four-state start
+step eco_src make eco-src
+step bench_ags_shard_eco signoff run signoff/ags_shard_eco.toml --only lock,design,bench -j "$cores" --out build/ci/bench_ags_shard_eco
+step eco_reset_xcheck make eco-reset-xcheck
+step eco_counter make eco-counter
+step eco_mutants_test make eco-mutants-test
+
+# Release 1.4 checks on small cases: the used-spare scan comparison, the mask list and the layout checksums
+step scan_compare_eco_test make scan-compare-eco-test
+step mask_list_test make mask-list-test
+step layout_sums_test make layout-sums-test
+
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
 step tile_flow make tile-ci RUN=ci NUM_CORES="$flow_cores"
 
