@@ -49,6 +49,9 @@ HANDOFF_SUMS_ags_shard = $(HANDOFF_WORK)/ags_tile.sources.md5 $(HANDOFF_WORK)/ag
 HANDOFF_NAMES := $(HANDOFF_TILE_VIEWS) ags_tile.gds $(foreach mode,$(HANDOFF_MODES),ags_tile.$(mode).sdc) \
   $(HANDOFF_SHARD_VIEWS) ags_shard.gds ags_shard.lef ags_shard_typical.spef \
   $(foreach corner,$(HANDOFF_CORNERS),ags_shard_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ags_shard.$(mode).sdc)
+ifeq ($(HANDOFF_TOP),eco)
+HANDOFF_NAMES += ags_shard.mask_list.txt
+endif
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 
 # Commit of the working tree, marked dirty where the tree differs from it
@@ -86,6 +89,15 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SHARD_VIEWS) ags_shard.gds) &: $(HANDOFF_S
 	@cp $(SHARD_VIEW_DIR)/results/asap7/ags_shard/base/6_final.gds $(HANDOFF_DIR)/ags_shard.gds
 	@$(call handoff_made,$(HANDOFF_SHARD_VIEWS) ags_shard.gds,$(SHARD_VIEW_DIR))
 	@echo "handoff: top views of $(SHARD_VIEW_DIR)"
+
+# Mask list of the ECO top against the release 1.3 top, as the checks wrote it (make mask-list)
+HANDOFF_MASK_LIST ?= build/masks/$(RUN)/ags_shard.mask_list.txt
+
+$(HANDOFF_DIR)/ags_shard.mask_list.txt: $(HANDOFF_MASK_LIST)
+	@grep -q "^Verdict: PASS" $< || { echo "handoff: $< does not pass"; exit 1; }
+	@cp $< $@
+	@$(call handoff_made,$@,$(dir $<))
+	@echo "handoff: $@"
 
 # Abstract of the top
 # The session writes the netlist too, which must equal the one that the run holds.
