@@ -43,3 +43,4 @@ tile-clock-gating,placement,30.5,0.0,-2.7,0.0966,-,4624.8
 release-1.1,signoff,47.4,0.0,6.7,0,0,7256.6
 release-1.2,signoff,47.4,0.0,6.7,0,0,7277.0
 release-1.3,signoff,30.9,0.0,6.0,0,0,7587.7
+release-1.4,signoff,30.9,0.0,6.0,0,0,7587.7
