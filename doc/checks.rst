@@ -233,18 +233,20 @@ stop. The test takes under 10 s.
 Results
 -------
 
-Figures of the release 1.3 run (``make release`` on a clean checkout of commit c5fd9e5, run
-``main``), recorded in ``runs/release-1.3.rst``. ``make signoff`` ran every check below on both
-levels, with the flat setup and hold slack held to 5 ps (``FLAT_MARGIN=5``).
+Figures of the release 1.4 run (``make release`` on a clean checkout of commit e0f7d92, run
+``main``), recorded in ``runs/release-1.4.rst``. ``make signoff`` ran the tile's checks and every
+check of the ECO top below, with the flat setup and hold slack held to 5 ps. The release 1.3
+figures are in that release's record.
 
 =========================== ===================================================================
 Check                       Result
 =========================== ===================================================================
 Flat timing                 setup +21.6 ps at SS, hold +8.1 ps at FF (functional); shift mode
-                            +264.1 and +8.1 ps; no unannotated driver, the spares' tie nets
+                            +265.9 and +8.1 ps; no unannotated driver, the spares' tie nets
                             included
-Clock across the hierarchy  skew 31.8 ps at SS and 24.5 ps at FF; latest sink 363.4 ps, 349.5 ps
-                            through the divider; neighbouring tiles at most 16.8 ps at SS
+Clock across the hierarchy  skew 31.8 ps at SS and 24.5 ps at FF; latest sink 363.4 ps, 349.6 ps
+                            through the divider; each within 0.1 ps of release 1.3's;
+                            neighbouring tiles at most 16.8 ps at SS
 Tile utilization            59.94% placed with the spares (59.61% without), 62.97% routed
 Tile cell area              4,823.3 um2 without the clusters
 Channels between tiles      seven channels of 9.84 um, no cells
@@ -253,10 +255,15 @@ SLVT share                  tile 7.92%, top 0.55%, whole shard 6.72%, spares lef
 Pass-through latency        10 flops on every one of the 264 bits
 Scan shift                  8 x 6,646 and the top's 5,338 and 5,337, spare flops included; every
                             chain passes
-Scan comparison             every register and spare flop on a chain at both levels; the top's
-                            eight reset synchronizers are the only storage cells off them
-Spare inventory             tile 15 full clusters, largest distance 24.03 um; top 142, 24.33 um
-Four-state start            no control output unknown after the resets
+Scan comparison             the tile's registers and spare flops on its chain; at the top every
+                            register of the resynthesized patched RTL on a chain, one of them as
+                            the used spare flop, release 1.3's chain lengths
+Spare inventory             tile 15 full clusters, largest distance 24.03 um; top after the ECO
+                            17 used spares connected, 1,971 tied, 98.13% of cells within 25 um,
+                            largest distance 37.48 um (reported, not judged)
+Four-state start            no control output unknown after the resets, patched RTL
+Base layouts                tile and release 1.3 top equal release 1.3's by checksum
+Mask list                   13 layers differ (M1 to M7, V1 to V6), the tile cell equal
 =========================== ===================================================================
 
 The figures of earlier releases are in their run records in ``runs/``.

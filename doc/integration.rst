@@ -229,11 +229,13 @@ Rebuilding the views
 --------------------
 
 ``make signoff`` builds both levels from ``rtl/`` to GDS and their views in run ``main``, the tile
-in ``build/flow/ags_tile/main`` and the top in ``build/flow_shard/main``. It signs off the tile and
-then the top, and runs the project's own checks on them. ``make handoff`` then gathers every view
-of that run into ``build/handoff/main`` and builds nothing in the run folders, so a view that a run
-lacks stops it. For another run name, give ``SIGNOFF_RUN=name`` to the first and ``RUN=name
-TILE_RUN=name SHARD_RUN=name`` to the second.
+in ``build/flow/ags_tile/main`` and the release 1.3 top in ``build/flow_shard/main``. It then
+applies the release 1.4 patches to a copy, runs the ECO on the routed release 1.3 top in
+``build/eco/main``, signs off the tile and the ECO top, and runs the project's own checks on them.
+``make handoff`` then gathers every view of that run into ``build/handoff/main``, the top's from the
+ECO's database, and builds nothing in the run folders, so a view that a run lacks stops it. With
+``HANDOFF_TOP=base`` it hands off the release 1.3 top instead. For another run name, give
+``SIGNOFF_RUN=name`` to the first and ``RUN=name TILE_RUN=name SHARD_RUN=name`` to the second.
 
 Each level's views are copied from its run folder or written from its database
 (``results/asap7/LEVEL/base/6_final.odb`` in that folder). Both abstracts are compared with the
@@ -261,7 +263,25 @@ as the project's flat check does (checks beyond sign-off, section Flat timing an
 
 The release 1.2 top was an ECO on the routed release 1.1 top, and its views were written from the
 ECO's database. The head no longer holds that ECO. To build the release 1.2 views again, check out
-commit a296b1c in a clean clone and run ``make release`` there (README, Release 1.2).
+commit a296b1c in a clean clone and run ``make release`` there (README, Release 1.2). The release 1.3
+views are rebuilt the same way from commit c5fd9e5, or at the head with ``HANDOFF_TOP=base``.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is a metal-only ECO on the routed release 1.3 top. Software sees two changes:
+
+- A write to ``LOST_COUNT`` (0x028) with ``WSTRB`` bit 0 set clears the count, whatever the data,
+  with an ``OKAY`` response. Read the count after the write's response to get the STATS lost since
+  the clear. The interface description (Registers) gives the exact core edge of the clear.
+- ``ID`` reads 0x41475303. Release 1.3 reads 0x41475302 and keeps the count on such a write.
+
+The die sees the same block in every other respect. The cells, their places, the clock tree, the
+pins, the outline and the supply straps on M8 and M9 are release 1.3's, and so is the tile. Only
+the masks of the metal and via layers M1 to M7 and V1 to V6 change, which ``make mask-list``
+proves on the GDS and lists as a hand-off view (``ags_shard.mask_list.txt``). The clock arrivals at
+the top's registers are release 1.3's within 0.1 ps, so a die balanced to release 1.3 needs no new
+balancing.
 
 Pins and outline
 ~~~~~~~~~~~~~~~~
@@ -302,12 +322,13 @@ their tables (1,138 tile pins and 1,125 top pins).
 Figures
 -------
 
-The figures come from the release 1.3 run, ``make release`` on a clean checkout of commit
-c5fd9e5 (run ``main``, run record ``release-1.3``). The clock arrivals are from that run's
+The figures come from the release 1.4 run, ``make release`` on a clean checkout of commit
+e0f7d92 (run ``main``, run record ``release-1.4``). The clock arrivals are from that run's
 sign-off report and the scan chains from its scan shift check. Figures marked estimate rest on the
-SRAM's typical view or on its estimated power. Release 1.3 keeps release 1.2's pins and outline,
-but the insertion at the top's registers is about 34 ps shorter at SS than release 1.2's, so a die
-that balanced its tree to release 1.2 must be balanced again.
+SRAM's typical view or on its estimated power. Release 1.4 changes only wires, so every figure but
+the AXI clock's latest sink (0.1 ps later) equals release 1.3's. Release 1.3 kept release 1.2's pins
+and outline, but its insertion at the top's registers is about 34 ps shorter at SS than release
+1.2's, so a die that balanced its tree to release 1.2 must be balanced again.
 
 =============================================== ==========================================
 Figure                                          Value
@@ -319,7 +340,7 @@ Pass-through pins, west and east edges          158.3 to 208.8 um above the sout
 ``clk`` pin                                     337.98 um from the west edge
 Mean arrival at the top's registers, core clock 350.9, 270.3, 224.8 ps at SS, TT, FF
 Mean arrival at the top's registers, AXI clock  351.5, 270.9, 225.6 ps at SS, TT, FF
-Latest clock sink at SS, core and AXI clock     363.4 ps, 349.5 ps
+Latest clock sink at SS, core and AXI clock     363.4 ps, 349.6 ps
 Skew over every sink, SS and FF                 31.8 ps, 24.5 ps
 Top setup WNS at SS, hold WNS at FF             +30.9 ps, +6.0 ps
 Flat setup WNS at SS, hold WNS at FF            +21.6 ps, +8.1 ps, shift mode hold +8.1 ps
@@ -329,6 +350,7 @@ Static drop, top                                0.65% VDD, 0.98% VSS (6.89 mV) (
 Static drop, tile                               0.45% VDD, 0.67% VSS at 9.67 mW
 Scan chains 0 to 7 (tiles)                      6,646 flops each with 30 spare flops, not
                                                 inverting
-Scan chain 8 (top)                              5,338 flops with 232 spare flops, not inverting
+Scan chain 8 (top)                              5,338 flops with 232 spare flops, not inverting;
+                                                one of them is the used ``top_spare_120_flop_1``
 Scan chain 9 (top)                              5,337 flops with 52 spare flops, inverting
 =============================================== ==========================================

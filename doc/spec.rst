@@ -605,4 +605,5 @@ changes. To use a spare flop, it moves D from the tie net to the new logic and t
 output. QN already drives the next scan input, so the chain stays whole. SDFHx1 has only an
 inverted output, so a spare INV of the same cluster gives the true value. The clock and SE stay as
 they are. After the ECO, the inventory is run with the list of used spares and reports the coverage
-by full clusters that is left.
+by full clusters that is left. Release 1.4 is the first such ECO: it used 17 spares of three
+clusters at the top (section Clearing the lost count, and ``eco/used_spares.csv``).

@@ -12,86 +12,83 @@ copies of one logic-only tile, `ags_tile`, under the top level `ags_shard`, whic
 ![Shard floorplan: tiles, channels, SRAMs and the strip's units](doc/shard-floorplan.png)
 
 The picture is drawn from the final DEF of the release 1.3 layout by `make shard-picture-doc`
-(`scripts/shard_picture.py`), without wires. The spare cells of both levels are shown in
-`runs/release-1.3-tile-spares.png` and `runs/release-1.3-top-spares.png`.
+(`scripts/shard_picture.py`), without wires. Release 1.4 changes only wires, so the picture holds
+for it too. The spare cells of both levels are shown in `runs/release-1.3-tile-spares.png` and
+`runs/release-1.3-top-spares.png`, and the spares that release 1.4 used in `runs/release-1.4-eco.png`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the design at commit c5fd9e5. It is a new layout of both levels with the function
-of release 1.2 and clusters of spare cells for later metal-only fixes:
+Release 1.4 is the design at commit e0f7d92. It lets software clear `LOST_COUNT` between
+training epochs by a write, without a core reset, and changes `ID` to 0x41475303. The change is a
+metal-only ECO on release 1.3's routed top, made from the spare cells that release 1.3 placed:
 
-- `rtl/` and `tb/` hold release 1.2's function (`LOST_COUNT` at 0x028, `ID` 0x41475302), byte for
-  byte what release 1.2's patches made of release 1.1's sources. The testbench equals the locked one.
-- Both levels hold clusters of 14 spare cells (two NAND2, NOR2 and INV, one AOI21, OAI21, XOR2 and
-  BUF, two scan flops, a TIELO and a TIEHI), 15 in the tile and 142 at the top, so that every
-  standard cell lies within 25 um of a full cluster (specification, Spare cells). `make
-  spare-report` lists them and judges their connections and reach.
-- The top's repair takes no SLVT cell, and the tile's clock tree may spend 25 ps of skew (design
-  review, S5).
-- The top's signal pins are placed from the release 1.2 pin table, and `make handoff` holds both
-  abstracts to the release 1.2 pin tables in `signoff/pins/`. After the top's tree, the buffers of
-  early tile clock pins are resized to balance the eight pins (design review, S6 and S7).
-- Pins and outline are release 1.2's, but the clock reaches the top's registers about 34 ps earlier
-  at SS (350.9 ps on average), so a die balanced to release 1.2 must balance its tree again
-  (integration guide, Figures).
+- A write to `LOST_COUNT` (0x028) with `WSTRB` bit 0 set clears the count on the core edge after
+  the AXI edge that takes it (interface description, Registers). The clear is rebuilt from the AXI
+  registers that hold the write's address and strobe and from the rise of the write response flag,
+  through one spare flop on the core clock (specification, Clearing the lost count).
+- `rtl/`, `tb/` and the flow scripts are release 1.3's, so `make` rebuilds the release 1.3 top. The
+  RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to
+  a copy. The ECO is the scripted stage `flow/eco/lost_count_clear.tcl` on the routed release 1.3
+  top, and the ECO top is signed off with `signoff/ags_shard_eco.toml`, whose `[frozen]` table holds
+  it to release 1.3's cells, pins, outline, clock tree and supply straps.
+- The ECO uses 17 spare cells of three clusters, listed with their functions in
+  `eco/used_spares.csv`, and routes 39 nets again. No cell is added, removed, moved or resized, and
+  only the masks of M1 to M7 and V1 to V6 change (`make mask-list`).
+- The tile is release 1.3's. Its final DEF and GDS, and those of the release 1.3 top that the run
+  rebuilds, equal release 1.3's by checksum (`make eco-base-sums`).
 
 One `make release` on a clean checkout of that commit, with an empty build folder and home folder,
-on 14 threads of the machine's 15 cores, built both levels to GDS, gave SIGNOFF PASS with the
-release bars for `ags_tile` and `ags_shard`, with goals and record judged, passed every check of the
-project's own, and built the hand-off views in 93 minutes (`runs/release-1.3.rst`).
-`signoff/pending` is empty.
+on 14 threads of the machine's 15 cores, built the tile and the release 1.3 top, applied the
+patches, ran the ECO, gave SIGNOFF PASS with the release bars for `ags_tile` and the ECO top
+`ags_shard-eco`, with goals, record and the frozen table judged, passed every check of the
+project's own and the mask list, and built the hand-off views in 92 minutes
+(`runs/release-1.4.rst`). `signoff/pending` is empty.
 
 | Release | Design commit | Run record | Change | Tile power | Shard power |
 | --- | --- | --- | --- | --- | --- |
+| 1.4 | e0f7d92 | `runs/release-1.4.rst` | `LOST_COUNT` cleared by a write, ID 0x41475303, by a metal-only ECO from spare cells | 9.67 mW | 162.7 mW |
 | 1.3 | c5fd9e5 | `runs/release-1.3.rst` | new layout of both levels, spare cells, top repair without SLVT | 9.67 mW | 162.7 mW |
 | 1.2 | a296b1c | `runs/release-1.2.rst` | `LOST_COUNT`, ID 0x41475302, by ECO | 10.11 mW | 165.3 mW |
 | 1.1 | 1ea15f3 | `runs/release-1.1.rst` | clock gating, port budgets, repair | 10.11 mW | 165.3 mW |
 | 1.0 | 4dd5e9f | `runs/release-1.0.rst` | first release | 14.56 mW | 204.4 mW |
 
 Each release rebuilds from its commit: check it out in a clean clone and run `make release`.
-Release 1.2 changed the routed release 1.1 top by an ECO. At its commit, `rtl/` and `tb/` are
-release 1.1's, the RTL and testbench changes are patches in `eco/`, and its `make release` builds the
-tile and the release 1.1 top, applies the patches to a copy, runs the ECO script
-`flow/eco/lost_count.tcl` and signs off the ECO top with `signoff/ags_shard_eco.toml`. Its ECO
-steps also run alone at that commit (`make eco`, `make eco-signoff`, `make -k eco-checks`, `make
-eco-counter`). None of these are at the head.
+Release 1.3 rebuilds from c5fd9e5, where `make release` lays out the tile and the top from `rtl/`
+and signs off both as `ags_tile` and `ags_shard`. At the head its layouts are built by `make
+signoff` as the base of the ECO (`build/flow_shard/RUN`), `make shard-signoff` signs off that top
+alone, and `make handoff HANDOFF_TOP=base` hands it off. Release 1.2 was an ECO on the routed
+release 1.1 top, with its own patches, ECO script and configuration at a296b1c, none of which are
+at the head.
 
-### Targets and results of release 1.3
+### Targets and results of release 1.4
 
-Every figure comes from the release run on commit c5fd9e5, with release 1.2's beside it (whose
-tile is release 1.1's). Timing of the top rests on the SRAM's typical-only view (derated by 10%
-either way, and its inputs repaired for 7 ps more hold), so its SRAM paths, its power and its drop
-are estimates. `tile-cells` is `runs/tile-cells.rst`.
+Every figure comes from the release run on commit e0f7d92, with release 1.3's beside it.
+Timing of the top rests on the SRAM's typical-only view, so its SRAM paths, its power and its drop
+are estimates.
 
-| Target | Bound | Release 1.3 | Release 1.2 |
+| Target | Bound | Release 1.4 | Release 1.3 |
 | --- | --- | --- | --- |
-| Sign-off, both levels | SIGNOFF PASS with the release bars, goals and record | PASS (tile 27, top 29 passed) | PASS |
-| Pins and outline | equal to release 1.2's | both abstracts equal the pin tables | - |
-| Spare clusters | every standard cell within 25 um of a full cluster | tile 24.03 um (15 clusters), top 24.33 um (142) | none |
-| Block time | at most 2,048 cycles | 2,048 | 2,048 |
-| Tile size | about 26,000 cells, ceiling 52,000 | 25,551 at synthesis | same |
-| Top size, own logic | about 31,000, ceiling 32,000 (48,000 allowed) | 31,195 logic cells at synthesis; 48,146 placed | 31,195; 44,911 |
-| Cells, every level, synthesized | about 224,000 | 235,557 | 235,557 |
-| Tile die, top die, aspect | at most 8,250 and 154,500 um2, 2.7 to 3.3 | 8,103.2 and 152,378 um2, 3.00 | same |
-| Tile utilization, spares counted | 57% to 60% at placement | 59.94% placed, 62.97% routed | 59.6%, 63.0% |
-| Tile cell area without the clusters | at most 4,850 um2 | 4,823.3 um2 | 4,848.1 um2 |
-| Channels between tiles | at most 10 um, no cells | 9.84 um, no cells | same |
-| Tile setup at SS, hold at FF | +5 ps or more | +26.4 ps, +6.9 ps | +28.9, +7.1 ps |
-| Top setup at SS, hold at FF | +5 ps or more | +30.9 ps, +6.0 ps | +47.4, +6.7 ps |
-| Flat setup at SS, hold at FF, both modes | +5 ps or more | +21.6 ps (shift +264.1), +8.1 ps | +24.0 (+217.3), +8.1 ps |
-| Skew across the hierarchy, SS and FF | at most 37.5 and 35.9 ps | 31.8, 24.5 ps | 32.5, 30.9 ps |
-| Latest sink, core_clk and axi_clk | at most 403.8 and 391.0 ps | 363.4, 349.5 ps | 398.8, 386.0 ps |
-| Neighbouring tiles | at most 25 ps | 16.8 ps at SS, 13.5 ps at FF | 12.3, 11.9 ps |
-| Clock-pin slew at TT | at most 60 ps | tile 29.8 ps, top 27.8 ps | 25.1, 29.8 ps |
-| Hold buffers | at most 3.5% of tile cell area | 3.33% | 2.96% |
-| SLVT share, spares left out | top 5.5%, tile and shard no higher than release 1.2 | top 0.55%, tile 7.92%, shard 6.72% | 6.44%, 8.03%, 7.78% |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.67%, top 0.98% | 0.60%, 0.82% |
-| Power, workload at TT | at most 166.9 mW, tile 10.21 mW | 162.69 mW, tile 9.67 mW | 165.32, 10.11 mW |
-| Pass-through latency | at most 11, equal for every bit | 10 flops on all 264 bits | same |
-| Scan chains | one per tile, two at the top, each shifts | 8 x 6,646, 5,338 and 5,337 flops, spare flops included, all pass | 8 x 6,616, 5,204, 5,187 |
-| Coverage | 90% of lines and branches | tile 100%, 100%; top 99.72%, 99.50% | same |
-| Mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 20 of 20; top 28 of 30, 16 of 20 | same |
-| DRC, LVS | no class of error beyond a stock block's | 0 at both levels | 0 |
+| Sign-off | SIGNOFF PASS with the release bars, goals, record and, at the top, the frozen table | PASS (tile 28, ECO top 31 passed) | PASS (27, 29) |
+| Cells at the top | 0 added, removed, moved or resized | 0, 0, 0, 0; 39 nets routed again | - |
+| Masks | metal and via layers from M1 and V1 up only | M1 to M7 and V1 to V6 | - |
+| Tile | unchanged | final DEF and GDS equal release 1.3's by checksum | - |
+| Top setup at SS, hold at FF | +5 ps or more | +30.9 ps, +6.0 ps | +30.9, +6.0 ps |
+| Flat setup at SS, hold at FF, both modes | +5 ps or more | +21.6 ps (shift +265.9), +8.1 ps | +21.6 (+264.1), +8.1 ps |
+| New paths (clear, `b_pending` to the spare flop, ID) | slack listed | setup +115.9, +653.2, +248.0 ps; hold +79.7, +38.9, +56.7 ps | - |
+| Skew, SS and FF | within 0.5 ps of release 1.3 | 31.8, 24.5 ps | 31.8, 24.5 ps |
+| Latest sink, core and AXI clock | within 0.5 ps of release 1.3 | 363.4, 349.6 ps | 363.4, 349.5 ps |
+| Pins and outline | equal to the release 1.2 pin tables | equal | equal |
+| Power, workload at TT | at most 163.2 mW | 162.69 mW, tile 9.67 mW | 162.69, 9.67 mW |
+| Spares after the ECO | used connected, the rest tied, reach reported | 17 used, 1,971 tied; 98.13% within 25 um, largest 37.48 um | 100%, 24.33 um |
+| Function | the clear's cases on the patched RTL and the routed netlist; mutants of the clear and the ID caught | bench 12 of 12 runs, 5 of 5 on the routed netlist, 23 of 23 own mutants | - |
+| Coverage, mutants | at least release 1.3's | 99.72%, 99.50%; 28 of 30, 16 of 20 | same |
+| Static IR drop, top | at most 2.0% | 0.65% VDD, 0.98% VSS | same |
+| Top SLVT share, spares left out | at most 5.5% | 0.55% | 0.55% |
+| Scan chains | release 1.3's lengths | 8 x 6,646, 5,338 and 5,337, the used spare flop on chain 8 | same |
+| Block time, DRC, LVS | 2,048 cycles, no class beyond a stock block's | 2,048, 0, 0 | same |
+
+The tile's figures (utilization 59.94% placed, cell area without clusters 4,823.3 um2, hold buffers
+3.33%, setup +26.4 ps and hold +6.9 ps) are release 1.3's, since the tile is the same layout.
 
 ## Hand-off
 
@@ -113,20 +110,36 @@ holds its port timing to the project's constraints.
 ## What is open
 
 - Nothing fails, and `signoff/pending` is empty.
-- No metal-only ECO has been run on the spare cells yet. The steps in the specification (section
-  Spare cells) and the inventory's `--used` and `--nearest` options are tested on small cases only.
+- After the ECO three clusters near the AXI registers and the count are no longer full. 98.13% of
+  the top's standard cells lie within 25 um of a full cluster, and the farthest lies 37.5 um from
+  one (`make spare-report-eco`). A later ECO in that corner finds fewer spares at hand, and only a
+  new base layout restores the reach.
+- The ECO stage finds the read of word 0 by the names that synthesis gave its nets in release 1.3
+  (`u_axi_regs._0483_` and `_0501_`) and checks their drivers. The base top rebuilds byte for byte,
+  but a base synthesized again would need that net found anew.
+- The slowest input of the new logic sees 234.7 ps of slew at SS (limit 320 ps), where a minimum
+  inverter behind a held address flop drives about 15 um to a spare NAND2.
+- The gate-level runs of the clear never count above 255, so a top byte that the ECO missed would
+  be caught by equivalence alone. Saturation and counts above 255 are tested on the count's module
+  alone (`make eco-counter`). No case takes a clearing write on the very edge where an AXI reset
+  acts, and the clear cases of `core_reset` pass on release 1.3's RTL too, because the reset zeroes
+  the count anyway.
+- The older reads of `LOST_COUNT` in traffic may still match the model one core cycle early or
+  late, because the interface fixes no exact latency for them. Every new check of the clear is
+  exact (verification plan, release 1.4).
+- The mask list fails a base layer whose shape count changes even where the shapes cover the same
+  area, and compares renamed labels only inside cells that both files hold.
 - The tile's placed utilization is 59.94%, 0.06 points under the band's edge, and its cell area
   without clusters is 26.7 um2 under its bound. A netlist that needs more repair may cross either.
 - The tile's clock tree moves by 10 ps or more with small changes of placement. The skew limit of
-  25 ps absorbs that here (design review, S5), but a new layout should check the latest sink again.
+  25 ps absorbs that (design review, S5), but a new layout should check the latest sink again.
 - The top holds 891 more hold buffers than release 1.2 (`runs/release-1.3.rst`), whose cause was
   not analysed.
 - The SRAM has a typical view only, derated by 10% either way, so the top's SRAM paths, its power
   and its static drop are estimates. The top's repair gives the SRAM inputs 7 ps more hold to
   cover that view (timing constraints, section Margins).
 - No top-level run has a lost STATS during an AXI reset. By the RTL, `LOST_COUNT` counts it while
-  `ERROR` does not record it, and the testbench does not test that case. The testbench allows a
-  `LOST_COUNT` read to be one core cycle early or late.
+  `ERROR` does not record it, and the testbench does not test that case.
 - Mutant survivors that no test at the ports can see are listed in `doc/verification.rst`.
 - The top's static drop is fed where the die's straps above M9 are assumed to land, every 50 um
   (specification, Floorplan); the die's real grid must match or better that.
@@ -141,16 +154,21 @@ holds its port timing to the project's constraints.
 mutants through the sign-off command at both levels; the tile's flow through global placement with
 its spare cells, its constraint, supply, floorplan and equivalence checks, a scan shift and the spare
 inventory; the top's synthesis;
-the early sign-off of both levels; the bench of the `LOST_COUNT` counter to saturation; the
-four-state start; and the tests of the project's own checks on bad inputs. `.ci/run` installs the
-Python packages and calls it.
+the early sign-off of both levels; the bench of the `LOST_COUNT` counter to saturation; release
+1.4's patched copy with its bench through the sign-off command, its four-state start, the clear's
+counter bench and the mutant script's test; the four-state start; and the tests of the project's
+own checks on bad inputs. `.ci/run` installs the Python packages and calls it.
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the checks above, about 20 minutes on 12 threads |
-| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off of each against `runs/signoff.csv`, and the checks below on both (`make -k signoff-checks`); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
+| `make signoff` | the tile and the release 1.3 top from a clean checkout to GDS and views, the release 1.4 ECO on that top, the sign-off of the tile and the ECO top against `runs/signoff.csv`, and the tile's and the ECO top's own checks (`make -k signoff-checks`); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
 | `make release` | `make signoff` with the release bars, then `make handoff` |
-| `make handoff` | every hand-off view of both levels, with SDC that stand alone and a manifest, in `build/handoff/RUN`, once both abstracts equal the release 1.2 pin tables |
+| `make handoff` | every hand-off view of both levels and the mask list, with SDC that stand alone and a manifest, in `build/handoff/RUN`, once both abstracts equal the release 1.2 pin tables; the top is the ECO's, or release 1.3's with `HANDOFF_TOP=base` |
+| `make eco`, `make eco-signoff` | the release 1.4 ECO of run `RUN` from committed files (patches, resynthesis, ECO stage, final report, GDS, views, pictures), and its sign-off |
+| `make -k eco-checks` | the ECO top's own checks: base layouts by checksum, used-spare list, new paths, four-state start, scan shift, scan comparison with the used spares, layout targets, flat timing and clock against release 1.3, spares after the ECO, the clear's runs on the routed netlist, the mask list |
+| `make eco-new-paths`, `make mask-list`, `make eco-base-sums` | slack of every path that the ECO made; the layers whose masks change; the tile and base top against release 1.3 by checksum |
+| `make eco-counter`, `make eco-mutants`, `make eco-netlist-bench` | the clear's counter bench; 23 hand-made mutants of the clear and the ID (about 2 minutes on 4 threads, outside CI); the clear's bench runs on a netlist |
 | `make lost-count-bench`, `make lost-count-bench-test` | the `LOST_COUNT` counter's bench to saturation, and its test on copies without saturation and without reset |
 | `make lost-count-mutants`, `make lost-count-mutants-test` | hand-made mutants of the `LOST_COUNT` logic through every bench run (outside CI, about 5 minutes on 4 threads), and their test |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its views, its sign-off |
@@ -170,15 +188,17 @@ Python packages and calls it.
 
 Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check takes `TILE_RUN` and
 `SHARD_RUN`. The checks' own tests on bad inputs are `make flat-test`, `make layout-checks-test`,
-`make scan-shift-test`, `make scan-compare-test`, `make spare-report-test`, `make handoff-test`,
-`make handoff-pins-test`,
+`make scan-shift-test`, `make scan-compare-test`, `make scan-compare-eco-test`, `make spare-report-test`,
+`make mask-list-test`, `make layout-sums-test`, `make eco-mutants-test`, `make eco-netlist-bench-test`,
+`make handoff-test`, `make handoff-pins-test`,
 `make clock-gating-test` and `make reset-xcheck-selftest`. Build outputs go to `build/`, which may
 be a link to a cache folder.
 
 ## Tools
 
-- The sign-off command `signoff` judges every level (`signoff/ags_shard.toml`,
-  `signoff/ags_tile.toml`); only SIGNOFF PASS is signed off. Misses stand in `signoff/pending`.
+- The sign-off command `signoff` judges every level (`signoff/ags_tile.toml`, the release 1.4 top
+  with `signoff/ags_shard_eco.toml`, the release 1.3 top with `signoff/ags_shard.toml`); only
+  SIGNOFF PASS is signed off. Misses stand in `signoff/pending`.
 - The implementation tools for synthesis, place and route, simulation and equivalence are named,
   with their versions and the steps they run, in `tools/README.rst`.
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys and KLayout (with its
@@ -197,4 +217,5 @@ be a link to a cache folder.
 | `doc/models.rst` | the Murphi models, what they check and leave out |
 | `doc/verification.rst` | the testbench runs and what each covers |
 | `doc/checks.rst` | the project's checks beyond sign-off: flat timing, layout targets, scan shift |
+| `eco/` | release 1.4's RTL and testbench patches, the list of the spares that its ECO used, and the checksums of the release 1.3 layouts |
 | `runs/` | one record for each run that decided something, and the table of runs |
