@@ -120,7 +120,7 @@ Instance                    Kind    Function
 .. image:: release-1.4-eco.png
 
 The picture (``make eco-image-region``) shows the three used clusters highlighted in green and the
-39 rerouted nets in yellow, over the cells of the strip between the first two local SRAMs. The long
+39 rerouted nets in yellow, over the cells of the strip in the gap between two SRAMs. The long
 nets are the tie nets of the used clusters, the spare flop's scan output and ``b_pending``, which
 also leaves for ``axi_bvalid`` at the south edge.
 
@@ -223,7 +223,8 @@ Spare reach                             reported after the ECO           37.48 u
 Scan chains                             release 1.3's lengths            8 x 6,646, 5,338, 5,337   same
 Coverage, lines and branches            at least release 1.3's           99.72%, 99.50%            99.72%, 99.50%
 Mutants, all and control                at least release 1.3's           28 of 30, 16 of 20        28 of 30, 16 of 20
-Clear and ID mutants (own)              every one caught                 23 of 23                  -
+Clear and ID mutants (own)              every one caught                 23 of 23 (development     -
+                                                                         run, outside the release)
 DRC, LVS                                no class beyond a stock block's  0, 0                      0, 0
 Block time                              at most 2,048 cycles             2,048                     2,048
 Tile                                    unchanged                        DEF and GDS equal by      -

@@ -80,7 +80,7 @@ are estimates.
 | Pins and outline | equal to the release 1.2 pin tables | equal | equal |
 | Power, workload at TT | at most 163.2 mW | 162.69 mW, tile 9.67 mW | 162.69, 9.67 mW |
 | Spares after the ECO | used connected, the rest tied, reach reported | 17 used, 1,971 tied; 98.13% within 25 um, largest 37.48 um | 100%, 24.33 um |
-| Function | the clear's cases on the patched RTL and the routed netlist; mutants of the clear and the ID caught | bench 12 of 12 runs, 5 of 5 on the routed netlist, 23 of 23 own mutants | - |
+| Function | the clear's cases on the patched RTL and the routed netlist; mutants of the clear and the ID caught | bench 12 of 12 runs, 5 of 5 on the routed netlist; 23 of 23 own mutants (`make eco-mutants`, run outside the release) | - |
 | Coverage, mutants | at least release 1.3's | 99.72%, 99.50%; 28 of 30, 16 of 20 | same |
 | Static IR drop, top | at most 2.0% | 0.65% VDD, 0.98% VSS | same |
 | Top SLVT share, spares left out | at most 5.5% | 0.55% | 0.55% |
