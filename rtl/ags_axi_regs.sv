@@ -36,13 +36,16 @@ module ags_axi_regs (
   input  logic [15:0] core_lost_count,
   input  logic [5:0]  core_events,
 
+  output logic        write_pending,
+  output logic        lost_count_clear_held,
+
   output logic [7:0]  own_id,
   output logic [31:0] scale,
   output logic [15:0] block_count,
   output logic        start_strobe
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h41475302;
+  localparam logic [31:0] BLOCK_ID = 32'h41475303;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -188,6 +191,11 @@ module ags_axi_regs (
       end
     end
   end
+
+  // A write to LOST_COUNT with byte 0 enabled, as held while its response waits. Both holding
+  // registers load on every take and are stable while b_pending is high.
+  assign write_pending = b_pending;
+  assign lost_count_clear_held = aw_addr_held[11:2] == LOST_COUNT_WORD && w_strb_held[0];
 
   // Settings, byte by byte
   always_ff @(posedge axi_clk) begin

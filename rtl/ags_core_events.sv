@@ -7,6 +7,8 @@ module ags_core_events #(
   input  logic              rst_n,
   input  logic              axi_edge_next,
   input  logic [EVENTS-1:0] events,
+  input  logic              b_pending,
+  input  logic              clear_held,
   output logic [EVENTS-1:0] pending,
   output logic [15:0]       count
 );
@@ -33,10 +35,24 @@ module ags_core_events #(
     end
   end
 
+  // Clear the count once for each write that sets it to zero
+  // The write's response flag rises on the AXI edge that took the write. Its copy one core cycle
+  // later marks the rise, so the clear is high for the core cycle that follows that edge. The
+  // flag and the held address come from AXI registers, never from the ports, so the path is a
+  // single core cycle.
+  logic b_pending_delayed;
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    b_pending_delayed <= b_pending;
+  end
+
+  assign clear = b_pending && !b_pending_delayed && clear_held;
+
   // Count one kind of event, saturating at all ones. The count steps on the cycle after the event,
   // as pending does, so an AXI read that sees the event's error bit also sees the count.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       count <= 16'd0;
     end else if (events_seen[COUNTED] && count != 16'hFFFF) begin
       count <= count + 16'd1;

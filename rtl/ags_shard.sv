@@ -168,6 +168,8 @@ module ags_shard
   logic [15:0] cut_count;
   logic [15:0] blocks_done;
   logic [15:0] lost_count;
+  logic        write_pending;
+  logic        lost_count_clear_held;
   logic        tx_up_seen;
   logic        rx_up_seen;
 
@@ -201,6 +203,8 @@ module ags_shard
     .core_blocks_done    (blocks_done),
     .core_lost_count     (lost_count),
     .core_events         (events_pending),
+    .write_pending       (write_pending),
+    .lost_count_clear_held (lost_count_clear_held),
     .own_id              (own_id_setting),
     .scale               (scale_setting),
     .block_count         (block_count_setting),
@@ -221,6 +225,8 @@ module ags_shard
     .rst_n         (core_rst_sync_n),
     .axi_edge_next (axi_edge_next),
     .events        (core_events),
+    .b_pending     (write_pending),
+    .clear_held    (lost_count_clear_held),
     .pending       (events_pending),
     .count         (lost_count)
   );

@@ -40,6 +40,8 @@ module ags_tb_axi_master
   bit in_reset = 1'b0;
   bit write_busy = 1'b0;
   bit read_busy = 1'b0;
+  // valids offered through an AXI reset, which the slave must not take
+  bit offer_in_reset = 1'b0;
 
   // last sample of the slave's outputs
   logic [40:0] seen = '0;
@@ -298,9 +300,171 @@ module ags_tb_axi_master
     read_busy = 1'b0;
   endtask
 
+  // A write placed on the AXI edges: each channel after its delay in AXI cycles, the address and
+  // strobes of an idle channel set to other values, and BREADY held low for response_hold AXI
+  // cycles after the write is taken. With writes set to 2 the same write follows at once, offered
+  // in the AXI cycle that starts on the first one's response handshake.
+  task automatic write_placed(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobes,
+                              input int address_delay, input int data_delay, input int response_hold,
+                              input logic [11:0] idle_address, input logic [3:0] idle_strobes,
+                              output logic [1:0] response, output bit aborted, input int writes = 1);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int done = 0;
+    int held = 0;
+    int step = 0;
+    aborted = 1'b0;
+    response = 2'b11;
+    while (write_busy)
+      @(negedge clk);
+    write_busy = 1'b1;
+    wait_launch();
+    while (done < writes) begin
+      if (!reset_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      awvalid = !address_done && step >= address_delay;
+      awaddr = awvalid ? address : idle_address;
+      wvalid = !data_done && step >= data_delay;
+      wdata = wvalid ? value : ~value;
+      wstrb = wvalid ? strobes : idle_strobes;
+      bready = address_done && data_done && held >= response_hold;
+      if (address_done && data_done)
+        held++;
+      wait_sample();
+      if (!reset_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (awvalid && awready)
+        address_done = 1'b1;
+      if (wvalid && wready)
+        data_done = 1'b1;
+      if (bready && bvalid) begin
+        if (done == 0 || bresp != RESP_OKAY)
+          response = bresp;
+        done++;
+        writes_done++;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        held = 0;
+        step = 0;
+      end else begin
+        step++;
+      end
+      if (step > 2000) begin
+        fail($sformatf("placed AXI write to %h not answered after 2000 AXI cycles", address));
+        aborted = 1'b1;
+        break;
+      end
+      wait_launch();
+    end
+    awvalid = 1'b0;
+    awaddr = idle_address;
+    wvalid = 1'b0;
+    wstrb = idle_strobes;
+    bready = 1'b0;
+    write_busy = 1'b0;
+  endtask
+
+  // A read whose response waits hold AXI cycles on RREADY low, with ARADDR at idle_address from the
+  // cycle after the address is taken. RDATA must not move while RVALID waits.
+  task automatic read_held(input logic [11:0] address, input logic [11:0] idle_address, input int hold,
+                           output logic [31:0] value, output logic [1:0] response, output bit aborted);
+    bit address_done = 1'b0;
+    bit first_seen = 1'b0;
+    logic [31:0] first_data = '0;
+    int waited = 0;
+    int step = 0;
+    aborted = 1'b0;
+    value = '0;
+    response = 2'b11;
+    while (read_busy)
+      @(negedge clk);
+    read_busy = 1'b1;
+    wait_launch();
+    forever begin
+      if (!reset_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      arvalid = !address_done;
+      araddr = arvalid ? address : idle_address;
+      rready = address_done && waited >= hold;
+      wait_sample();
+      if (!reset_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (arvalid && arready)
+        address_done = 1'b1;
+      if (rvalid && !first_seen) begin
+        first_seen = 1'b1;
+        first_data = rdata;
+      end else if (rvalid && rdata != first_data) begin
+        fail($sformatf("RDATA moved from %h to %h while RVALID waited on RREADY, ARADDR %h", first_data, rdata, araddr));
+      end
+      if (rvalid)
+        waited++;
+      if (rready && rvalid) begin
+        value = rdata;
+        response = rresp;
+        reads_done++;
+        wait_launch();
+        break;
+      end
+      step++;
+      if (step > 2000) begin
+        fail($sformatf("held AXI read of %h not answered after 2000 AXI cycles", address));
+        aborted = 1'b1;
+        break;
+      end
+      wait_launch();
+    end
+    arvalid = 1'b0;
+    araddr = idle_address;
+    rready = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // A write and a read offered while the AXI reset is asserted, for the given number of core cycles;
+  // taken tells whether the slave took any channel
+  task automatic offer_during_reset(input logic [11:0] address, input logic [3:0] strobes,
+                                    input logic [11:0] read_address, input int cycles, output bit taken);
+    taken = 1'b0;
+    while (write_busy || read_busy)
+      @(negedge clk);
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+    offer_in_reset = 1'b1;
+    awvalid = 1'b1;
+    awaddr = address;
+    wvalid = 1'b1;
+    wdata = '0;
+    wstrb = strobes;
+    arvalid = 1'b1;
+    araddr = read_address;
+    bready = 1'b1;
+    rready = 1'b1;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (edge_next && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready)))
+        taken = 1'b1;
+    end
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    bready = 1'b0;
+    rready = 1'b0;
+    offer_in_reset = 1'b0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
   // Abandon everything while the AXI domain is in reset
   always @(negedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n && !offer_in_reset) begin
       awvalid = 1'b0;
       wvalid = 1'b0;
       bready = 1'b0;

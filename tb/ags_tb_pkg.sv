@@ -24,7 +24,7 @@ package ags_tb_pkg;
   localparam logic [11:0] REG_BLOCKS_DONE = 12'h024;
   localparam logic [11:0] REG_LOST_COUNT = 12'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'h4147_5302;
+  localparam logic [31:0] ID_VALUE = 32'h4147_5303;
   localparam logic [31:0] SCALE_RESET = 32'h3F80_0000;
 
   localparam int STATUS_BUSY = 0;
