@@ -14,7 +14,7 @@ synthesize = mkdir -p $(2) && env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$
   SYNTH_PARAMETERS="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_SDC=$(6) SYNTH_RESETS="$(7)" SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
   SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" \
-  SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_CORES=$(NUM_CORES) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_CORES=$(NUM_CORES) SPEED_GRADE=$(FLOW_GRADE) \
   $(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
 
 # Place and route tool for the stock flow and for the project's own Tcl steps
