@@ -18,11 +18,10 @@ help:
 	@echo "make bench       testbench runs on the RTL through the sign-off command, both levels"
 	@echo "make model       Murphi models of the ring and the sequencer (outside CI)"
 	@echo "make model-test  reference model unit tests"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's own checks"
+	@echo "make signoff     both levels from a clean checkout to GDS, sign-off at both grades and the project's own checks"
 	@echo "make release     make signoff with the release bars, then make handoff"
 	@echo "make signoff-checks  the project's own checks on the tile and the top of one run"
 	@echo "make lost-count-bench  the LOST_COUNT counter to saturation (lost-count-mutants: its mutants)"
-	@echo "make eco         the release 1.4 ECO on the release 1.3 top of RUN (eco-checks: its own checks)"
 
 bench:
 	signoff run signoff/ags_shard.toml --only lock,design,bench --out $(BUILD)/signoff/bench_ags_shard
@@ -34,23 +33,32 @@ mutants:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS, then sign-off and the project's own checks
-# Each level's layout and views are built in run SIGNOFF_RUN: the tile, the release 1.3 top from
-# rtl/ and the release 1.4 ECO on it. The tile and the ECO top are signed off (make shard-signoff
-# still signs off the release 1.3 top alone). A failed build stops the run at once. A failed
-# judgement, by the sign-off command or by one of the checks, leaves the others to run, and make
-# fails at the end. Flat timing is held to 5 ps of setup and hold slack, as at each level.
+# Every level from a clean checkout to GDS, then sign-off at both grades and the project's own checks
+# Both levels are built once, in run SIGNOFF_RUN, and that one layout is signed off at 1.125 GHz
+# (ags_tile, ags_shard) and at 1.25 GHz (ags_tile_1250, ags_shard_1250). The two grades' sign-offs
+# of a level run side by side, with SIGNOFF_JOBS threads each, and the top's build runs beside the
+# tile's sign-offs. A failed build stops the run at once. A failed judgement, by the sign-off
+# command or by one of the checks, leaves the others to run, and make fails at the end.
 SIGNOFF_RUN ?= main
+SIGNOFF_JOBS ?= 7
 signoff_at = RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
+signoff_log = build/signoff/logs
 
 signoff:
-	@status=0; \
+	@mkdir -p $(signoff_log); status=0; \
 	$(MAKE) tile-views tile-final tile-def $(signoff_at) || exit 1; \
-	$(MAKE) tile-signoff $(signoff_at) || status=1; \
-	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) || exit 1; \
-	$(MAKE) eco-synth eco-layout eco-final eco-views eco-image-final eco-image-region $(signoff_at) || exit 1; \
-	$(MAKE) eco-signoff $(signoff_at) || status=1; \
+	$(MAKE) tile-signoff $(signoff_at) NUM_CORES=$(SIGNOFF_JOBS) > $(signoff_log)/ags_tile.log 2>&1 & tile_1125=$$!; \
+	$(MAKE) tile-signoff-1250 $(signoff_at) NUM_CORES=$(SIGNOFF_JOBS) > $(signoff_log)/ags_tile_1250.log 2>&1 & tile_1250=$$!; \
+	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) NUM_CORES=2 || { wait; exit 1; }; \
+	wait $$tile_1125 || status=1; tail -3 $(signoff_log)/ags_tile.log; \
+	wait $$tile_1250 || status=1; tail -3 $(signoff_log)/ags_tile_1250.log; \
+	$(MAKE) shard-signoff $(signoff_at) NUM_CORES=$(SIGNOFF_JOBS) > $(signoff_log)/ags_shard.log 2>&1 & shard_1125=$$!; \
+	$(MAKE) shard-signoff-1250 $(signoff_at) NUM_CORES=$(SIGNOFF_JOBS) > $(signoff_log)/ags_shard_1250.log 2>&1 & shard_1250=$$!; \
+	wait $$shard_1125 || status=1; tail -3 $(signoff_log)/ags_shard.log; \
+	wait $$shard_1250 || status=1; tail -3 $(signoff_log)/ags_shard_1250.log; \
 	$(MAKE) -k signoff-checks $(signoff_at) || status=1; \
+	$(MAKE) -k grade-checks GRADE=1125 $(signoff_at) || status=1; \
+	$(MAKE) -k grade-checks GRADE=1250 $(signoff_at) || status=1; \
 	echo "make signoff: run $(SIGNOFF_RUN) $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -59,5 +67,9 @@ release:
 	@$(MAKE) signoff SIGNOFF_RELEASE=1
 	@$(MAKE) handoff RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 
-.PHONY: signoff-checks
-signoff-checks: scan-shift-tile scan-compare-tile spare-report-tile eco-checks
+# Own checks of one run: those that do not depend on the grade once, and the timing, power and
+# drop checks at each grade (make grade-checks GRADE=1125 or 1250)
+.PHONY: signoff-checks grade-checks
+signoff-checks: scan-shift-tile scan-shift-shard scan-compare-tile scan-compare-shard reset-xcheck spare-report
+
+grade-checks: flat layout-checks

@@ -3,8 +3,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Clock period and port budgets of the speed grade (SPEED_GRADE)
+if {[info exists ::env(PROJECT_DIR)]} {
+  source [file join $::env(PROJECT_DIR) constraints grades.tcl]
+} else {
+  source constraints/grades.tcl
+}
+
 # Core clock
-create_clock -name core_clk -period 889 [get_ports clk]
+create_clock -name core_clk -period $grade(core_period) [get_ports clk]
 
 # AXI clock from the divider's clock gate
 # Generated on the gate's output, an inner pin, because the divider is that gate. Its enable is
@@ -42,33 +49,33 @@ set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # Ring in, west, and ring out, east
-set_input_delay {*}$core_outside -max 445 [get_ports -filter {direction == input} ring_*]
+set_input_delay {*}$core_outside -max $grade(ring) [get_ports -filter {direction == input} ring_*]
 set_input_delay {*}$core_outside -min 0 [get_ports -filter {direction == input} ring_*]
-set_output_delay {*}$core_outside -max 445 [get_ports -filter {direction == output} ring_*]
+set_output_delay {*}$core_outside -max $grade(ring) [get_ports -filter {direction == output} ring_*]
 set_output_delay {*}$core_outside -min 0 [get_ports -filter {direction == output} ring_*]
 
 # Pass-through bus, west in and east out
-set_input_delay {*}$core_outside -max 355 [get_ports pt_in_data*]
+set_input_delay {*}$core_outside -max $grade(passthrough) [get_ports pt_in_data*]
 set_input_delay {*}$core_outside -min 0 [get_ports pt_in_data*]
-set_output_delay {*}$core_outside -max 355 [get_ports pt_out_data*]
+set_output_delay {*}$core_outside -max $grade(passthrough) [get_ports pt_out_data*]
 set_output_delay {*}$core_outside -min 0 [get_ports pt_out_data*]
 
 # Load and statistics ports, south
-set_input_delay {*}$core_outside -max 400 [get_ports -filter {direction == input} {load_* stat_*}]
+set_input_delay {*}$core_outside -max $grade(load_stats) [get_ports -filter {direction == input} {load_* stat_*}]
 set_input_delay {*}$core_outside -min 0 [get_ports -filter {direction == input} {load_* stat_*}]
-set_output_delay {*}$core_outside -max 400 [get_ports -filter {direction == output} {load_* stat_*}]
+set_output_delay {*}$core_outside -max $grade(load_stats) [get_ports -filter {direction == output} {load_* stat_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports -filter {direction == output} {load_* stat_*}]
 
 # AXI4-Lite, south, on the AXI clock
-set_input_delay {*}$axi_outside -max 800 [get_ports -filter {direction == input} axi_*]
+set_input_delay {*}$axi_outside -max $grade(axi) [get_ports -filter {direction == input} axi_*]
 set_input_delay {*}$axi_outside -min 0 [get_ports -filter {direction == input} axi_*]
-set_output_delay {*}$axi_outside -max 800 [get_ports -filter {direction == output} axi_*]
+set_output_delay {*}$axi_outside -max $grade(axi) [get_ports -filter {direction == output} axi_*]
 set_output_delay {*}$axi_outside -min 0 [get_ports -filter {direction == output} axi_*]
 
 # Clock phase and scan, south
-set_input_delay {*}$core_outside -max 445 [get_ports {clk_div_en scan_in*}]
+set_input_delay {*}$core_outside -max $grade(phase_scan) [get_ports {clk_div_en scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {clk_div_en scan_in*}]
-set_output_delay {*}$core_outside -max 445 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $grade(phase_scan) [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Test mode and scan enable, south
@@ -84,6 +91,6 @@ set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
 # Both resets are asserted asynchronously and released through a two-stage synchronizer in
 # their own domain, so only the wire from the pin to the synchronizers is bounded.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 889
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] $grade(core_period)
 # The same resets have no hold relation to any clock edge.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

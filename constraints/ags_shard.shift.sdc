@@ -3,6 +3,13 @@
 
 source /opt/signoff/sdc.tcl
 
+# Clock period and port budgets of the speed grade (SPEED_GRADE)
+if {[info exists ::env(PROJECT_DIR)]} {
+  source [file join $::env(PROJECT_DIR) constraints grades.tcl]
+} else {
+  source constraints/grades.tcl
+}
+
 # Shift clock on the core clock pin
 # Test mode holds the divider's gate open, so the AXI registers shift on this clock too.
 create_clock -name core_clk -period 10000 [get_ports clk]
@@ -42,6 +49,6 @@ set_output_delay {*}$outside -min 0 $data_out
 set_input_delay {*}$outside 0 [get_ports {rst_n axi_rst_n}]
 # Both resets are asserted asynchronously and released through a two-stage synchronizer, so
 # only the wire from the pin to the synchronizers is bounded.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 889
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] $grade(core_period)
 # The same resets have no hold relation to any clock edge.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -3,8 +3,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Clock period and port budgets of the speed grade (SPEED_GRADE)
+if {[info exists ::env(PROJECT_DIR)]} {
+  source [file join $::env(PROJECT_DIR) constraints grades.tcl]
+} else {
+  source constraints/grades.tcl
+}
+
 # Core clock
-create_clock -name core_clk -period 889 [get_ports clk]
+create_clock -name core_clk -period $grade(core_period) [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -32,31 +39,31 @@ set outside [at_mean_arrival core_clk]
 
 # Neighbour chains, west in and east out
 # The outputs must hold each bit 20 ps past the mean clock at every corner, and the inputs take
-# that as credit against the 25 ps neighbour skew. The inputs get 300 ps of the cycle, the
-# outputs 200 ps.
+# that as credit against the 25 ps neighbour skew. The inputs get 300 ps of the usable cycle
+# (the period less 27 ps) at each grade, the outputs 200 ps.
 set chain_in [get_ports {pt_in_* rc_in_* cs_in_*}]
 set chain_out [get_ports {pt_out_* rc_out_* cs_out_*}]
-set_input_delay {*}$outside -max 562 $chain_in
+set_input_delay {*}$outside -max $grade(tile_chain_in) $chain_in
 set_input_delay {*}$outside -min -5 $chain_in
-set_output_delay {*}$outside -max 662 $chain_out
+set_output_delay {*}$outside -max $grade(tile_chain_out) $chain_out
 set_output_delay {*}$outside -min -20 $chain_out
 
 # Local feed and row statistics, south
 set south_in [get_ports {feed_valid feed_data* rs_req rs_ready}]
 set south_out [get_ports {feed_take rs_valid rs_data*}]
-set_input_delay {*}$outside -max 430 $south_in
+set_input_delay {*}$outside -max $grade(tile_south) $south_in
 set_input_delay {*}$outside -min 0 $south_in
-set_output_delay {*}$outside -max 430 $south_out
+set_output_delay {*}$outside -max $grade(tile_south) $south_out
 set_output_delay {*}$outside -min 0 $south_out
 
 # Reset and test, south
 set control_in [get_ports {rst_n test_mode scan_en scan_in}]
-set_input_delay {*}$outside -max 430 $control_in
+set_input_delay {*}$outside -max $grade(tile_south) $control_in
 set_input_delay {*}$outside -min 0 $control_in
-set_output_delay {*}$outside -max 430 [get_ports scan_out]
+set_output_delay {*}$outside -max $grade(tile_south) [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # Tile number, south
 # The top ties these pins, so only its tie cells and their wires stand before the tile.
-set_input_delay {*}$outside -max 50 [get_ports tile_index*]
+set_input_delay {*}$outside -max $grade(tile_index) [get_ports tile_index*]
 set_input_delay {*}$outside -min 0 [get_ports tile_index*]

@@ -9,6 +9,14 @@ LANES ?= 8
 NUM_CORES ?= 8
 SYNTH_EFFORT ?= medium
 
+# Speed grade
+# One layout of both levels, built at the 1.25 GHz grade and signed off at both grades. Synthesis
+# and the flow always take FLOW_GRADE; the project's own checks judge GRADE (1125 or 1250), which
+# the constraints read as SPEED_GRADE.
+FLOW_GRADE := 1250
+GRADE ?= $(FLOW_GRADE)
+export SPEED_GRADE := $(GRADE)
+
 include tools/tools.mk
 
 # Kit files
@@ -49,6 +57,7 @@ TILE_NETLIST := $(TILE_DIR)/synth/ags_tile.v
 TILE_SDC := constraints/ags_tile.func.sdc
 
 tile_flow = $(MAKE) --no-print-directory -C $(TILE_WORK) -f $(FLOW_HOME)/Makefile \
+  SPEED_GRADE=$(FLOW_GRADE) \
   DESIGN_CONFIG=$(CURDIR)/flow/ags_tile/config.mk PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(TILE_WORK) TILE_NETLIST=$(TILE_WORK)/synth/ags_tile.v \
   FLOORPLAN_MK=$(TILE_WORK)/floorplan.mk NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" \
@@ -56,7 +65,7 @@ tile_flow = $(MAKE) --no-print-directory -C $(TILE_WORK) -f $(FLOW_HOME)/Makefil
 
 .PHONY: tile-synth tile-floorplan tile-gp tile-place tile-def tile-checks tile-check-floorplan tile-timing \
   tile-image tile-equivalence tile-early tile-ci tile-cts tile-grt tile-route tile-final tile-gds \
-  tile-image-final tile-views tile-signoff tile-chain-ports tile-cell-kinds
+  tile-image-final tile-views tile-signoff tile-signoff-1250 tile-chain-ports tile-cell-kinds
 
 tile-synth: $(TILE_NETLIST)
 
@@ -247,3 +256,7 @@ signoff_flags = $(if $(filter 1,$(SIGNOFF_RECORD)),--record) $(if $(filter 1,$(S
 
 tile-signoff: $(TILE_FINAL).def $(TILE_RESULTS)/6_final.gds
 	signoff run signoff/ags_tile.toml -D run=$(RUN) $(signoff_flags) --out build/signoff/ags_tile_full -j $(NUM_CORES)
+
+# The same layout at the 1.25 GHz grade
+tile-signoff-1250: $(TILE_FINAL).def $(TILE_RESULTS)/6_final.gds
+	signoff run signoff/ags_tile_1250.toml -D run=$(RUN) $(signoff_flags) --out build/signoff/ags_tile_1250_full -j $(NUM_CORES)

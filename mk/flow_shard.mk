@@ -33,6 +33,7 @@ SHARD_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(abspath $(TILE_LEF))
 SHARD_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
 shard_flow = $(MAKE) --no-print-directory -C $(SHARD_WORK) -f $(FLOW_HOME)/Makefile \
+  SPEED_GRADE=$(FLOW_GRADE) \
   DESIGN_CONFIG=$(CURDIR)/flow/ags_shard/config.mk PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(SHARD_WORK) SHARD_NETLIST=$(abspath $(SHARD_NETLIST)) SHARD_SDC=$(abspath $(SHARD_SDC)) \
   TILE_LEF=$(abspath $(TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TILE_SLOW_LIB)) \
@@ -183,7 +184,7 @@ shard_report = $(call pnr_script,flow/common/report_timing.tcl,$(SHARD_DIR)/$(1)
   shard_layout_env,$(2),$(SHARD_SDC),$(SHARD_DIR)/$(1)) FLOW_STAGE=$(1) SIGNOFF_MODE=func $(3)) && \
   cat $(SHARD_DIR)/$(1)/summary.txt
 
-.PHONY: shard-cts shard-grt shard-route shard-final shard-gds shard-image-final shard-signoff
+.PHONY: shard-cts shard-grt shard-route shard-final shard-gds shard-image-final shard-signoff shard-signoff-1250
 
 shard-cts: $(SHARD_RESULTS)/4_cts.odb
 	@$(call shard_report,cts,$<)
@@ -259,6 +260,11 @@ shard-views: $(SHARD_VIEWS) $(SHARD_RESULTS)/6_final.gds
 shard-signoff: $(SHARD_FINAL).def $(SHARD_RESULTS)/6_final.gds
 	signoff run signoff/ags_shard.toml -D run=$(RUN) -D tile_run=$(TILE_RUN) $(signoff_flags) --out build/signoff/ags_shard_full \
 	  -j $(NUM_CORES)
+
+# The same layout at the 1.25 GHz grade, with the tile's sign-off at that grade
+shard-signoff-1250: $(SHARD_FINAL).def $(SHARD_RESULTS)/6_final.gds
+	signoff run signoff/ags_shard_1250.toml -D run=$(RUN) -D tile_run=$(TILE_RUN) $(signoff_flags) \
+	  --out build/signoff/ags_shard_1250_full -j $(NUM_CORES)
 
 # Static drop estimate of the routed top, fed only where the die's straps land, as at sign-off
 # The top's cells take the timer's default activity, and each tile TILE_MW, so the figure serves
