@@ -73,8 +73,9 @@ $(TILE_NETLIST): $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl
 	@$(call synthesize,ags_tile,$(TILE_DIR)/synth,$(TILE_SOURCES),LANES=$(LANES),,$(TILE_SDC),rst_n)
 	@grep -E "^(cells|registers|area|worst slack)" $(TILE_DIR)/synth/results.txt
 
-# The outline is frozen, so the netlist sets the utilization, not the die.
-TILE_DIE ?= 72.144 112.320
+# The outline is frozen, so the netlist sets the utilization, not the die. Release 1.5 grows it
+# south by ten steps of the 0.192 um grid of tile origins, 1.92 um, and its core by 7 rows.
+TILE_DIE ?= 72.144 114.240
 
 $(TILE_DIR)/floorplan.mk: $(TILE_NETLIST) flow/ags_tile/core_size.py
 	$(PYTHON) flow/ags_tile/core_size.py $(if $(TILE_DIE),--die $(TILE_DIE)) $(TILE_NETLIST) $@ $(CELL_LEFS)
@@ -260,3 +261,13 @@ tile-signoff: $(TILE_FINAL).def $(TILE_RESULTS)/6_final.gds
 # The same layout at the 1.25 GHz grade
 tile-signoff-1250: $(TILE_FINAL).def $(TILE_RESULTS)/6_final.gds
 	signoff run signoff/ags_tile_1250.toml -D run=$(RUN) $(signoff_flags) --out build/signoff/ags_tile_1250_full -j $(NUM_CORES)
+
+# Setup endpoints by unit and class at placement or on the routed tile
+# Use: make tile-path-classes RUN=name CLASS_STAGE=place|final NEAR_PS=20
+CLASS_STAGE ?= place
+NEAR_PS ?= 0
+tile-path-classes:
+	@$(call pnr_script,flow/common/path_classes.tcl,$(TILE_DIR)/path_classes_$(CLASS_STAGE).log,$(call \
+	  layout_env,$(TILE_RESULTS)/$(if $(filter final,$(CLASS_STAGE)),6_final,3_place).odb,$(TILE_SDC),$(TILE_DIR)/path_classes/$(CLASS_STAGE)_$(NEAR_PS).txt) \
+	  FLOW_STAGE=$(CLASS_STAGE) FLOW_NEAR_PS=$(NEAR_PS) FLOW_SPEF=$(TILE_RESULTS)/6_final.spef)
+	@cat $(TILE_DIR)/path_classes/$(CLASS_STAGE)_$(NEAR_PS).txt

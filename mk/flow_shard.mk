@@ -294,3 +294,12 @@ shard-cell-kinds:
 	  grep "^$${entry%%=*}:" $(SHARD_DIR)/cell_kinds.log | tail -1; \
 	done
 	@column -t -s, $(SHARD_DIR)/cell_kinds.csv
+
+# Setup endpoints by unit and class at placement (after its repair) or on the routed top
+# Use: make shard-path-classes RUN=name TILE_RUN=name CLASS_STAGE=place|final NEAR_PS=20
+# CLASS_ODB=3_place takes the placement before its timing repair.
+shard-path-classes:
+	@$(call pnr_script,flow/common/path_classes.tcl,$(SHARD_DIR)/path_classes_$(CLASS_STAGE).log,$(call \
+	  shard_layout_env,$(SHARD_RESULTS)/$(or $(CLASS_ODB),$(if $(filter final,$(CLASS_STAGE)),6_final,3_6_place_repair_timing)).odb,$(SHARD_SDC),$(SHARD_DIR)/path_classes/$(CLASS_STAGE)$(CLASS_ODB)_$(NEAR_PS).txt) \
+	  FLOW_STAGE=$(CLASS_STAGE) FLOW_NEAR_PS=$(NEAR_PS) FLOW_SPEF=$(SHARD_RESULTS)/6_final.spef)
+	@cat $(SHARD_DIR)/path_classes/$(CLASS_STAGE)$(CLASS_ODB)_$(NEAR_PS).txt

@@ -138,12 +138,26 @@ read_db $odb_file
 foreach kind $kinds {
   set count($kind) 0
 }
+# CELL_KINDS_AREA=1 sums each kind's area in um2 in place of its count.
+set by_area [expr {[info exists ::env(CELL_KINDS_AREA)] && $::env(CELL_KINDS_AREA) eq "1"}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
-  set master_name [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  set master_name [$master getName]
   if { [string match FILLER* $master_name] || [string match DECAP* $master_name] } {
     continue
   }
-  incr count([kind_of $inst])
+  set kind [kind_of $inst]
+  if { $by_area } {
+    set count($kind) [expr { $count($kind) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  } else {
+    incr count($kind)
+  }
+}
+if { $by_area } {
+  foreach kind $kinds {
+    set count($kind) [format %.1f $count($kind)]
+  }
 }
 
 # Make the row
@@ -152,8 +166,11 @@ set row [list $label]
 foreach kind $kinds {
   lappend row $count($kind)
   if { $kind != "tap" && $kind != "macro" } {
-    incr total $count($kind)
+    set total [expr { $total + $count($kind) }]
   }
+}
+if { $by_area } {
+  set total [format %.1f $total]
 }
 lappend row $total
 
