@@ -42,12 +42,9 @@ step bench_ags_tile signoff run signoff/ags_tile.toml --only lock,design,bench,c
 step lost_count_bench make lost-count-bench
 step lost_count_bench_test make lost-count-bench-test
 
-# Release 1.4: the patches on a copy, the patched bench on the patched RTL, and its four-state start
-step eco_src make eco-src
-step bench_ags_shard_eco signoff run signoff/ags_shard_eco.toml --only lock,design,bench -j "$cores" --out build/ci/bench_ags_shard_eco
-step eco_reset_xcheck make eco-reset-xcheck
-step eco_counter make eco-counter
-step eco_mutants_test make eco-mutants-test
+# Clear of LOST_COUNT on the counter alone, and the mutant script's test on a clear that no bench reaches
+step clear_counter make clear-counter
+step clear_mutants_test make clear-mutants-test
 
 # Release 1.4 checks on small cases: the used-spare scan comparison, the mask list and the layout checksums
 step scan_compare_eco_test make scan-compare-eco-test

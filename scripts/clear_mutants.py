@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-made mutants of the LOST_COUNT clear and the ID of release 1.4"""
+"""Hand-made mutants of the LOST_COUNT clear and the ID"""
 
 import argparse
 import csv
@@ -14,7 +14,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 COUNTER_RUN = "counter"
 
-# Texts of the patched RTL that the mutants change
+# Texts of the RTL that the mutants change
 STROBE_DECODE = "assign lost_count_clear_held = aw_addr_held[11:2] == LOST_COUNT_WORD && w_strb_held[0];"
 PENDING_OUT = "assign write_pending = b_pending;"
 CLEAR_EDGE = "assign clear = b_pending && !b_pending_delayed && clear_held;"
@@ -129,7 +129,7 @@ MUTANTS = [
 
 
 def say(text):
-    print(f"eco-mutants: {text}", flush=True)
+    print(f"clear-mutants: {text}", flush=True)
 
 
 def fail(text):
@@ -141,7 +141,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sim", required=True, help="simulator command for the shard's bench")
     parser.add_argument("--unit-sim", required=True, help="simulator command for the counter bench")
-    parser.add_argument("--design", required=True, help="design description of the patched copy")
+    parser.add_argument("--design", required=True, help="design description of the shard, its RTL in one folder")
     parser.add_argument("--counter-bench", required=True, help="bench of the clear in ags_core_events alone")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--out", required=True)
