@@ -1,12 +1,18 @@
 # Flat timing and clock checks of the shard across its tile copies
-# Use: make flat TILE_RUN=main SHARD_RUN=name. While the top is only placed, add FLAT_ESTIMATE=placement
-# (top nets from placement) or FLAT_ESTIMATE=none (no top parasitics); such runs print ESTIMATE.
+# Use: make flat GRADE=1250 TILE_RUN=main SHARD_RUN=name. While the top is only placed, add
+# FLAT_ESTIMATE=placement (top nets from placement) or FLAT_ESTIMATE=none (no top parasitics); such
+# runs print ESTIMATE. The constraints are read at the speed grade GRADE (1125 or 1250).
 
 TILE_RUN ?= main
 SHARD_RUN ?= main
 FLAT_ESTIMATE ?=
 FLAT_THREADS ?= 4
-FLAT_DIR ?= build/flat/$(SHARD_RUN)
+FLAT_DIR ?= build/flat/$(SHARD_RUN)/$(GRADE)
+
+# Core clock period of a grade in ps, from the constraints' table of grades; empty for an unknown grade
+grade_period = $(shell printf 'source constraints/grades.tcl; puts $$grade(core_period)\n' | \
+  SPEED_GRADE=$(1) tclsh /dev/stdin 2>/dev/null)
+FLAT_PERIOD ?= $(call grade_period,$(GRADE))
 FLAT_TILE_DIR = build/flow/ags_tile/$(TILE_RUN)
 FLAT_SHARD_DIR ?= build/flow_shard/$(SHARD_RUN)
 
@@ -54,15 +60,16 @@ FLAT_UNANNOTATED_TOP ?= 20
 FLAT_LEAVE_SPARE_TIES ?= 0
 FLAT_SPARE_TIE_NETS := *_spare_*_low *_spare_*_high
 
-# Least setup and hold slack, and the figures of a reference run (a summary's .json) whose skew
-# and insertion this run must keep within FLAT_WITHIN ps
-FLAT_MARGIN ?= 0
+# Least setup and hold slack (the release's 5 ps), and the figures of a reference run (a summary's
+# .json) whose skew and insertion this run must keep within FLAT_WITHIN ps
+FLAT_MARGIN ?= 5
 FLAT_REFERENCE ?=
 FLAT_WITHIN ?= 2
 
 # Reasons that a bad input must give, for the tests
 FLAT_EXPECT ?=
-FLAT_TITLE ?= Flat timing of $(FLAT_TOP): tile run $(TILE_RUN), top run $(SHARD_RUN), $(FLAT_PARASITICS) top parasitics
+FLAT_TITLE ?= Flat timing of $(FLAT_TOP) at speed grade $(GRADE): tile run $(TILE_RUN), top run $(SHARD_RUN), \
+  $(FLAT_PARASITICS) top parasitics
 
 FLAT_SESSIONS := slow_func slow_shift fast_func fast_shift
 flat_both := timing,clock
@@ -103,7 +110,7 @@ $(FLAT_DIR)/estimate/ags_shard.placed.spef: flat-force
 flat_check = $(PYTHON) scripts/flat_check.py --run $(FLAT_DIR) --checks $(1) --summary $(FLAT_DIR)/$(2).txt \
   --title "$(FLAT_TITLE)" --skew $(FLAT_SKEW) --neighbour $(FLAT_NEIGHBOUR_SKEW) \
   --insertion $(FLAT_INSERTION) --divided $(FLAT_DIVIDED_INSERTION) \
-  --unannotated-top $(FLAT_UNANNOTATED_TOP) --margin $(FLAT_MARGIN) \
+  --unannotated-top $(FLAT_UNANNOTATED_TOP) --margin $(FLAT_MARGIN) --period "$(FLAT_PERIOD)" \
   $(if $(FLAT_REFERENCE),--reference $(FLAT_REFERENCE) --within $(FLAT_WITHIN)) \
   $(if $(FLAT_EXPECT),--expect-fail $(FLAT_EXPECT))
 
@@ -125,7 +132,7 @@ flat_case = FLAT_DIR=$(FLAT_TEST)/$(1) FLAT_EXPECT=$(2) FLAT_TOP=small_shard FLA
   FLAT_TILE_NETLIST=$(FLAT_CASE)/small_tile.v FLAT_TOP_NETLIST=$(FLAT_CASE)/small_shard.v \
   FLAT_TILE_SPEF=$(FLAT_CASE)/small_tile.spef FLAT_TOP_SPEF=$(FLAT_CASE)/small_shard.spef \
   FLAT_FUNC_SDC=$(FLAT_CASE)/small_shard.func.sdc FLAT_SHIFT_SDC=$(FLAT_CASE)/small_shard.shift.sdc \
-  FLAT_ESTIMATE= FLAT_TITLE="Flat check test $(1)"
+  FLAT_ESTIMATE= FLAT_PERIOD=889 FLAT_TITLE="Flat check test $(1)"
 flat_test = echo "flat test: $(1)" && $(MAKE) --no-print-directory flat $(call flat_case,$(1),$(2)) $(3) \
   > $(FLAT_TEST)/$(1).log 2>&1 || { cat $(FLAT_TEST)/$(1).log; exit 1; }; tail -1 $(FLAT_TEST)/$(1).log
 flat_bad = $(PYTHON) scripts/flat_bad_input.py
@@ -139,8 +146,9 @@ flat-test:
 	@$(call flat_test,good,)
 
 	@# A slow clock buffer in the west half of one tile copy, against its west neighbour
+	@# It leaves 2.1 ps of hold, so the margin is 0 here and the neighbour skew fails alone.
 	@$(call flat_swap,neighbour) --copy u_tile_1 --instance clkbuf_west --cell HB4xp67_ASAP7_75t_R
-	@$(call flat_test,neighbour,neighbour,$(call flat_swapped,neighbour))
+	@$(call flat_test,neighbour,neighbour,$(call flat_swapped,neighbour) FLAT_MARGIN=0)
 
 	@# A clock buffer in the first tile copy that is slower by less, against the top's input register
 	@$(call flat_swap,hold) --copy u_tile_0 --instance clkbuf_west --cell HB3xp67_ASAP7_75t_R
@@ -157,6 +165,9 @@ flat-test:
 
 	@# A setup and hold margin above the good case's hold slack of 7.8 ps
 	@$(call flat_test,margin,hold,FLAT_MARGIN=10)
+
+	@# Constraints of another grade than the one judged: the case's SDC gives 889 ps
+	@$(call flat_test,period,period,FLAT_PERIOD=800)
 
 	@# Skew and insertion held to the good case's own figures, then to a copy with one skew 3 ps lower
 	@$(call flat_test,reference,,FLAT_REFERENCE=$(FLAT_TEST)/good/summary.json)

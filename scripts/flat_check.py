@@ -155,6 +155,21 @@ def left_out(check, root, done):
                            f"option can be dropped for this layout")
 
 
+def period(check, folders, expected):
+    """The core clock period that the functional sessions read, against the grade's."""
+    wanted = number(expected) if expected else None
+    for label, figures in folders.items():
+        if figures is None or not label.endswith("func"):
+            continue
+        found = number(figures.get("core_period", ["-"])[0])
+        ok = wanted is not None and found is not None and abs(found - wanted) < 0.5
+        check.row("core_clk period", label, f"{figures.get('core_period', ['-'])[0]} ps",
+                  f"= {expected} ps" if expected else "no grade", ok)
+        if not ok:
+            check.fail("period", f"{label}: the constraints give core_clk {figures.get('core_period', ['none'])[0]} ps, "
+                       f"the grade {expected or 'no period'}")
+
+
 def timing(check, root, folders, margin):
     """Setup at the slow corner and hold at the fast corner, in every mode."""
     for label, figures in folders.items():
@@ -231,19 +246,18 @@ def clock(check, root, folders, limits):
         if skew > limits.skew:
             check.fail("skew", f"{label}: {skew:.1f} ps from {low} to {high}")
 
-        # Insertion at the slow corner, the latest arrival of each clock
+        # Insertion, the latest arrival of each clock
         insertion = core[high]
         divided_insertion = max(divided.values())
         check.figures[f"insertion_{corner}"] = round(insertion, 1)
         check.figures[f"divided_{corner}"] = round(divided_insertion, 1)
-        limited = corner == "slow"
-        check.row("core_clk insertion, latest", label, f"{insertion:.1f} ps",
-                  f"<= {limits.insertion:g}" if limited else "", not limited or insertion <= limits.insertion)
-        check.row("axi_clk insertion, latest", label, f"{divided_insertion:.1f} ps",
-                  f"<= {limits.divided:g}" if limited else "", not limited or divided_insertion <= limits.divided)
-        if limited and insertion > limits.insertion:
+        check.row("core_clk insertion, latest", label, f"{insertion:.1f} ps", f"<= {limits.insertion:g}",
+                  insertion <= limits.insertion)
+        check.row("axi_clk insertion, latest", label, f"{divided_insertion:.1f} ps", f"<= {limits.divided:g}",
+                  divided_insertion <= limits.divided)
+        if insertion > limits.insertion:
             check.fail("insertion", f"{label}: core_clk reaches {high} at {insertion:.1f} ps")
-        if limited and divided_insertion > limits.divided:
+        if divided_insertion > limits.divided:
             check.fail("divided", f"{label}: axi_clk reaches a register at {divided_insertion:.1f} ps")
 
         # Tile clock pins
@@ -341,6 +355,7 @@ def main():
     parser.add_argument("--divided", type=float, required=True)
     parser.add_argument("--unannotated-top", type=int, required=True)
     parser.add_argument("--margin", type=float, default=0.0, help="least setup and hold slack, ps")
+    parser.add_argument("--period", default="", help="core clock period of the grade, ps")
     parser.add_argument("--reference", default="", help="figures of a reference run, for skew and insertion")
     parser.add_argument("--within", type=float, default=2.0, help="largest move from the reference, ps")
     parser.add_argument("--expect-fail", default="",
@@ -369,6 +384,7 @@ def main():
                     check.fail("error", f"estimate: {line}")
 
     inputs(check, root, folders, args.unannotated_top)
+    period(check, folders, args.period)
     if "timing" in checks:
         timing(check, root, folders, args.margin)
     if "clock" in checks:

@@ -161,6 +161,7 @@ if {$parasitics eq "extracted"} { set ::clock_tree_built 1 }
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+figure core_period [format %.1f [get_property [get_clocks core_clk] period]]
 
 # Time the top's clock nets as ideal while the top has no tree
 # Each of its clock nets and clock cells then has no delay and no slew, up to the pins where
