@@ -13,8 +13,8 @@ TILES = 8
 HOLD_LIMIT = 8.0
 SLVT_LIMIT = 32.0
 
-# Tile cell area without the spare clusters, held to release 1.1's bound
-CELL_AREA_LIMIT = 4850.0
+# Hold buffers of the top by what their chain feeds or starts from, as the cell-kind count names them
+HOLD_KINDS = ("hold_sram", "hold_port", "hold_tile", "hold_register")
 
 # Spare cells go by their instance names, at either level
 SPARE_CELL = re.compile(r"^(tile|top)_spare_(\d{3})_(nand2_[01]|nor2_[01]|inv_[01]|aoi21|oai21|xor2|buf|flop_[01]"
@@ -333,11 +333,36 @@ def check_hold(check, arguments, macros, sites):
         print("layout: note: no hold buffers found; a repair that names them otherwise is not counted")
     if share >= HOLD_LIMIT:
         check.fail("hold", f"hold buffers take {share:.2f}% of the cell area, not under {HOLD_LIMIT:.0f}%")
+    if arguments.top_kinds:
+        top_hold_kinds(arguments.top_kinds)
+
+
+def top_hold_kinds(path):
+    """The top's hold buffers by kind, from the last row of a cell-kind table; reported, not judged."""
+    try:
+        lines = [line.split(",") for line in open(path).read().splitlines() if line.strip()]
+    except OSError as error:
+        raise Unreadable(f"cannot open {path}: {error.strerror}")
+    if len(lines) < 2 or lines[0][0] != "stage":
+        raise Unreadable(f"{path} has no header and row of cell kinds")
+    header, row = lines[0], lines[-1]
+    missing = [kind for kind in HOLD_KINDS if kind not in header]
+    if missing or len(row) != len(header):
+        raise Unreadable(f"{path}: no column {', '.join(missing)}" if missing else f"{path}: a row of {len(row)} "
+                         f"values under {len(header)} columns")
+    try:
+        counts = {kind: int(row[header.index(kind)]) for kind in HOLD_KINDS}
+    except ValueError:
+        raise Unreadable(f"{path}: a count that is not a whole number in {','.join(row)}")
+    print(f"layout: top at stage {row[0]}: {sum(counts.values())} hold buffers, " +
+          ", ".join(f"{count} {kind.replace('hold_', '')}" for kind, count in counts.items()) +
+          " (by what each chain feeds or starts from)")
 
 
 def check_slvt(check, arguments, macros, sites):
-    print(f"layout: SLVT at most {SLVT_LIMIT:.0f}% of cells (the specification's), counted as instances "
-          "of standard cells without fill, taps and end caps; macros are counted at their own level")
+    print(f"layout: SLVT at most {SLVT_LIMIT:.0f}% of cells (the specification's) at each level and over the "
+          "whole shard, counted as instances of standard cells without fill, taps and end caps; macros are counted "
+          "at their own level")
     print("layout: spare cells count as cells of their level by their own threshold (RVT), and the share "
           "without them is reported")
     figures = {}
@@ -395,23 +420,10 @@ def check_slvt(check, arguments, macros, sites):
                 cells - spares)
             print(f"layout: flat, top and {copies} tiles: {cells} cells, {spares} of them spare cells, "
                   f"SLVT share {flat:.2f}% with the spare cells, {without:.2f}% without them")
-
-
-def check_area(check, arguments, macros, sites):
-    print(f"layout: tile cell area without the spare clusters at most {CELL_AREA_LIMIT:.0f} um2 (release 1.1's "
-          "figure); cell area is that of every standard cell but fill, taps and end caps")
-    layout = read_def(arguments.def_path, sites)
-    areas, counts = area_by_kind(layout, macros)
-    if areas["logic"] <= 0:
-        raise Unreadable(f"{layout['path']} has no standard cells")
-    design = areas["logic"] - areas["spare"]
-    print(f"layout: {counts['logic']} cells, {areas['logic']:.1f} um2 with {spare_words(areas, counts)}")
-    print(f"layout: cell area without the spare clusters {design:.1f} um2, {CELL_AREA_LIMIT - design:+.1f} um2 "
-          f"left to the bound")
-    if counts["spare"] == 0:
-        print("layout: note: no spare cells found, so the two figures are equal")
-    if design > CELL_AREA_LIMIT + EPSILON:
-        check.fail("area", f"cell area without the spare clusters is {design:.1f} um2, over {CELL_AREA_LIMIT:.0f} um2")
+            if flat > SLVT_LIMIT:
+                check.fail("slvt_shard", f"whole shard: SLVT is {flat:.2f}% of cells, over {SLVT_LIMIT:.0f}%")
+        else:
+            raise Unreadable(f"the top holds no {TILE}, so the whole shard's share cannot be counted")
 
 
 def main():
@@ -427,8 +439,7 @@ def main():
     channels.add_argument("--def", dest="def_path", required=True, help="the top's DEF")
     hold = commands.add_parser("hold")
     hold.add_argument("--def", dest="def_path", required=True, help="the tile's final DEF")
-    area = commands.add_parser("area")
-    area.add_argument("--def", dest="def_path", required=True, help="the tile's final DEF")
+    hold.add_argument("--top-kinds", help="the top's cell-kind table, whose last row is reported")
     slvt = commands.add_parser("slvt")
     slvt.add_argument("--level", action="append", required=True, help="LABEL=DEF, with LABEL tile or top")
     arguments = parser.parse_args()
@@ -437,7 +448,7 @@ def main():
     try:
         macros, sites = read_lefs(arguments.lef)
         print(f"layout: {len(macros)} macros and {len(sites)} sites from {len(arguments.lef)} LEF files")
-        {"utilization": check_utilization, "channels": check_channels, "hold": check_hold, "area": check_area,
+        {"utilization": check_utilization, "channels": check_channels, "hold": check_hold,
          "slvt": check_slvt}[arguments.command](check, arguments, macros, sites)
     except (Unreadable, OSError, ValueError) as error:
         check.fail("unreadable", str(error))

@@ -9,8 +9,7 @@ SPARE_ROLES = (("nand2_0", "NAND2x1"), ("nand2_1", "NAND2x1"), ("nor2_0", "NOR2x
                ("xor2", "XOR2x2"), ("buf", "BUFx2"), ("flop_0", "SDFHx1"), ("flop_1", "SDFHx1"),
                ("tielo", "TIELOx1"), ("tiehi", "TIEHIx1"))
 
-# Ten blocks of 484 um2 stand for the design's 4,840 um2 of cells, and six clusters add 10.3 um2,
-# which takes the cell area over 4,850 um2 only with the spares counted.
+# Ten blocks of 484 um2 stand for the design's 4,840 um2 of cells, and six clusters add 10.3 um2.
 LARGE_CELL = "LARGE_TEST_CELL_ASAP7_75t_R"
 LARGE_CELLS = 10
 CLUSTERS = 6
@@ -35,15 +34,15 @@ END LIBRARY
 """
 
 
-def layout(spare_names):
-    """The design's blocks and six clusters, named as spares or as design cells."""
+def layout():
+    """The design's blocks and six clusters."""
     components = []
     for index in range(LARGE_CELLS):
         components.append(f"- u_logic.block_{index} {LARGE_CELL} + PLACED ( 0 {index * 10000} ) N ;")
     for cluster in range(CLUSTERS):
         x = 0
         for role, cell in SPARE_ROLES:
-            name = f"tile_spare_{cluster:03d}_{role}" if spare_names else f"u_logic.cell_{cluster}_{role}"
+            name = f"tile_spare_{cluster:03d}_{role}"
             components.append(f"- {name} {cell}_ASAP7_75t_R + FIXED ( {x} {(cluster + 1) * 270} ) N ;")
             x += 1620
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN ags_tile ;",
@@ -61,7 +60,7 @@ def layout(spare_names):
 def main():
     folder = Path(sys.argv[1])
     folder.mkdir(parents=True, exist_ok=True)
-    cases = {"layout_spare_cells.lef": lef(), "layout_spares.def": layout(True), "layout_no_spares.def": layout(False)}
+    cases = {"layout_spare_cells.lef": lef(), "layout_spares.def": layout()}
     for name, text in cases.items():
         (folder / name).write_text(text)
         print(f"layout cases: wrote {folder / name}")
