@@ -1,21 +1,12 @@
 # Hand-off views
 # Use: make handoff RUN=name TILE_RUN=name SHARD_RUN=name. Every view of both levels goes to
 # build/handoff/RUN, copied or written from the routed databases of the tile's run TILE_RUN and the
-# top's run SHARD_RUN. The top is that of release 1.4, the ECO's database in build/eco/SHARD_RUN;
-# HANDOFF_TOP=base hands off the release 1.3 top in build/flow_shard/SHARD_RUN instead. Each level's
-# abstract must keep the outline and pins of release 1.2 in signoff/pins. Nothing in the run folders
-# is built again, so a missing file stops the target: build the runs first (make signoff, or the
-# levels' -views and -final targets and the eco- targets).
+# top's run SHARD_RUN. Each level's abstract must keep the outline and pins of release 1.2 in
+# signoff/pins. Nothing in the run folders is built again, so a missing file stops the target: build
+# the runs first (make signoff, or the levels' -views and -final targets).
 
 SHARD_RUN ?= main
-HANDOFF_TOP ?= eco
-ifeq ($(HANDOFF_TOP),eco)
-SHARD_VIEW_DIR ?= build/eco/$(SHARD_RUN)
-else ifeq ($(HANDOFF_TOP),base)
 SHARD_VIEW_DIR ?= build/flow_shard/$(SHARD_RUN)
-else
-$(error HANDOFF_TOP is eco or base)
-endif
 HANDOFF_DIR = build/handoff/$(RUN)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
@@ -49,9 +40,6 @@ HANDOFF_SUMS_ags_shard = $(HANDOFF_WORK)/ags_tile.sources.md5 $(HANDOFF_WORK)/ag
 HANDOFF_NAMES := $(HANDOFF_TILE_VIEWS) ags_tile.gds $(foreach mode,$(HANDOFF_MODES),ags_tile.$(mode).sdc) \
   $(HANDOFF_SHARD_VIEWS) ags_shard.gds ags_shard.lef ags_shard_typical.spef \
   $(foreach corner,$(HANDOFF_CORNERS),ags_shard_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ags_shard.$(mode).sdc)
-ifeq ($(HANDOFF_TOP),eco)
-HANDOFF_NAMES += ags_shard.mask_list.txt
-endif
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 
 # Commit of the working tree, marked dirty where the tree differs from it
@@ -89,15 +77,6 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SHARD_VIEWS) ags_shard.gds) &: $(HANDOFF_S
 	@cp $(SHARD_VIEW_DIR)/results/asap7/ags_shard/base/6_final.gds $(HANDOFF_DIR)/ags_shard.gds
 	@$(call handoff_made,$(HANDOFF_SHARD_VIEWS) ags_shard.gds,$(SHARD_VIEW_DIR))
 	@echo "handoff: top views of $(SHARD_VIEW_DIR)"
-
-# Mask list of the ECO top against the release 1.3 top, as the checks wrote it (make mask-list)
-HANDOFF_MASK_LIST ?= build/masks/$(RUN)/ags_shard.mask_list.txt
-
-$(HANDOFF_DIR)/ags_shard.mask_list.txt: $(HANDOFF_MASK_LIST)
-	@grep -q "^Verdict: PASS" $< || { echo "handoff: $< does not pass"; exit 1; }
-	@cp $< $@
-	@$(call handoff_made,$@,$(dir $<))
-	@echo "handoff: $@"
 
 # Abstract of the top
 # The session writes the netlist too, which must equal the one that the run holds.

@@ -1,7 +1,6 @@
 # Scan shift simulation of the tile and the shard, and their chains against synthesis
 # Use: make scan-shift-tile TILE_RUN=main, make scan-shift-shard SHARD_RUN=close, make scan-shift-test,
-# make scan-compare-tile TILE_RUN=main, make scan-compare-shard SHARD_RUN=main, make scan-compare-test,
-# make scan-compare-eco RUN=main TILE_RUN=main, make scan-compare-eco-test.
+# make scan-compare-tile TILE_RUN=main, make scan-compare-shard SHARD_RUN=main, make scan-compare-test.
 # SCAN_SHARD_NETLIST and SCAN_SHARD_OUT name another top's netlist and the folder of its run.
 
 include tools/sim.mk
@@ -37,16 +36,7 @@ SCAN_COMPARE_OPTIONS ?=
 scan_compare = $(PYTHON) scripts/scan_shift.py $(1) --platform $(PLATFORM_DIR) --netlist $(2) --synthesized $(3) \
   --out $(4) $(SCAN_COMPARE_OPTIONS) $(5)
 
-# ECO top and the resynthesized patched netlist, with the used-spare list that names the register of
-# each used spare flop. The chains must keep release 1.3's lengths, chain 0 first.
-SCAN_ECO_NETLIST ?= build/eco/$(RUN)/ags_shard.final.v
-SCAN_ECO_SYNTH ?= build/eco/synth/ags_shard.v
-SCAN_USED_SPARES ?= eco/used_spares.csv
-SCAN_ECO_LENGTHS ?= 6646,6646,6646,6646,6646,6646,6646,6646,5338,5337
-SCAN_ECO_CASES := tests/cases/scan_eco/cases.toml
-
-.PHONY: scan-shift-tile scan-shift-shard scan-shift-test scan-compare-tile scan-compare-shard scan-compare-test \
-  scan-compare-eco scan-compare-eco-test
+.PHONY: scan-shift-tile scan-shift-shard scan-shift-test scan-compare-tile scan-compare-shard scan-compare-test
 
 scan-shift-tile:
 	$(call scan_shift,run,tile,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/tile_$(TILE_RUN)_$(SCAN_TILE_STAGE))
@@ -73,14 +63,3 @@ scan-compare-shard:
 scan-compare-test:
 	$(call scan_compare,compare-test,$(SCAN_TILE_NETLIST),$(SCAN_TILE_SYNTH),\
 	  $(SCAN_BUILD)/compare_test_$(TILE_RUN)_$(SCAN_TILE_STAGE),--cases $(SCAN_COMPARE_CASES))
-
-scan-compare-eco:
-	$(call scan_compare,compare,$(SCAN_ECO_NETLIST),$(SCAN_ECO_SYNTH),$(SCAN_BUILD)/eco_$(RUN)_compare,\
-	  --block $(SCAN_TILE_NETLIST) --sram $(SCAN_SRAM_MODEL) --used-spares $(SCAN_USED_SPARES) \
-	  $(if $(SCAN_ECO_LENGTHS),--expect-lengths $(SCAN_ECO_LENGTHS)))
-
-# A small top before and after an ECO: the right used-spare list must pass, and a spare flop left out,
-# a wrong register and the other bad lists of the cases must fail for their stated reasons
-scan-compare-eco-test:
-	$(PYTHON) scripts/scan_shift.py compare-cases --platform $(PLATFORM_DIR) --cases $(SCAN_ECO_CASES) \
-	  --out $(SCAN_BUILD)/compare_eco_cases

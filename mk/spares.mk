@@ -1,6 +1,6 @@
 # Spare cell inventory of the tile and the top
 # Use: make -k spare-report TILE_RUN=main SHARD_RUN=main, make spare-report-placed TILE_RUN=ci on the
-# placed tile that CI builds, make spare-report-eco RUN=main on the ECO top, and make spare-report-test.
+# placed tile that CI builds, and make spare-report-test.
 # SPARE_USED names the list of spares that an ECO has used; SPARE_OPTIONS passes more options, such as
 # --report-distance or --nearest.
 
@@ -20,12 +20,7 @@ spare_report = set -o pipefail; mkdir -p $(4); $(PYTHON) scripts/spare_report.py
   $(foreach lef,$(3),--lef $(lef)) --out $(4) $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_OPTIONS) $(5) \
   2>&1 | tee $(4)/$(1)_spares.log
 
-# ECO top of run RUN and its used-spare list
-SPARE_ECO_DEF ?= build/eco/$(RUN)/ags_shard.final.def
-SPARE_ECO_USED ?= eco/used_spares.csv
-
-.PHONY: spare-report spare-report-tile spare-report-top spare-report-placed spare-report-test spare-images \
-  spare-report-eco
+.PHONY: spare-report spare-report-tile spare-report-top spare-report-placed spare-report-test spare-images
 
 spare-report: spare-report-tile spare-report-top
 
@@ -34,12 +29,6 @@ spare-report-tile:
 
 spare-report-top:
 	@$(call spare_report,top,$(SPARE_SHARD_DEF),$(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF),$(SPARES_BUILD)/$(SHARD_RUN))
-
-# ECO top: the used spares must be connected and the others tied. A used cluster is no longer full, so
-# the coverage and the largest distance are reported and not judged.
-spare-report-eco:
-	@$(call spare_report,top,$(SPARE_ECO_DEF),$(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF),$(SPARES_BUILD)/eco_$(RUN),\
-	  --used $(SPARE_ECO_USED) --report-distance)
 
 # The placed tile, whose spares are stitched into the chain and fixed before detailed placement
 spare-report-placed:

@@ -46,11 +46,6 @@ step lost_count_bench_test make lost-count-bench-test
 step clear_counter make clear-counter
 step clear_mutants_test make clear-mutants-test
 
-# Release 1.4 checks on small cases: the used-spare scan comparison, the mask list and the layout checksums
-step scan_compare_eco_test make scan-compare-eco-test
-step mask_list_test make mask-list-test
-step layout_sums_test make layout-sums-test
-
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
 step tile_flow make tile-ci RUN=ci NUM_CORES="$flow_cores"
 
