@@ -305,7 +305,7 @@ Offset Name            Access Reset        Fields
 0x024  BLOCKS_DONE     RO     0            Bits 15:0: blocks computed in the current or last pass
 0x028  LOST_COUNT      RW     0            Bits 15:0: STATS that this shard declared lost, saturating.
                                            A write with ``WSTRB`` bit 0 set clears it, whatever its
-                                           data. From release 1.2, read only until release 1.3.
+                                           data.
 ====== =============== ====== ============ ============================================================
 
 ``OWN_ID``, ``SCALE`` and ``BLOCK_COUNT`` are latched by the core at ``CTRL.START``. Writing them
@@ -315,17 +315,15 @@ they follow the core within two core cycles.
 
 ``LOST_COUNT`` steps once for each event that sets ``ERROR.STATS_LOST``, that is, for each STATS
 that this shard sends with ``lost`` set by its own declaration (see Lost STATS). A STATS that
-arrives with ``lost`` already set counts nothing here. A core reset clears the count. Release 1.1
-and earlier answer ``SLVERR`` at 0x028. Software tells the three register maps apart by ``ID``.
+arrives with ``lost`` already set counts nothing here. A core reset clears the count.
 
-From release 1.4 software can clear ``LOST_COUNT`` between epochs without a core reset, which
-would also end the pass state. Write 0x028 with ``WSTRB`` bit 0 set. The data and the other strobe
-bits are ignored, and the response is ``OKAY``. A write with bit 0 clear changes nothing and is
-also answered ``OKAY``. Each clearing write clears the count exactly once. A read taken after the
-write's response has been handshaken returns the number of STATS declared lost since the clear,
-which includes no step from before it. A saturated count counts again from zero after a clear.
-``ERROR.STATS_LOST`` and every other register are unchanged by the write. Release 1.3 and earlier
-take the write with ``OKAY`` and keep the count.
+Software can clear ``LOST_COUNT`` between epochs without a core reset, which would also end the
+pass state. Write 0x028 with ``WSTRB`` bit 0 set. The data and the other strobe bits are ignored,
+and the response is ``OKAY``. A write with bit 0 clear changes nothing and is also answered
+``OKAY``. Each clearing write clears the count exactly once. A read taken after the write's response
+has been handshaken returns the number of STATS declared lost since the clear, which includes no
+step from before it. A saturated count counts again from zero after a clear. ``ERROR.STATS_LOST``
+and every other register are unchanged by the write.
 
 Let E be the ``axi_clk`` edge that takes the write, that is, the edge on which its last channel
 (AW or W) is taken and ``axi_bvalid`` rises, and name each core cycle by the core edge that starts
@@ -336,6 +334,12 @@ is registered on edge k+1 and steps the count on edge k+2. The pulse in cycle E-
 step is dropped. A pulse in cycle E-2 or earlier is in the count before the clear and is cleared
 with it. A pulse in cycle E or later is counted after the clear, so a pulse in cycle E leaves the
 count at 1. The rule is the same for both ``clk_div_en`` phases.
+
+History. Release 1.2 added ``LOST_COUNT``, read only, and ``ID`` 0x41475302. Release 1.1 and
+earlier answer ``SLVERR`` at 0x028. Release 1.4 added the clear and ``ID`` 0x41475303 by a
+metal-only ECO, and release 1.3 and earlier take a write of 0x028 with ``OKAY`` and keep the count.
+Release 1.5 holds the clear in its RTL, with the same register map and ``ID``. Software tells the
+three register maps apart by ``ID``.
 
 Crossing rules. A core event that the AXI domain records (an error bit, a counter step) is held in
 the core until the next ``axi_clk`` edge, so a one-cycle event is never lost. A ``CTRL.START`` write

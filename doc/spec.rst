@@ -343,67 +343,63 @@ the hierarchy against these limits.
 Lost STATS count
 ----------------
 
-From release 1.2 the shard counts in ``LOST_COUNT`` the STATS that it declares lost (interface
-description, sections Lost STATS and Registers). The counted event is the ring transmitter's
-``lost_event``: a STATS header sent with ``lost`` set by this shard's own declaration, the pulse
-that also sets ``ERROR.STATS_LOST``. A STATS that arrives with ``lost`` set and leaves merged with
-it is not this shard's declaration and is not counted.
+The shard counts in ``LOST_COUNT`` the STATS that it declares lost (interface description,
+sections Lost STATS and Registers). The counted event is the ring transmitter's ``lost_event``: a
+STATS header sent with ``lost`` set by this shard's own declaration, the pulse that also sets
+``ERROR.STATS_LOST``. A STATS that arrives with ``lost`` set and leaves merged with it is not this
+shard's declaration and is not counted.
 
 The pulse is registered where the core events converge (``ags_core_events``), and the count steps on
 the next core edge, the same edge on which the event's pending bit is set. An AXI read that finds
 ``ERROR.STATS_LOST`` set therefore also finds the count that includes it. Two events cannot fall in one
 core cycle. Each is the header flit of a STATS message, the transmitter sends one flit a cycle, and
 a STATS message is a header and eight payload flits, so two events are at least nine cycles apart.
-The count therefore steps by one at most. At 65,535 it stops and stays until a core reset, which
-clears it. An AXI reset leaves it as it is.
+The count therefore steps by one at most. At 65,535 it stops and stays until a core reset or a
+clearing write sets it to zero. An AXI reset leaves it as it is.
 
 The AXI registers read the count directly, as they read ``CUT_COUNT``. It changes only on core
 edges, and every AXI edge is a core edge, so the path is a timed single-cycle path between the two
 clocks (section Clocks and resets) and a read returns the count of that edge. No step is lost across
 the crossing.
 
-Release 1.2 added the count to the routed release 1.1 top as an ECO, in 174 cells: the 16 counter
-flops, their incrementer and saturation, the decode of word 10 for reads and writes, and the new
-``ID`` value. Since release 1.3 the count is part of the RTL, and both levels are laid out from it.
-
 Clearing the lost count
 -----------------------
 
-Release 1.4 lets software clear ``LOST_COUNT`` by a write (interface description, Registers) and
-changes ``ID`` to 0x41475303. It is made on release 1.3's routed top in the metal layers alone,
-from the spare cells, so the RTL change in ``eco/rtl.patch`` is written in the form that the spare
-gates build.
-
-The clear cannot start at the AXI ports. Every spare flop is clocked by the ungated core clock,
-and the AXI inputs are budgeted at 800 ps of the 1,778 ps ``axi_clk`` period, so a path from an
-AXI input port to a core-clock register would be timed at 889 ps and fail. The request is rebuilt
-instead from AXI registers after the write has been taken: the held write address
-(``aw_addr_held``) and strobe (``w_strb_held``), both loaded on every take, and the response flag
-``b_pending``. The flag rises on the AXI edge E that takes the write and stays high until the
-response handshake. While it is high neither channel is ready, so the held address and strobe are
-those of the write. After the handshake it stays low for at least one AXI cycle before the next
-write can be taken. One core-clock register, ``b_pending_delayed`` in ``ags_core_events``, holds the
-flag one core cycle late, and the clear is
+Software clears ``LOST_COUNT`` by writing 0x028 with ``WSTRB`` bit 0 set (interface description,
+Registers). The clear cannot start at the AXI ports. The count is a core-clock register, and the AXI
+inputs are budgeted at 800 ps of the 1,778 ps ``axi_clk`` period, so a path from an AXI input port
+to the count would be timed at 889 ps and fail. The request is rebuilt instead from AXI registers
+after the write has been taken: the held write address (``aw_addr_held``) and strobe
+(``w_strb_held``), both loaded on every take, and the response flag ``b_pending``. The flag rises on
+the AXI edge E that takes the write and stays high until the response handshake. While it is high
+neither channel is ready, so the held address and strobe are those of the write. After the
+handshake it stays low for at least one AXI cycle before the next write can be taken. One core-clock
+register, ``b_pending_delayed`` in ``ags_core_events``, holds the flag one core cycle late, and the
+clear is
 
     ``b_pending && !b_pending_delayed && aw_addr_held[11:2] == 10 && w_strb_held[0]``
 
 It is high for exactly core cycle E and zeroes the count on core edge E+1. The register has no
 reset. An AXI reset holds ``b_pending`` low, and the register follows it one core cycle later.
 
-The count has no clock gate, and synthesis merged its synchronous reset into the increment logic
-of each of the 16 bits. The clear therefore joins the reset: wherever the synchronized core reset
-enters the count's next-state logic, it is replaced by the reset or the clear, in the same
-polarity. The count steps one core edge after the registered event (section Lost STATS count), so
-the pulse whose step falls on edge E+1 is the one in core cycle E-1, and the clear drops it. The
-interface description gives the outcome for each pulse around the clear.
+The clear joins the count's synchronous reset, so it takes priority over a step in the same way.
+The count steps one core edge after the registered event (section Lost STATS count), so the pulse
+whose step falls on edge E+1 is the one in core cycle E-1, and the clear drops it. The interface
+description gives the outcome for each pulse around the clear.
 
-``ID`` bit 0 is set for a read of word 0 at the read mux's output, ahead of the read data
-register's hold on ``ar_take`` and its reset, which is where the new ``BLOCK_ID`` constant puts it.
-Ored in after the hold, the decode would set ``RDATA`` bit 0 on any AXI edge with ``ARADDR`` at
-word 0, also while a response waits on ``RREADY`` and during an AXI reset.
+``ID`` (0x41475303) bit 0 is set for a read of word 0 at the read mux's output, ahead of the read
+data register's hold on ``ar_take`` and its reset, where the ``BLOCK_ID`` constant puts it. Ored in
+after the hold, the decode would set ``RDATA`` bit 0 on any AXI edge with ``ARADDR`` at word 0,
+also while a response waits on ``RREADY`` and during an AXI reset.
 
-The reference model computes the block's results and does not model the registers, so it has no
-change for this release.
+The reference model computes the block's results and does not model the registers.
+
+History. Release 1.2 added the count, read only, and ``ID`` 0x41475302, as an ECO of 174 cells on
+the routed release 1.1 top, and release 1.3 laid both levels out from an RTL that holds it. Release
+1.4 added the clear and ``ID`` 0x41475303 as a metal-only ECO on release 1.3's routed top, from the
+spare cells (section Spare cells), with its RTL change written in the form above so that the RTL
+and the ECO netlist held the same registers. Since release 1.5 the clear is part of the RTL, and
+both levels are laid out from it.
 
 Floorplan
 ---------
@@ -605,5 +601,6 @@ changes. To use a spare flop, it moves D from the tie net to the new logic and t
 output. QN already drives the next scan input, so the chain stays whole. SDFHx1 has only an
 inverted output, so a spare INV of the same cluster gives the true value. The clock and SE stay as
 they are. After the ECO, the inventory is run with the list of used spares and reports the coverage
-by full clusters that is left. Release 1.4 is the first such ECO: it used 17 spares of three
-clusters at the top (section Clearing the lost count, and ``eco/used_spares.csv``).
+by full clusters that is left. Release 1.4 was the first such ECO. It built the clear of
+``LOST_COUNT`` from 17 spares of three clusters at the top, and its scripts and list of used spares
+are kept at its design commit, e0f7d92.
