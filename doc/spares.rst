@@ -106,8 +106,7 @@ After an ECO
 
 An ECO that uses spares connects their inputs and outputs to logic, which the report would take
 for faults. Pass the list of the spares that it used, either one instance name a line (``#``
-starts a comment) or the ECO's CSV list (``instance,cluster,master,function,register``, as
-``eco/used_spares.csv``)::
+starts a comment) or the ECO's CSV list (``instance,cluster,master,function,register``)::
 
     make -k spare-report TILE_RUN=RUN SHARD_RUN=RUN SPARE_USED=FILE SPARE_OPTIONS=--report-distance
 
@@ -122,8 +121,14 @@ A used cluster leaves a hole, which only a new base layout can fill, so after an
 and the largest distance are figures to report. With ``--used`` the bound is still judged by
 default. ``--report-distance`` keeps coverage and distance out of the verdict, and the report and
 the JSON (``distance_judged: false``) say so. ``--allow-distance`` instead turns a distance over the
-bound into a note (``allowed after the ECO: ...``). ``make spare-report-eco RUN=RUN`` runs the report
-on the release 1.4 top with ``eco/used_spares.csv`` and ``--report-distance``.
+bound into a note (``allowed after the ECO: ...``).
+
+Release 1.4 was the one ECO on these spares so far. It built the clear of ``LOST_COUNT`` on the
+routed release 1.3 top from 17 spares of three clusters, and the report on its top, with its CSV
+list and ``--report-distance``, found 98.13% of the cells within 25 um of a full cluster in the
+release run (``runs/release-1.4.rst``). Its ECO stage, its used-spare list and the target that ran
+that report are kept at its design commit, e0f7d92. The clear is now part of the RTL, and a new
+base layout places every cluster again, full.
 
 Picking spares for an ECO
 -------------------------
