@@ -54,11 +54,15 @@ project's own and the mask list, and built the hand-off views in 92 minutes
 
 Each release rebuilds from its commit: check it out in a clean clone and run `make release`.
 Release 1.3 rebuilds from c5fd9e5, where `make release` lays out the tile and the top from `rtl/`
-and signs off both as `ags_tile` and `ags_shard`. At the head its layouts are built by `make
-signoff` as the base of the ECO (`build/flow_shard/RUN`), `make shard-signoff` signs off that top
-alone, and `make handoff HANDOFF_TOP=base` hands it off. Release 1.2 was an ECO on the routed
-release 1.1 top, with its own patches, ECO script and configuration at a296b1c, none of which are
-at the head.
+and signs off both as `ags_tile` and `ags_shard`. Release 1.2 was an ECO on the routed release 1.1
+top, with its own patches, ECO script and configuration at a296b1c, none of which are at the head.
+
+Release 1.4 rebuilds from e0f7d92 alone. Its patches, ECO stage, used-spare list, layout checksums,
+mask list and the ECO top's sign-off configuration left the head when the clear moved into `rtl/`.
+In a clean clone with an empty build folder, run `git checkout e0f7d92 && make release`. That
+builds the tile and the release 1.3 top from `rtl/`, applies the patches in `eco/` to a copy, runs
+the ECO on the routed top, signs off the tile and the ECO top, runs the checks of both and hands
+off the ECO top with its mask list (92 minutes on 14 threads, `runs/release-1.4.rst`).
 
 ### Targets and results of release 1.4
 
@@ -154,21 +158,17 @@ holds its port timing to the project's constraints.
 mutants through the sign-off command at both levels; the tile's flow through global placement with
 its spare cells, its constraint, supply, floorplan and equivalence checks, a scan shift and the spare
 inventory; the top's synthesis;
-the early sign-off of both levels; the bench of the `LOST_COUNT` counter to saturation; release
-1.4's patched copy with its bench through the sign-off command, its four-state start, the clear's
-counter bench and the mutant script's test; the four-state start; and the tests of the project's
-own checks on bad inputs. `.ci/run` installs the Python packages and calls it.
+the early sign-off of both levels; the bench of the `LOST_COUNT` counter to saturation; the
+clear's counter bench and the mutant script's test; the four-state start; and the tests of the
+project's own checks on bad inputs. `.ci/run` installs the Python packages and calls it.
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the checks above, about 20 minutes on 12 threads |
 | `make signoff` | the tile and the release 1.3 top from a clean checkout to GDS and views, the release 1.4 ECO on that top, the sign-off of the tile and the ECO top against `runs/signoff.csv`, and the tile's and the ECO top's own checks (`make -k signoff-checks`); `SIGNOFF_RECORD=1` renews the record, `SIGNOFF_RELEASE=1` adds the release bars |
 | `make release` | `make signoff` with the release bars, then `make handoff` |
-| `make handoff` | every hand-off view of both levels and the mask list, with SDC that stand alone and a manifest, in `build/handoff/RUN`, once both abstracts equal the release 1.2 pin tables; the top is the ECO's, or release 1.3's with `HANDOFF_TOP=base` |
-| `make eco`, `make eco-signoff` | the release 1.4 ECO of run `RUN` from committed files (patches, resynthesis, ECO stage, final report, GDS, views, pictures), and its sign-off |
-| `make -k eco-checks` | the ECO top's own checks: base layouts by checksum, used-spare list, new paths, four-state start, scan shift, scan comparison with the used spares, layout targets, flat timing and clock against release 1.3, spares after the ECO, the clear's runs on the routed netlist, the mask list |
-| `make eco-new-paths`, `make mask-list`, `make eco-base-sums` | slack of every path that the ECO made; the layers whose masks change; the tile and base top against release 1.3 by checksum |
-| `make eco-counter`, `make eco-mutants`, `make eco-netlist-bench` | the clear's counter bench; 23 hand-made mutants of the clear and the ID (about 2 minutes on 4 threads, outside CI); the clear's bench runs on a netlist |
+| `make handoff` | every hand-off view of both levels, with SDC that stand alone and a manifest, in `build/handoff/RUN`, once both abstracts equal the release 1.2 pin tables |
+| `make clear-counter`, `make clear-mutants` | the bench of the `LOST_COUNT` clear on its module; 23 hand-made mutants of the clear and the ID (about 2 minutes on 4 threads, outside CI) |
 | `make lost-count-bench`, `make lost-count-bench-test` | the `LOST_COUNT` counter's bench to saturation, and its test on copies without saturation and without reset |
 | `make lost-count-mutants`, `make lost-count-mutants-test` | hand-made mutants of the `LOST_COUNT` logic through every bench run (outside CI, about 5 minutes on 4 threads), and their test |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | the tile to GDS, its views, its sign-off |
@@ -188,8 +188,7 @@ own checks on bad inputs. `.ci/run` installs the Python packages and calls it.
 
 Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check takes `TILE_RUN` and
 `SHARD_RUN`. The checks' own tests on bad inputs are `make flat-test`, `make layout-checks-test`,
-`make scan-shift-test`, `make scan-compare-test`, `make scan-compare-eco-test`, `make spare-report-test`,
-`make mask-list-test`, `make layout-sums-test`, `make eco-mutants-test`, `make eco-netlist-bench-test`,
+`make scan-shift-test`, `make scan-compare-test`, `make spare-report-test`, `make clear-mutants-test`,
 `make handoff-test`, `make handoff-pins-test`,
 `make clock-gating-test` and `make reset-xcheck-selftest`. Build outputs go to `build/`, which may
 be a link to a cache folder.
