@@ -43,6 +43,7 @@ proc unit_of {pin} {
   if {[[ord::get_db_block] findBTerm $name] ne "NULL"} { return ports }
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {[regexp {^(top_spare|tile_spare)_} $cell]} { return spares }
+  if {[string first . $cell] < 0} { return top }
   return [lindex [split $cell "."] 0]
 }
 
