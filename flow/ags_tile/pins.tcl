@@ -47,6 +47,16 @@ proc place {name layer x y size} {
     -pin_size $size -force_to_die_boundary
 }
 
+# Keep the west and east pins at their places on the shard's die
+# They spread over the north 112.32 um of the edges, the tile's height up to release 1.4. A tile
+# that grows south sits lower on the die by exactly its growth, so inside it the pins move up by
+# the same amount.
+set pin_frame [expr {round(112.32 * $dbu)}]
+set south_growth [expr {[$die dy] - $pin_frame}]
+if {$south_growth < 0} { error "pins: the die is lower than the [expr {double($pin_frame) / $dbu}] um pin frame" }
+puts "pins: west and east pins over the north [expr {double($pin_frame) / $dbu}] um,\
+  [expr {double($south_growth) / $dbu}] um above the south edge"
+
 # West and east edges on M4
 # Each output sits at exactly the height of its input, so that abutting copies line up across
 # the channel. The pass-through bus takes the north part, the remote chunk the middle and the
@@ -60,7 +70,7 @@ foreach name $west {
 }
 set m4 [$tech findLayer M4]
 set heights [spread [[$block findTrackGrid $m4] getGridY] [llength $west] \
-  [expr {[$die yMin] + $edge_margin}] [expr {[$die yMax] - $edge_margin}]]
+  [expr {[$die yMin] + $south_growth + $edge_margin}] [expr {[$die yMax] - $edge_margin}]]
 set heights [lreverse $heights]
 foreach name $west partner $east y $heights {
   place $name M4 [$die xMin] $y {0.192 0.024}
