@@ -26,10 +26,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
 
 # Floorplan
 # The die follows from the tile's size: eight tiles, seven channels and a column at each end,
-# over the strip that holds the top's logic and SRAMs.
+# over the strip that holds the top's logic and SRAMs. The die must keep release 1.2's outline, so
+# the strip gives up what the tile grows south. It was 108.096 um up to release 1.4.
 export SHARD_CHANNEL_UM = 10
 export SHARD_COLUMN_UM = 15
-export SHARD_STRIP_UM = 108
+export SHARD_STRIP_UM = 106.176
 export SHARD_NORTH_UM = 5
 # SRAM gaps, the lift of the remote SRAMs over the core's edge, and the keep-outs at the SRAMs' pin
 # edges and under the tiles' south pins, which the global route estimate needs

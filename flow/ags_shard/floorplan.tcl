@@ -45,6 +45,21 @@ if { $strip + $tile_height > [$core yMax] } {
   utl::error FLW 904 "tile row top [::shard_um [expr { $strip + $tile_height }]] is above the core"
 }
 
+# Check the die against the outline of release 1.2's pin table
+# A strip height that does not give back exactly what the tile grew would move the die's edges.
+set table [open $::env(SHARD_PIN_TABLE)]
+set table_die {}
+while { [gets $table line] >= 0 } {
+  if { [string match "die,*" $line] } {
+    set table_die [lmap value [lrange [split $line ,] 5 8] { format %.3f $value }]
+  }
+}
+close $table
+set die_um [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [::shard_um $value] }]
+if { $die_um ne $table_die } {
+  utl::error FLW 906 "die $die_um differs from $table_die in $::env(SHARD_PIN_TABLE)"
+}
+
 # Place the tiles west to east along the north
 for { set t 0 } { $t < 8 } { incr t } {
   ::shard_place u_tile_$t [expr { $column + $t * $tile_pitch }] $strip R0

@@ -8,11 +8,22 @@ set reach [expr {round(($::env(SPARE_BOUND_UM) - $::env(SPARE_MARGIN_UM)) * $dbu
 # Tile row and the SRAMs below it
 set tiles {}
 set memories {}
+set pin_edges {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[[$inst getMaster] getName] eq "ags_tile"} { lappend tiles $entry } else { lappend memories $entry }
+  if {[[$inst getMaster] getName] eq "ags_tile"} {
+    lappend tiles $entry
+  } else {
+    lappend memories $entry
+    # Mirrored SRAMs face their pins east
+    if {[$inst getOrient] eq "MY"} {
+      lappend pin_edges [$box xMax] 1 [$box yMin]
+    } else {
+      lappend pin_edges [$box xMin] -1 [$box yMin]
+    }
+  }
 }
 set tile_west [tcl::mathfunc::min {*}[lmap box $tiles { lindex $box 0 }]]
 set tile_east [tcl::mathfunc::max {*}[lmap box $tiles { lindex $box 2 }]]
@@ -52,10 +63,22 @@ foreach x [spread $tile_west $tile_east [expr {2 * $reach - $band}]] {
   seed $x [expr {($tile_south + $memory_north) / 2}]
 }
 
+# A centre at the foot of each SRAM that stands on the core's edge band, beside its pin keep-out
+# The SRAM, its keep-out and the edge band box in the corner there, and a cluster added later for
+# it may find no room within reach. Without this seed, the first placement under the lower tile
+# row (run tf1) left that corner of the third local SRAM 25.8 um from the nearest cluster. The
+# centre stands half a cluster's width (3.2 um) and a little more off the keep-out.
+set edge_band [expr {round($::env(SPARE_EDGE_UM) * $dbu)}]
+set beside [expr {round(($::env(SHARD_SRAM_PIN_KEEPOUT_UM) + 3.5) * $dbu)}]
+foreach {edge_x side memory_y} $pin_edges {
+  if {$memory_y >= [$core yMin] + $edge_band} continue
+  seed [expr {$edge_x + $side * $beside}] [expr {[$core yMin] + $edge_band + round(0.54 * $dbu)}]
+}
+
 # The west and east columns beside the tile row
 foreach {x0 x1} [list [$core xMin] $tile_west $tile_east [$core xMax]] {
   foreach y [spread [$core yMin] $tile_north [expr {2 * $reach - ($x1 - $x0)}]] {
     seed [expr {($x0 + $x1) / 2}] $y
   }
 }
-puts "spare seeds: [expr {[llength $::spare_seeds] / 2}] centres in the SRAM gaps, the band under the tiles and the end columns"
+puts "spare seeds: [expr {[llength $::spare_seeds] / 2}] centres in the SRAM gaps, the band under the tiles, the SRAMs' feet and the end columns"
