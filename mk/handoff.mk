@@ -204,21 +204,73 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES)
 	  done; } > $@.new
 	@mv $@.new $@
 
+# Speed grades and the modes whose constraints read the grade table
+HANDOFF_GRADES := 1125 1250
+HANDOFF_GRADE_TABLE := constraints/grades.tcl
+HANDOFF_LEVELS := ags_tile ags_shard
+HANDOFF_GRADED := $(basename $(notdir $(shell grep -lE '^\s*source\s.*grades\.tcl' \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)))))
+
 # Checks of the hand-off SDC on small cases, which must pass, and on bad copies, which must fail
 HANDOFF_TEST := build/handoff/test
+HANDOFF_GRADE_CASES := tests/cases/handoff_grades
+handoff_numeric = $(PYTHON) flow/handoff/numeric_sdc.py --slow $(HANDOFF_GRADE_CASES)/arrivals_slow.txt \
+  --fast $(HANDOFF_GRADE_CASES)/arrivals_fast.txt --run tests/cases
+
+# $(call handoff_numeric_fails,NAME,ARGUMENTS,MESSAGE): numeric_sdc.py must stop, saying MESSAGE
+handoff_numeric_fails = if $(handoff_numeric) $(2) -o $(HANDOFF_TEST)/$(1).sdc 2> $(HANDOFF_TEST)/$(1).err; then \
+    echo "handoff-test: $(1) passed numeric_sdc.py"; exit 1; fi; \
+  grep -q '$(3)' $(HANDOFF_TEST)/$(1).err || { echo "handoff-test: $(1) failed for another reason"; \
+    cat $(HANDOFF_TEST)/$(1).err; exit 1; }; \
+  echo "handoff-test: $(1) fails, as it must: $$(cat $(HANDOFF_TEST)/$(1).err)"
+
+# Lines that the small case must give at grade 1125: budget 445 ps, arrivals of the case's files
+HANDOFF_SHORT_LINES := \
+  'create_clock -name core_clk -period 889 [get_ports clk]' \
+  'set_input_delay -clock core_clk -max 655.000 [get_ports data_in]' \
+  'set_input_delay -clock core_clk -min 100.000 [get_ports data_in]' \
+  'set_output_delay -clock core_clk -max 265.000 [get_ports data_out]' \
+  'set_output_delay -clock core_clk -min -120.000 [get_ports data_out]'
 
 handoff-test:
-	@mkdir -p $(HANDOFF_TEST)
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+
+	@echo "handoff-test: the constraint check on small cases"
 	@$(call handoff_check_sdc,tests/cases/handoff_sdc_good.sdc,tests/cases/handoff_sdc.v,handoff_case,$(SLOW_LIBS),$(HANDOFF_TEST)/good.log)
 	@for case in unmatched sourced; do \
 	  if ( $(call handoff_check_sdc,tests/cases/handoff_sdc_$$case.sdc,tests/cases/handoff_sdc.v,handoff_case,$(SLOW_LIBS),$(HANDOFF_TEST)/$$case.log) ); then \
 	    echo "handoff-test: tests/cases/handoff_sdc_$$case.sdc passed the check"; exit 1; fi; \
 	  echo "handoff-test: tests/cases/handoff_sdc_$$case.sdc fails the check, as it must"; done
+
+	@echo "handoff-test: the port comparison"
 	@$(PYTHON) flow/handoff/compare_ports.py --label good --project tests/cases/handoff_ports \
 	  --handoff tests/cases/handoff_ports
 	@if $(PYTHON) flow/handoff/compare_ports.py --label bad --project tests/cases/handoff_ports \
 	  --handoff tests/cases/handoff_ports_bad; then echo "handoff-test: tests/cases/handoff_ports_bad passed the comparison"; exit 1; fi
 	@echo "handoff-test: tests/cases/handoff_ports_bad fails the comparison, as it must"
+
+	@echo "handoff-test: the project's constraints at each grade, with the grade's core period written in"
+	@for sdc in $(HANDOFF_GRADED); do for grade in $(HANDOFF_GRADES); do \
+	  $(handoff_numeric) constraints/$$sdc.sdc --grade $$grade -o $(HANDOFF_TEST)/$$sdc.$$grade.sdc || exit 1; \
+	  period=$$(printf 'source $(HANDOFF_GRADE_TABLE)\nputs $$grade(core_period)\n' | SPEED_GRADE=$$grade tclsh /dev/stdin) && \
+	  grep -v '^#' $(HANDOFF_TEST)/$$sdc.$$grade.sdc | grep -qw -- "$$period" || \
+	    { echo "handoff-test: $$sdc at $$grade does not hold the period $$period"; exit 1; }; \
+	done; done
+	@for sdc in $(filter-out $(HANDOFF_GRADED),$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level).,$(HANDOFF_MODES)))); do \
+	  $(handoff_numeric) constraints/$$sdc.sdc -o $(HANDOFF_TEST)/$$sdc.sdc || exit 1; done
+
+	@echo "handoff-test: a small case at grade 1125 gives its numbers and reads alone"
+	@$(handoff_numeric) $(HANDOFF_GRADE_CASES)/short.sdc --grade 1125 -o $(HANDOFF_TEST)/short.1125.sdc
+	@for line in $(HANDOFF_SHORT_LINES); do grep -qxF -- "$$line" $(HANDOFF_TEST)/short.1125.sdc || \
+	  { echo "handoff-test: short.1125.sdc lacks '$$line'"; exit 1; }; done
+	@$(call handoff_check_sdc,$(HANDOFF_TEST)/short.1125.sdc,tests/cases/handoff_sdc.v,handoff_case,$(SLOW_LIBS),$(HANDOFF_TEST)/short.log)
+
+	@echo "handoff-test: grades and tables that cannot be resolved"
+	@$(call handoff_numeric_fails,short.1250,$(HANDOFF_GRADE_CASES)/short.sdc --grade 1250,has no entry ring)
+	@$(call handoff_numeric_fails,unknown_grade,constraints/ags_tile.func.sdc --grade 1300,unknown SPEED_GRADE)
+	@$(call handoff_numeric_fails,no_grade,constraints/ags_tile.func.sdc,give --grade)
+	@$(call handoff_numeric_fails,ungraded,constraints/ags_tile.shift.sdc --grade 1250,read no grade table)
+	@$(call handoff_numeric_fails,stray_source,$(HANDOFF_GRADE_CASES)/stray_source.sdc --grade 1125,depends on something outside)
 	@echo "handoff-test: passed"
 
 # Pin comparison on a small abstract and on bad copies of it, each edited from the case, and on the

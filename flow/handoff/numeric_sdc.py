@@ -3,6 +3,7 @@
 
 import argparse
 import re
+import subprocess
 import sys
 import textwrap
 from pathlib import Path
@@ -14,11 +15,73 @@ DELAY = re.compile(r"(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(?:(-m
 UNLATCHED = re.compile(r"set_max_delay\s.*-ignore_clock_latency\s.*-from\s+\[get_ports\s+\{?([\w\s*\[\]]+?)\}?\]\s.*")
 PORTS = re.compile(r"\[get_ports\s+\{?([\w\s\[\]]+?)\}?\]")
 SIGNOFF_BLOCK = re.compile(r"if\s+\{.*SIGNOFF_MODE.*\}\s+\{")
+GRADE_SOURCE = re.compile(
+    r"^if \{\[info exists ::env\(PROJECT_DIR\)\]\} \{\n"
+    r"\s*source \[file join \$::env\(PROJECT_DIR\) ([\w.\- ]+)\]\n"
+    r"\} else \{\n"
+    r"\s*source ([\w./\-]+)\n"
+    r"\}\n", re.M)
+GRADE_VALUE = re.compile(r"\$grade\((\w+)\)")
 LEFTOVER = re.compile(r"\$|\{\*\}|at_mean_arrival|mean_clock_arrival|::env|^\s*(source|if|proc|set)\b")
 
 
 def fail(message):
     sys.exit(f"numeric_sdc: {message}")
+
+
+def read_grade(table, grade):
+    """The table's entry for one grade, read by tclsh as the constraints read it"""
+    script = "\n".join([f"set ::SPEED_GRADE {{{grade}}}", f"source {{{table}}}",
+                        'foreach {key value} [array get grade] { puts "$key\t$value" }', ""])
+    try:
+        result = subprocess.run(["tclsh", "/dev/stdin"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"cannot read {table}: {error}")
+    if result.returncode != 0:
+        reason = result.stderr.strip().splitlines()[0] if result.stderr.strip() else f"exit status {result.returncode}"
+        fail(f"{table} at grade {grade}: {reason}")
+    entry = {}
+    for line in result.stdout.splitlines():
+        key, _, value = line.partition("\t")
+        try:
+            float(value)
+        except ValueError:
+            fail(f"{table} at grade {grade}: {key} is '{value}', not a number")
+        entry[key] = value
+    if not entry:
+        fail(f"{table} gives grade {grade} no entry")
+    return entry
+
+
+def resolve_grade(text, grade, root):
+    """The constraints with the grade table's source block taken out and every $grade(NAME) a number"""
+    sources = list(GRADE_SOURCE.finditer(text))
+    uses = [line for line in text.splitlines() if not line.lstrip().startswith("#") and GRADE_VALUE.search(line)]
+    if not sources:
+        if uses:
+            fail(f"'{uses[0].strip()}' reads a grade, but no grade table is sourced")
+        if grade is not None:
+            fail(f"grade {grade} given, but the constraints read no grade table")
+        return text, None
+    if len(sources) > 1:
+        fail("the grade table is sourced more than once")
+    source = sources[0]
+    table = source.group(2)
+    if Path(*source.group(1).split()) != Path(table) or Path(table).is_absolute():
+        fail(f"the two branches source different grade tables: {source.group(1)} and {table}")
+    if grade is None:
+        fail(f"the constraints read the grade table {table}: give --grade")
+    entry = read_grade(Path(root) / table, grade)
+
+    def value(match):
+        if match.group(1) not in entry:
+            fail(f"grade {grade} of {table} has no entry {match.group(1)}")
+        return entry[match.group(1)]
+
+    lines = []
+    for line in (text[:source.start()] + "@GRADE@\n" + text[source.end():]).splitlines():
+        lines.append(line if line.lstrip().startswith("#") else GRADE_VALUE.sub(value, line))
+    return "\n".join(lines) + "\n", table
 
 
 def read_arrivals(path):
@@ -102,11 +165,12 @@ def substitute(line, objects):
                   else fail(f"unknown variable {match.group(0)} in '{line.strip()}'"), line)
 
 
-def convert(text, slow, fast, source_run, generator_note):
+def convert(text, slow, fast, source_run, generator_note, grade=None, table=None):
     lines = logical_lines(text)
     if not lines or not lines[0][0].startswith("# "):
         fail("the constraints do not begin with a title")
-    out = [f"{lines[0][0]}, for hand-off"] + generator_note
+    title = f"{lines[0][0]}, speed grade {grade}" if grade else lines[0][0]
+    out = [f"{title}, for hand-off"] + generator_note
     references = {}
     objects = {}
     in_signoff_block = False
@@ -126,6 +190,12 @@ def convert(text, slow, fast, source_run, generator_note):
             out.append(line)
             continue
         if HELPER.fullmatch(stripped):
+            continue
+        if stripped == "@GRADE@":
+            while out and out[-1].startswith("#"):
+                out.pop()
+            out += [f"# Speed grade {grade}",
+                    f"# The period and port budgets of this grade in {table} stand below as numbers."]
             continue
         match = SIGNOFF_BLOCK.fullmatch(stripped)
         if match:
@@ -175,14 +245,17 @@ def main():
     parser.add_argument("--slow", required=True, help="clock arrivals at the slow corner")
     parser.add_argument("--fast", required=True, help="clock arrivals at the fast corner")
     parser.add_argument("--run", required=True, help="run folder whose layout gave the arrivals")
+    parser.add_argument("--grade", help="speed grade, for constraints that read the grade table")
+    parser.add_argument("--root", default=".", help="folder from which the grade table's path counts")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    note = textwrap.wrap(f"Written by flow/handoff/numeric_sdc.py from {args.constraints} and the clock "
+    text, table = resolve_grade(Path(args.constraints).read_text(), args.grade, args.root)
+    source = f"{args.constraints} at speed grade {args.grade} ({table})" if table else args.constraints
+    note = textwrap.wrap(f"Written by flow/handoff/numeric_sdc.py from {source} and the clock "
                          f"arrivals of {args.run}. It reads no other file.", 98, initial_indent="# ",
                          subsequent_indent="# ", break_on_hyphens=False)
-    text = convert(Path(args.constraints).read_text(), read_arrivals(args.slow), read_arrivals(args.fast),
-                   args.run, note)
+    text = convert(text, read_arrivals(args.slow), read_arrivals(args.fast), args.run, note, args.grade, table)
     Path(args.output).write_text(text)
     print(f"numeric_sdc: {args.output}")
 
