@@ -27,10 +27,14 @@ SHARD_FAST_LIBS = $(FAST_LIBS) $(abspath $(TILE_FAST_LIB)) $(SRAM_LIB)
 SHARD_TYPICAL_LIBS = $(TYPICAL_LIBS) $(abspath $(TILE_TYPICAL_LIB)) $(SRAM_LIB)
 SHARD_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(abspath $(TILE_LEF))
 
-# Repair at the top takes no SLVT cell
-# The top's SLVT cells come from synthesis alone. With SLVT open to repair, the top reached 6.5%
-# SLVT in release 1.1; barred, it reached about 1.1% with setup still met.
-SHARD_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+# Repair at the top may take SLVT cells
+# Release 1.3 barred SLVT from the top's repair (6.5% SLVT in release 1.1, about 1.1% barred).
+# At 800 ps the bar is lifted: repair only resizes cells on paths that fail, so SLVT goes only
+# there, and the layout checks report the share. SHARD_SLVT_BAR=1 puts the bar back. On the first
+# 800 ps layout the routed top had +13.4 ps of setup with the bar (0.4% SLVT) and +21.8 ps
+# without it (6.0% SLVT and 1,878 more hold buffers).
+SHARD_SLVT_BAR ?= 0
+SHARD_DONT_USE := $(DONT_USE) $(if $(filter 1,$(SHARD_SLVT_BAR)),*_ASAP7_75t_SL)
 
 shard_flow = $(MAKE) --no-print-directory -C $(SHARD_WORK) -f $(FLOW_HOME)/Makefile \
   SPEED_GRADE=$(FLOW_GRADE) \
