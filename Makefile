@@ -72,4 +72,4 @@ release:
 .PHONY: signoff-checks grade-checks
 signoff-checks: scan-shift-tile scan-shift-shard scan-compare-tile scan-compare-shard reset-xcheck spare-report
 
-grade-checks: flat layout-checks
+grade-checks: flat layout-checks grade-figures
