@@ -414,15 +414,15 @@ Dimension                    Derivation                                       Va
 ============================ ================================================ =======================
 Tile cell area               placed cells and taps of the synthesized tile    4,575 um2
 Top's own logic              units in the table below                         about 31,000 cells
-Tile core                    cell area at 58%, rounded up to rows and sites   7,757 um2,
-                                                                              70.416 x 110.16 um
-Tile die                     core plus 0.864 um west and east, 1.08 um        8,103 um2,
-                             south and north                                  72.144 x 112.32 um
+Tile core                    cell area at 58%, rounded up to rows and sites   7,890 um2,
+                             (408 rows), and 7 rows for the 1.25 GHz grade    70.416 x 112.05 um
+Tile die                     core plus 0.864 um west and east, 1.08 um        8,242 um2,
+                             south and 1.11 um north                          72.144 x 114.24 um
 Channel between tiles        10 um, rounded down to the 0.192 um track grid   9.840 um
 West and east columns        15 um, rounded down to the same grid             14.976 um each
 Die width                    2 x 14.976 + 7 x 81.984 + 72.144                 675.984 um
-Strip height                 SRAM height (84 um) plus routing, from the       108.096 um
-                             route estimate
+Strip height                 SRAM height (84 um) plus routing, from the       106.176 um
+                             route estimate, less the tile's growth
 Die height                   strip + tile + 5 um margin                       225.416 um (3.00:1)
 ============================ ================================================ =======================
 
@@ -464,6 +464,17 @@ at three M4 tracks each, and the 206 south pins 21.5 um of width. A margin of 16
 on the west and east and of 4 rows (1.08 um) on the south and north is left for the pins and the
 rail ends, so the tile die is 72.144 x 112.32 um, or 8,103 um2. Its limit is 8,250 um2.
 
+Growth for the 1.25 GHz grade. The first placement at 800 ps (run g1) put 4,703 um2 of cells on
+that core, 60.6%, above the band below. The tile therefore grows south by 1.92 um, which is ten
+steps of the 0.192 um grid on which the top places the tile origins. The die becomes 72.144 x
+114.24 um, or 8,241.7 um2, and the next step (2.112 um) would give 8,255.6 um2, over the limit.
+The growth holds 7 whole rows, so the core is 70.416 x 112.05 um (415 rows), 7,890.1 um2. The rows
+still start 4 rows above the south edge, because the M2 tracks repeat every row from the die's
+origin, and the 0.03 um that is left widens the north margin to 1.11 um. With 415 rows the core's
+north edge is a power rail, which nothing outside the tile connects to. The same netlist then
+places at 59.65% with its spare cells (run tf1, 4,705.9 um2), inside the band. The top's strip
+gives up the same 1.92 um, so the shard keeps its outline (see Shard outline).
+
 In the clean-checkout sign-off run (``runs/shard-signoff.rst``) the placed tile holds 27,145 cells
 of 4,538.9 um2 and 1,226 taps of 35.8 um2 in 7,757.0 um2 of rows, so it fills 59.0% of them. Repair
 during placement added 1,089 buffers (84.1 um2) and upsized cells by 20.5 um2, which the estimate
@@ -488,23 +499,36 @@ tiles stand in one row at a pitch of the tile's width plus the 10 um channel, ro
 0.192 um grid of the M4 to M7 tracks, so that every tile pin lies on a top-level track. The pitch
 is 81.984 um, which leaves channels of 9.840 um. The west and east columns, which hold the port
 registers and chain ends beside tiles 0 and 7, are 15 um rounded down to the same grid, 14.976 um.
-The strip under the row holds the portrait SRAMs (84 um) and the top's logic. It is 108 um, rounded
+The strip under the row holds the portrait SRAMs (84 um) and the top's logic. It was 108 um, rounded
 up to 108.096 um, because the route estimate needed that height along the SRAM edges
-(``runs/shard-placement-closure.rst``). A margin of 5 um above the row is kept free of cells and of
-the grid's M5 and M6 straps. The die is therefore::
+(``runs/shard-placement-closure.rst``). Since the tile grew for the 1.25 GHz grade the strip is
+1.92 um lower, 106.176 um, so the die keeps the outline of the shard's release 1.2 pin table, and
+the floorplan stops where the two differ. The band between the remote SRAMs and the tile row
+narrows from 18.0 to 16.08 um, 3 um of which stay free of cells under the tiles' south pins. On the
+first layout with the lower strip (run tf1, placement after the flow's repair) the route estimate
+found one gcell edge over its capacity by one track, under tile 1 at (109, 102) um. The layout of
+run g1, with release 1.4's strip, had two edges over by two tracks, and both routed without a
+violation. A margin of 5 um above the row is kept free of cells and of the grid's M5 and M6
+straps. The die is therefore::
 
     width   2 x 14.976 + 7 x 81.984 + 72.144  = 675.984 um
-    height  108.096 + 112.32 + 5              = 225.416 um
+    height  106.176 + 114.24 + 5              = 225.416 um
 
 It is 152,378 um2 against a limit of 154,500 um2, and its aspect is 3.00, within the limits of 2.7
-and 3.3. The core is inset 1.08 um on every side. The clean-checkout sign-off run reports these die
-areas for both levels (8,103.2 and 152,378 um2).
+and 3.3. The core is inset 1.08 um on every side. The clean-checkout sign-off run of release 1.4
+reported die areas of 8,103.2 and 152,378 um2 for the two levels. The tile's is 8,241.7 um2 from
+release 1.5 on.
 
 Tile pins. Every tile is the same abstract in the same orientation. The chain pins (465 a side:
 264 pass-through, 136 remote chunk, 65 column chain) sit on the west and east edges at equal
 heights, on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), so that the nets across a
-channel are straight. The 112.32 um edge has 2,340 M4 tracks. The local feed, row statistics,
-clock, reset, test and ``tile_index`` pins (about 210) sit on the south edge on M5. Each remote-chunk and
+channel are straight. The west and east pins spread over the north 112.32 um of the 114.24 um
+edges (2,340 M4 tracks), the tile's whole height up to release 1.4. The tile grew south and its
+origin on the die moved down by the same 1.92 um, so every one of these pins keeps its release 1.4
+place on the die and sits 1.92 um higher inside the tile. ``make tile-pin-positions`` holds the
+top's DEF and the tile's abstract of a run to those places, which
+``signoff/pins/ags_tile_die_positions.csv`` lists from release 1.4's layout. The local feed, row
+statistics, clock, reset, test and ``tile_index`` pins (about 210) sit on the south edge on M5. Each remote-chunk and
 column-chain input goes straight into a flop near the west edge, and each of their outputs comes
 straight from a flop near the east edge. The pass-through bus has one register stage a tile, which
 is placed at the west edge, where the hold margin is needed, so its output wire crosses the tile.
@@ -518,11 +542,13 @@ edge, where the remote stream enters the chain. Local SRAM ``k`` sits under tile
 span the row, with a register stage about every 200 um. Each SRAM input needs about 50 ps of hold
 buffering, so room is left near the pins.
 
-Ports. The ring ports are on the die's west and east edges inside the strip. The pass-through ports
-are on the same edges at the heights of tile 0's and tile 7's pass-through pins. Load, statistics,
-AXI4-Lite, clock, resets and scan are on the south edge. Since release 1.3 every signal pin of the
-top is then put back exactly where release 1.2 had it, from the pin table of that release, because
-the pin placer works from a trial placement of each new netlist.
+Ports. The ring ports are on the die's west and east edges inside the strip. The one exception is
+``ring_out_data[9]``, whose release 1.2 place (107.04 to 107.064 um) lies 0.88 um above the lower
+strip, in the east column beside tile 7. The pass-through ports are on the same edges at the heights
+of tile 0's and tile 7's pass-through pins. Load, statistics, AXI4-Lite, clock, resets and scan are
+on the south edge. Since release 1.3 every signal pin of the top is then put back exactly where
+release 1.2 had it, from the pin table of that release, because the pin placer works from a trial
+placement of each new netlist.
 
 Layers and supply. Tiles route signals on M1 to M6 and end their grid in M6 straps. The top routes
 signals on M1 to M7, never routes the pass-through bus over a tile, and joins the tiles' M6 straps
@@ -585,13 +611,19 @@ cell's centre lies within 0.8 um of a grid point, and it spaces the clusters for
   utilization from 59.61% to 59.94% (section Floorplan), under the 60% edge of the band.
 - Top. A regular grid falls inside the SRAMs and leaves the gaps between them empty, so clusters are
   first seeded by free region: a column in each gap between two SRAMs, spaced for what the gap's
-  width leaves of the reach, a row in the band between the SRAMs and the tile row, and a column
-  beside each end of the tile row. No cluster is placed in a channel or above the tile row. The
-  staggered grid and then single clusters cover the rest, each single one where it reaches the most
-  points still uncovered. On the release 1.3 placement that gives 48 clusters from the free
-  regions, 44 from the grid and 50 single ones, 142 in all, 244.3 um2, or 3.2% of the top's cell
-  area and 0.16 points of its core. The strip's 59,000 um2 of free rows would need at least 51
-  diamonds of 24 um, and the SRAMs, the edges and the seeds' overlap take the rest.
+  width leaves of the reach, a row in the band between the SRAMs and the tile row, one cluster at
+  the foot of each SRAM that stands on the core's edge band, beside its pin keep-out, and a column
+  beside each end of the tile row. The SRAM, its keep-out and the edge band box that corner in, and
+  on the first placement under the lower tile row (run tf1) a cluster added later found no room
+  there, which left the corner east of the third local SRAM 25.8 um from any cluster. No cluster is
+  placed in a channel or above the tile row. The staggered grid and then single clusters cover the
+  rest, each single one where it reaches the most points still uncovered. On the release 1.3
+  placement that gives 48 clusters from the free regions, 44 from the grid and 50 single ones, 142
+  in all, 244.3 um2, or 3.2% of the top's cell area and 0.16 points of its core. The strip's 59,000
+  um2 of free rows would need at least 51 diamonds of 24 um, and the SRAMs, the edges and the seeds'
+  overlap take the rest. On the first placement under the lower tile row (run tf1) the seeds give 51
+  clusters, the grid 44 and single ones 49, 144 in all, with every free row point within 24.0 um of
+  a cluster's centre.
 
 Metal-only ECO. An ECO script finds the nearest unused spare of a kind with the inventory
 (``make spare-report``, option ``--nearest``). To use a gate, it disconnects the gate's inputs from
