@@ -282,7 +282,17 @@ def check_srams(check, layout, sizes, tile_boxes):
 
 
 def check_pins(check, layout, lef_pins, tile_boxes, die):
+    # Ring pins stay under the pass-through pins of their edge, which line up with the end tiles'
+    # pins. The strip's top may lie under the lowest ring pin, since the tile grows into the strip
+    # while the shard's pins keep their places.
+    lowest = {}
+    for name, pin in layout["pins"].items():
+        port = re.sub(r"\[\d+\]$", "", name)
+        if port in ("pt_in_data", "pt_out_data") and pin["box"] is not None:
+            middle = (pin["box"][1] + pin["box"][3]) / 2
+            lowest[port] = min(lowest.get(port, middle), middle)
     row_bottom = tile_boxes[0][1]
+    ring_top = {"ring_in_": lowest.get("pt_in_data", row_bottom), "ring_out_": lowest.get("pt_out_data", row_bottom)}
     counts = {"west": 0, "east": 0, "south": 0, "pass-through": 0}
     for name, pin in sorted(layout["pins"].items()):
         if pin["use"] in ("POWER", "GROUND"):
@@ -310,12 +320,12 @@ def check_pins(check, layout, lef_pins, tile_boxes, die):
                     check.fail("pins", f"{name} at {middle:.3f} on {pin['layer']}, {tile}'s pin at {height:.3f} on {shape[0]}")
             counts["pass-through"] += 1
         elif name.startswith("ring_in_"):
-            if not west or middle > row_bottom:
-                check.fail("pins", f"{name} is not on the west edge inside the strip")
+            if not west or middle >= ring_top["ring_in_"]:
+                check.fail("pins", f"{name} is not on the west edge under the pass-through pins")
             counts["west"] += 1
         elif name.startswith("ring_out_"):
-            if not east or middle > row_bottom:
-                check.fail("pins", f"{name} is not on the east edge inside the strip")
+            if not east or middle >= ring_top["ring_out_"]:
+                check.fail("pins", f"{name} is not on the east edge under the pass-through pins")
             counts["east"] += 1
         elif SOUTH_PORT.match(name):
             if not south:
