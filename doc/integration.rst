@@ -7,8 +7,9 @@ north, and a strip along the south that holds the top's own logic and the eight
 ``fakeram_256x128`` SRAMs. Every view that you take is built from this repository and the
 installed tools. What the shard does at its ports is in the interface description, and its
 clocking and floorplan are in the YUCCA-AGS specification. This guide gives what the die must
-provide around the block. Figures measured on the layout stand in one table at the end, each with
-the run that measured it.
+provide around the block. One layout is sold at two speed grades, 1.125 GHz and 1.25 GHz, and
+the grade changes only the clocks, the port budgets and the power (section Speed grades). Figures
+measured on the layout stand in one table at the end, each with the run that measured it.
 
 Outline and pins
 ----------------
@@ -66,23 +67,25 @@ skip M9 straps, current runs further along the thin M9 straps and the figures no
 
 The limit of 3% per rail is shared as 1.0% inside the tile and 2.0% at the top, because the drops
 add. The analysis took the power of the testbench's sustained workload run at the typical corner,
-with each tile at the power of its own run and each SRAM at an estimate (section Figures). Size the
-die's grid and bumps for that power in each copy.
+with each tile at the power of its own run and each SRAM at an estimate of its grade (section Speed
+grades). Size the die's grid and bumps for that power in each copy.
 
 Clock
 -----
 
-``clk`` is the only clock input, at 889 ps. The shard's own tree takes it to every register and
-SRAM clock pin of the hierarchy, the tiles' included, within the insertion and skew limits of the
-specification (section Clocks and resets, Clock tree targets). The AXI4-Lite clock ``axi_clk`` is
-made inside, one clock gate behind the core tree.
+``clk`` is the only clock input, at 889 ps for the 1.125 GHz grade and 800 ps for the 1.25 GHz
+grade. The shard's own tree takes it to every register and SRAM clock pin of the hierarchy, the
+tiles' included, within the insertion and skew limits of the specification (section Clocks and
+resets, Clock tree targets). The AXI4-Lite clock ``axi_clk`` is made inside, one clock gate behind
+the core tree, at half the rate.
 
 Every port budget counts from the mean clock arrival at the shard's own registers, so balance
 the clock tree of the die to that insertion delay (section Figures). A register of the die that
 meets a shard port must be clocked that much later than the ``clk`` pin, as if the pin were a
 register with that insertion. All four copies and the AXI4-Lite fabric of the die need the same
-balance. The Liberty views of the shard carry the insertion on ``clk`` as its minimum and maximum
-clock tree path, which a tree builder can count.
+balance. The insertion is a property of the layout, so it is the same at both grades. The Liberty
+views of the shard carry it on ``clk`` as its minimum and maximum clock tree path, which a tree
+builder can count.
 
 ``clk_div_en`` sets the phase of ``axi_clk`` at the boundary. Your clock controller drives it high
 on every second core cycle, on the same phase for all four copies and for the die's AXI4-Lite
@@ -155,30 +158,91 @@ the block rate, because the controller then waits for the STATS.
 Port budgets
 ------------
 
-The budget of every port, and its derivation, are in the timing constraints (section Shard port
-budgets). Each is the delay outside the shard, counted from the mean clock arrival of the port's
-clock at the shard's registers. An input budget of B ps means that the data must reach the pin no
-later than B after the clock edge reaches those registers. An output budget of B ps leaves B of
-the cycle, up to the next such edge, to the outside. Every minimum is 0. The budgets assume that a
-``BUFx4_ASAP7_75t_R`` drives each input and that each output carries 10 fF.
+The budget of every port at each speed grade, and its derivation, are in the timing constraints
+(section Shard port budgets). Each is the delay outside the shard, counted from the mean clock
+arrival of the port's clock at the shard's registers. An input budget of B ps means that the data
+must reach the pin no later than B after the clock edge reaches those registers. An output budget
+of B ps leaves B of the cycle, up to the next such edge, to the outside. Every minimum is 0. The
+budgets assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each output carries 10 fF.
 
 The project's own constraints take that arrival from a register clock pin of the layout through a
-helper of the sign-off command, so they cannot be read without it. The hand-off constraints
-(``ags_shard.func.sdc`` and ``ags_shard.shift.sdc``) stand alone. Each delay in them is a number
-that already holds the reference arrival, the budget plus that arrival for an input and the budget
-less it for an output, so the numbers hold only with propagated clocks, which the file sets. The
-reference is the register clock pin nearest the mean arrival. Maximum delays take its arrival at
-SS and minimum delays its arrival at FF, and the comments of the file give the pin, the arrivals
-and how each delay was formed. The AXI clock's delays also count from its generated clock's own
-source arrival. ``make handoff`` times both levels with each hand-off SDC and with the project's
-constraints: every input endpoint agrees within 0.002 ps, and no output comes out better. Outputs
-come out worse by up to 38 ps at the top (17 ps in the tile), because a number cannot carry the
-credit that the timer gives a path whose clock shares its tree with the reference pin, so the
-hand-off SDC is pessimistic at the outputs.
+helper of the sign-off command, and the period and budgets from the project's table of grades, so
+they cannot be read without either. The hand-off constraints of each grade (section Speed grades)
+stand alone. Each delay in them is a number that already holds the reference arrival, the budget
+plus that arrival for an input and the budget less it for an output, so the numbers hold only with
+propagated clocks, which the file sets. The reference is the register clock pin nearest the mean
+arrival. Maximum delays take its arrival at SS and minimum delays its arrival at FF, and the
+comments of the file give the pin, the arrivals and how each delay was formed. The AXI clock's
+delays also count from its generated clock's own source arrival. ``make handoff`` times both levels
+with each hand-off SDC and with the project's constraints of the same grade, at SS and FF, and
+fails unless every input endpoint agrees within 0.002 ps and no output comes out better. Outputs
+come out worse, and ``make handoff`` prints by how much for each level, mode, grade and corner,
+because a number cannot carry the credit that the timer gives a path whose clock shares its tree
+with the reference pin. The hand-off SDC is therefore pessimistic at the outputs.
 
 ``test_mode`` and ``scan_en`` take none of the cycle outside in functional mode, where they are
 held at 0. Both resets are asynchronous and are bounded only inside the block. In scan shift every
 data port has 4,000 ps of the 10 ns cycle outside.
+
+Speed grades
+------------
+
+One layout of the shard, with one mask set, is sold at two speed grades: the specification's
+1.125 GHz and 1.25 GHz. A part runs at the grade that it passed at test. The grade changes only
+what follows from the clock:
+
+=========================================== ======================= ===========================
+Item                                        1.125 GHz               1.25 GHz
+=========================================== ======================= ===========================
+``core_clk`` on ``clk``                     889 ps                  800 ps
+``axi_clk``                                 1,778 ps                1,600 ps
+Port budgets                                the specification's     0.9 of the specification's
+Shard power on the workload at TT, bound    171 mW                  190 mW
+SRAM power in the static drop analysis      6.0 mW each             6.7 mW each
+=========================================== ======================= ===========================
+
+The timing constraints give every port's budget at both grades (section Shard port budgets). The
+power bounds are release targets, not measurements, and the measured power of each grade comes
+from the release run. Size the die's supply for the grade that it runs at. Because leakage does not
+scale with the clock, the 1.125 GHz bound is the first to bind as leakage grows.
+
+Everything else stays the same at both grades, so one die floorplan and one software build serve
+both parts:
+
+- the outline and every pin, which are those of the release 1.2 pin table (section Pins and outline)
+- the supply straps on M8 and M9 and where the die's grid must land
+- the clock insertion and skew limits, and the clock arrival at the shard's registers, which the
+  layout sets
+- every latency at the ports (ring hop, pass-through 10 cycles, register access, block time
+  2,048 cycles), so the longest ring of section Ring link holds
+- the register map, with ``ID`` 0x41475303
+- scan shift at 10 ns, the clock uncertainty, the on-chip variation and the corners
+
+Constraints for each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Time a part with the hand-off constraints of its grade:
+
+=========== ================================= ================================
+Grade       Functional mode                   Scan shift mode
+=========== ================================= ================================
+1.125 GHz   ``ags_shard.func.1125.sdc``,      ``ags_shard.shift.1125.sdc``,
+            ``ags_tile.func.1125.sdc``        ``ags_tile.shift.sdc``
+1.25 GHz    ``ags_shard.func.1250.sdc``,      ``ags_shard.shift.1250.sdc``,
+            ``ags_tile.func.1250.sdc``        ``ags_tile.shift.sdc``
+=========== ================================= ================================
+
+The two functional files of a level differ in the period, in each port delay by the change of its
+budget, and at the shard in the bound on the wires from the reset pins to their synchronizers,
+which is one core period. The shard's scan shift files differ in that bound alone. The tile's scan
+shift constraints take nothing from the grade, so one file serves both.
+
+The other views serve both grades. The Liberty models are written from the 1.25 GHz constraints
+without ``set_driving_cell``, which the model would count into every arc from the clock port, and
+none of their arcs holds the period or a port budget. Written again at 1.125 GHz from the
+databases of the first 800 ps layout (tile run g1, top run g2), every model came out byte for byte
+the same file, the ``minimum_period`` that each gives on ``clk`` included. The manifest names the
+grade of every SDC and of every model.
 
 Scan
 ----
@@ -228,79 +292,110 @@ views once they exist.
 Rebuilding the views
 --------------------
 
-``make signoff`` builds both levels from ``rtl/`` to GDS and their views in run ``main``, the tile
-in ``build/flow/ags_tile/main`` and the release 1.3 top in ``build/flow_shard/main``. It then
-applies the release 1.4 patches to a copy, runs the ECO on the routed release 1.3 top in
-``build/eco/main``, signs off the tile and the ECO top, and runs the project's own checks on them.
-``make handoff`` then gathers every view of that run into ``build/handoff/main``, the top's from the
-ECO's database, and builds nothing in the run folders, so a view that a run lacks stops it. With
-``HANDOFF_TOP=base`` it hands off the release 1.3 top instead. For another run name, give
-``SIGNOFF_RUN=name`` to the first and ``RUN=name TILE_RUN=name SHARD_RUN=name`` to the second.
+``make signoff`` builds both levels from ``rtl/`` to GDS and their views once, in run ``main``
+(the tile in ``build/flow/ags_tile/main`` and the top in ``build/flow_shard/main``), at the
+1.25 GHz grade. It signs off that one layout at both grades and runs the project's own checks on
+it. ``make handoff`` then gathers every view of that run into ``build/handoff/main`` (``make
+release`` runs both). It builds nothing in the run folders, so a view that a run lacks stops it.
+For another run name, give ``SIGNOFF_RUN=name`` to the first and ``RUN=name TILE_RUN=name
+SHARD_RUN=name`` to the second.
 
 Each level's views are copied from its run folder or written from its database
-(``results/asap7/LEVEL/base/6_final.odb`` in that folder). Both abstracts are compared with the
-pins and outline of release 1.2 before the manifest is written (section Pins and outline).
+(``results/asap7/LEVEL/base/6_final.odb`` in that folder). Before it copies them, ``make handoff``
+writes the tile's abstract, netlist, models and parasitics and the top's netlist and parasitics
+again from the databases, and fails where a run's copy differs from them by a byte, so that no
+view of an older database or of older constraints is handed off. The GDS files are copied without
+such a check. Both abstracts are compared with their pin tables before the manifest is written
+(section Pins and outline).
 
-======================================================= =====================================================
-File                                                    Contents
-======================================================= =====================================================
-``ags_shard.lef``                                       Abstract of the shard
-``ags_shard.gds``                                       Layout, with the tiles' layout and an empty SRAM cell
-``ags_shard.v``                                         Routed netlist, with the eight ``ags_tile`` instances
-``ags_shard_slow.lib``, ``_typical.lib``, ``_fast.lib`` Timing models at SS, TT and FF, one corner a session
-``ags_shard_slow.spef``, ``_typical.spef``,             Parasitics of the top
-``_fast.spef``
-``ags_shard.func.sdc``, ``ags_shard.shift.sdc``         Constraints of each mode, port delays as numbers
-``ags_tile.*``                                          The same views of the tile (LEF, GDS, netlist,
-                                                        Liberty and SPEF at three corners, SDC of each mode)
-``manifest.csv``                                        Size, MD5 sum, run folder and commit of every file
-======================================================= =====================================================
+=========================================================== ========================================
+File                                                        Contents
+=========================================================== ========================================
+``ags_shard.lef``                                           Abstract of the shard
+``ags_shard.gds``                                           Layout, with the tiles' layout and an
+                                                            empty SRAM cell
+``ags_shard.v``                                             Routed netlist, with the eight
+                                                            ``ags_tile`` instances
+``ags_shard_slow.lib``, ``_typical.lib``, ``_fast.lib``     Timing models at SS, TT and FF, one
+                                                            corner a session
+``ags_shard_slow.spef``, ``_typical.spef``, ``_fast.spef``  Parasitics of the top
+``ags_shard.func.1125.sdc``, ``ags_shard.func.1250.sdc``,   Constraints of each mode and grade, port
+``ags_shard.shift.1125.sdc``, ``ags_shard.shift.1250.sdc``  delays as numbers (section Speed grades)
+``ags_tile.*``                                              The same views of the tile (LEF, GDS,
+                                                            netlist, Liberty and SPEF at three
+                                                            corners, SDC of each mode and grade,
+                                                            and one shift SDC for both grades)
+``manifest.csv``                                            Size, MD5 sum, grade, run folder and
+                                                            commit of every file
+=========================================================== ========================================
 
-``make handoff`` reads each hand-off SDC back alone on its netlist and Liberty, and fails where
-the read warns or the file names anything outside itself. To time the shard flat inside the die,
-link ``ags_tile.v`` into each of the eight copies and read each copy's SPEF by its instance path,
-as the project's flat check does (checks beyond sign-off, section Flat timing and clock arrival).
+The manifest lists every file of the folder once. Its grade column gives the grade of each SDC and
+of the constraints that wrote each Liberty model, and is empty for the views that hold no grade. A
+file that the manifest would not list, such as an SDC of another name left by an earlier hand-off,
+stops ``make handoff`` until you remove it.
 
-The release 1.2 top was an ECO on the routed release 1.1 top, and its views were written from the
-ECO's database. The head no longer holds that ECO. To build the release 1.2 views again, check out
-commit a296b1c in a clean clone and run ``make release`` there (README, Release 1.2). The release 1.3
-views are rebuilt the same way from commit c5fd9e5, or at the head with ``HANDOFF_TOP=base``.
+``make handoff`` reads each hand-off SDC back alone on its netlist and Liberty, without the grade
+or the project's folder in its environment, and fails where the read warns or the file names
+anything outside itself. To time the shard flat inside the die, link ``ags_tile.v`` into each of
+the eight copies and read each copy's SPEF by its instance path, as the project's flat check does
+(checks beyond sign-off, section Flat timing and clock arrival).
+
+Earlier releases are rebuilt from their own commits, each with ``make release`` in a clean clone
+(README): release 1.4 from e0f7d92, which also hands off the ECO top's mask list, release 1.3 from
+c5fd9e5 and release 1.2 from a296b1c.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new layout of both levels and a new mask set, built at 1.25 GHz and signed off at
+both grades (section Speed grades). Software sees the register map of release 1.4, whose clear of
+``LOST_COUNT`` and ``ID`` 0x41475303 are now part of the RTL. The die sees the outline and pins of
+release 1.2's table and the same latencies at every port, so a die floorplan made for release 1.4
+takes release 1.5 unchanged. The clock tree is new, so balance the die's tree again to release
+1.5's arrival at the shard's registers (section Figures). Inside the shard, the tile grows by
+1.92 um to the south and the top's strip is as much lower, and every east and west pin of each
+tile keeps its release 1.4 place on the die.
 
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 is a metal-only ECO on the routed release 1.3 top. Software sees two changes:
+Release 1.4 was a metal-only ECO on the routed release 1.3 top. Software saw two changes, which
+release 1.5 keeps:
 
 - A write to ``LOST_COUNT`` (0x028) with ``WSTRB`` bit 0 set clears the count, whatever the data,
   with an ``OKAY`` response. Read the count after the write's response to get the STATS lost since
   the clear. The interface description (Registers) gives the exact core edge of the clear.
 - ``ID`` reads 0x41475303. Release 1.3 reads 0x41475302 and keeps the count on such a write.
 
-The die sees the same block in every other respect. The cells, their places, the clock tree, the
-pins, the outline and the supply straps on M8 and M9 are release 1.3's, and so is the tile. Only
-the masks of the metal and via layers M1 to M7 and V1 to V6 change, which ``make mask-list``
-proves on the GDS and lists as a hand-off view (``ags_shard.mask_list.txt``). The clock arrivals at
-the top's registers are release 1.3's within 0.1 ps, so a die balanced to release 1.3 needs no new
-balancing.
+The die saw the same block in every other respect. The cells, their places, the clock tree, the
+pins, the outline and the supply straps on M8 and M9 were release 1.3's, and so was the tile. Only
+the masks of the metal and via layers M1 to M7 and V1 to V6 changed, which the mask list of that
+release proved on the GDS. The clock arrivals at the top's registers were release 1.3's within
+0.1 ps.
 
 Pins and outline
 ~~~~~~~~~~~~~~~~
 
-Release 1.3 must take the place of release 1.2 on the die without a change of the die's floorplan
-or routing, so both levels keep the pins and outline of release 1.2. The release 1.2 abstracts,
-which ``make release`` wrote on a clean checkout of commit a296b1c, are committed as pin tables:
+Every release must take the place of release 1.2 on the die without a change of the die's
+floorplan or routing, so the shard keeps the pins and outline of release 1.2. Releases 1.3 and 1.4
+kept the tile's as well. Release 1.5 grows the tile by 1.92 um to the south, and each of its 930
+east and west pins sits 1.92 um higher in the tile, so that it keeps its place on the die. Each
+level's abstract is committed as a pin table:
 
-===================================== ======================================================
+===================================== ===================================================================
 Table                                 Contents
-===================================== ======================================================
-``signoff/pins/ags_tile.pins.csv``    die of 72.144 x 112.320 um, 1,138 pins in 1,178 shapes
-``signoff/pins/ags_shard.pins.csv``   die of 675.984 x 225.416 um, 1,125 pins in 1,248 shapes
-===================================== ======================================================
+===================================== ===================================================================
+``signoff/pins/ags_shard.pins.csv``   release 1.2, which ``make release`` wrote on a clean checkout of
+                                      commit a296b1c: die of 675.984 x 225.416 um, 1,125 pins in 1,248
+                                      shapes
+``signoff/pins/ags_tile.pins.csv``    release 1.5, written from the abstract of tile run tf2 (commit
+                                      f6997a8): die of 72.144 x 114.240 um, 1,138 pins in 1,178 shapes
+===================================== ===================================================================
 
 The first row of a table gives the die, and every further row is one rectangle of a pin, in um,
 with the pin's direction, use and layer. The header names the script that wrote the table, its
 source file with that file's MD5 sum, and the commit that the source was written from. Should you
-need to write a table again, run ``scripts/pin_table.py write LEF --label "release 1.2" --output
+need to write a table again, run ``scripts/pin_table.py write LEF --label "release 1.5" --output
 TABLE``, which takes the commit from the hand-off manifest beside the LEF.
 
 ``make handoff`` compares each abstract that it hands off (``ags_tile.lef`` and ``ags_shard.lef``)
@@ -312,15 +407,21 @@ that holds a line the script cannot parse, fails as well. Obstructions, antenna 
 of the pins and the way a number is written do not count.
 
 ``make handoff-pins-test`` needs no build. It shows the comparison passing on a small abstract of
-its own and on the release 1.2 abstracts where their folder is present, and failing on each bad
-copy of the small case: a moved pin, a wider die, a dropped or renamed pin, a changed direction,
-use or layer, a table without a pin, and inputs that cannot be read. It was run with the release 1.2 folder present
-and passed, and a copy of the top's abstract with its M4 pins on M5 failed with 679 layer
-differences. In the release 1.3 run, ``make handoff`` found both new abstracts equal to
-their tables (1,138 tile pins and 1,125 top pins).
+its own and on the shard's release 1.2 abstract where a folder of it is present, and failing on
+each bad copy of the small case: a moved pin, a wider die, a dropped or renamed pin, a changed
+direction, use or layer, a table without a pin, and inputs that cannot be read. Given the release
+1.4 hand-off folder as ``PINS_RELEASE_DIR``, whose top keeps release 1.2's pins, it passed, and a
+copy of the top's abstract with its M4 pins on M5 failed with 679 layer differences. In the release
+1.3 run, ``make handoff`` found both new abstracts equal to their tables (1,138 tile pins and 1,125
+top pins).
 
 Figures
 -------
+
+Release 1.5 is a new layout, and its figures come from its release run, which has not been made
+yet. Until then the table holds release 1.4's. The outline and the pin positions hold for release
+1.5 as well, because the shard keeps its pin table, and every other figure changes with the new
+layout.
 
 The figures come from the release 1.4 run, ``make release`` on a clean checkout of commit
 e0f7d92 (run ``main``, run record ``release-1.4``). The clock arrivals are from that run's
