@@ -1,4 +1,4 @@
-# Clock gating of the tile
+# Clock gating and the figures of each speed grade
 # Use: make clock-gating TILE_RUN=main, after the tile's whole sign-off has written its power files.
 # POWER_TABLE, POWER_ACTIVITY and POWER_NETLIST point at another run's files.
 
