@@ -34,26 +34,29 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then sign-off at both grades and the project's own checks
-# Both levels are built once, in run SIGNOFF_RUN, and that one layout is signed off at 1.125 GHz
-# (ags_tile, ags_shard) and at 1.25 GHz (ags_tile_1250, ags_shard_1250). The two grades' sign-offs
-# of a level run side by side, with SIGNOFF_JOBS threads each, and the top's build runs beside the
-# tile's sign-offs. A failed build stops the run at once. A failed judgement, by the sign-off
-# command or by one of the checks, leaves the others to run, and make fails at the end.
+# Both levels are built once, in run SIGNOFF_RUN, on FLOW_JOBS threads, and that one layout is
+# signed off at 1.125 GHz (ags_tile, ags_shard) and at 1.25 GHz (ags_tile_1250, ags_shard_1250).
+# The flow repeats a layout exactly only at the same thread count, so FLOW_JOBS is pinned. The
+# two grades' sign-offs of a level run side by side, and the top's build runs beside the tile's
+# sign-offs. A failed build stops the run at once. A failed judgement, by the sign-off command or
+# by one of the checks, leaves the others to run, and make fails at the end.
 SIGNOFF_RUN ?= main
-SIGNOFF_JOBS ?= 7
+FLOW_JOBS ?= 6
+TILE_SIGNOFF_JOBS ?= 4
+SHARD_SIGNOFF_JOBS ?= 7
 signoff_at = RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 signoff_log = build/signoff/logs
 
 signoff:
 	@mkdir -p $(signoff_log); status=0; \
-	$(MAKE) tile-views tile-final tile-def $(signoff_at) || exit 1; \
-	$(MAKE) tile-signoff $(signoff_at) NUM_CORES=$(SIGNOFF_JOBS) > $(signoff_log)/ags_tile.log 2>&1 & tile_1125=$$!; \
-	$(MAKE) tile-signoff-1250 $(signoff_at) NUM_CORES=$(SIGNOFF_JOBS) > $(signoff_log)/ags_tile_1250.log 2>&1 & tile_1250=$$!; \
-	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) NUM_CORES=2 || { wait; exit 1; }; \
+	$(MAKE) tile-views tile-final tile-def $(signoff_at) NUM_CORES=$(FLOW_JOBS) || exit 1; \
+	$(MAKE) tile-signoff $(signoff_at) NUM_CORES=$(TILE_SIGNOFF_JOBS) > $(signoff_log)/ags_tile.log 2>&1 & tile_1125=$$!; \
+	$(MAKE) tile-signoff-1250 $(signoff_at) NUM_CORES=$(TILE_SIGNOFF_JOBS) > $(signoff_log)/ags_tile_1250.log 2>&1 & tile_1250=$$!; \
+	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) NUM_CORES=$(FLOW_JOBS) || { wait; exit 1; }; \
 	wait $$tile_1125 || status=1; tail -3 $(signoff_log)/ags_tile.log; \
 	wait $$tile_1250 || status=1; tail -3 $(signoff_log)/ags_tile_1250.log; \
-	$(MAKE) shard-signoff $(signoff_at) NUM_CORES=$(SIGNOFF_JOBS) > $(signoff_log)/ags_shard.log 2>&1 & shard_1125=$$!; \
-	$(MAKE) shard-signoff-1250 $(signoff_at) NUM_CORES=$(SIGNOFF_JOBS) > $(signoff_log)/ags_shard_1250.log 2>&1 & shard_1250=$$!; \
+	$(MAKE) shard-signoff $(signoff_at) NUM_CORES=$(SHARD_SIGNOFF_JOBS) > $(signoff_log)/ags_shard.log 2>&1 & shard_1125=$$!; \
+	$(MAKE) shard-signoff-1250 $(signoff_at) NUM_CORES=$(SHARD_SIGNOFF_JOBS) > $(signoff_log)/ags_shard_1250.log 2>&1 & shard_1250=$$!; \
 	wait $$shard_1125 || status=1; tail -3 $(signoff_log)/ags_shard.log; \
 	wait $$shard_1250 || status=1; tail -3 $(signoff_log)/ags_shard_1250.log; \
 	$(MAKE) -k signoff-checks $(signoff_at) || status=1; \
@@ -70,6 +73,7 @@ release:
 # Own checks of one run: those that do not depend on the grade once, and the timing, power and
 # drop checks at each grade (make grade-checks GRADE=1125 or 1250)
 .PHONY: signoff-checks grade-checks
-signoff-checks: scan-shift-tile scan-shift-shard scan-compare-tile scan-compare-shard reset-xcheck spare-report
+signoff-checks: scan-shift-tile scan-shift-shard scan-compare-tile scan-compare-shard reset-xcheck spare-report \
+  tile-pin-positions
 
 grade-checks: flat layout-checks grade-figures
