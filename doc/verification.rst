@@ -144,7 +144,8 @@ core_reset     0     Core reset of 40 cycles, 300 flits into the second BLOCK, w
                      through it. ``CTRL.START`` during the reset is rejected, ``STATUS`` shows the reset,
                      every AXI transfer completes. The rows are offered again from the first cycle after
                      the release. ``ERROR.CORE_RESET`` is set, both links come back with every credit,
-                     and the whole case then passes exactly.
+                     and the whole case then passes exactly. Then the clears of ``LOST_COUNT`` in and
+                     after a core reset.
 link_reset     1     Case ``forward`` sent in pieces, with one more block claimed than the case computes.
                      The upstream partner's own reset between BLOCK 0 and its STATS declares STATS 0
                      lost, but STATS 0 arrives before ``P7`` and must leave merged and exact, without
@@ -176,9 +177,10 @@ axi_reset      0     ``SCALE``, ``OWN_ID`` and ``BLOCK_COUNT`` written between t
                      and a read offered in the first AXI cycle after the release must be taken within 5
                      AXI edges. The registers are back at their reset values, ``BLOCKS_DONE`` is kept, and
                      the pass ends with exactly the case's results. A stray flit during a second AXI
-                     reset is not recorded.
+                     reset is not recorded. Then the clears of ``LOST_COUNT`` around an AXI reset.
 phase_even     0     Both resets at their minimum lengths together from a random start. Register checks,
-                     the crossing events below, and the reset sweeps.
+                     the crossing events below, the reset sweeps, and the clears of ``LOST_COUNT``
+                     placed against lost-STATS pulses.
 phase_odd      1     The same at the other phase.
 reset_lengths  1     From a random start, both resets together at their minimum lengths (32 and 16 core
                      cycles), then an AXI reset of 16 cycles alone in mid-pass and mid-traffic, a core
@@ -264,6 +266,9 @@ Ring model counterexamples 1 to 9              1, 2 and 9 in ``forward``, 3 to 6
 Minimum reset lengths, random start            ``reset_lengths``, ``phase_even``, ``phase_odd``
 Transfer in the first cycle after each reset   ``core_reset`` (load), ``axi_reset`` (write and read), link
                                                partners in ``link_reset``
+Design review N2 (the clear's edge and the     ``phase_even``, ``phase_odd``; the clear bench
+step that it drops)
+N3 (``ID`` bit 0 ahead of the read data hold)  ``phase_even``, ``phase_odd``, ``axi_reset``
 Pass-through latency                           Every run
 ============================================== ==============================================================
 
@@ -419,12 +424,16 @@ step, ``+cases=DIR`` reads the cases from another folder, and ``+watchdog=N`` se
 Checks of LOST_COUNT
 --------------------
 
-Release 1.2 added ``LOST_COUNT`` at 0x028 and changed ``ID`` to 0x41475302, and the bench in ``tb/``
-checks both. Its changes were first kept as a patch to a copy of the release 1.1 bench, because
-release 1.2 changed the routed release 1.1 top by an ECO (README, Release 1.2). They are now part of
-``tb/``, which equals the locked testbench, and sign-off runs the same twelve runs with them on
-``rtl/``. The release 1.1 bench fails on this RTL, at every check of ``ID`` and at 0x028, which it
-still reads as an unlisted address. The cases in ``tests/cases`` did not change.
+``LOST_COUNT`` at 0x028 counts the STATS that the shard declares lost, and a write with ``WSTRB``
+bit 0 set clears it (interface description, Registers). ``tb/``, which equals the locked testbench,
+checks the count, the clear and ``ID`` (0x41475303) in the twelve runs that sign-off makes on
+``rtl/`` and on the netlists. The count's checks are described here and the clear's in the next
+section.
+
+Release 1.2 added the count by an ECO on the routed release 1.1 top, and its bench change was kept
+as a patch until release 1.3 put the count into ``rtl/`` and ``tb/``. Release 1.4 added the clear
+the same way, by a metal-only ECO on the routed release 1.3 top, and release 1.5 put it into
+``rtl/`` and ``tb/``. The cases in ``tests/cases`` did not change.
 
 Model of the count
 ~~~~~~~~~~~~~~~~~~
@@ -434,14 +443,14 @@ and counts each STATS header that leaves with ``lost`` set, unless that header l
 shard sent it: a STATS forwarded without a slot, or one that its slot took whole from upstream with
 ``lost`` already set. The last STATS with the same ``src``, ``half`` and ``seq`` that the upstream
 partner sent decides between the two. A header counts as soon as it leaves, even when the
-downstream partner's reset then drops the rest of the message. A core reset clears the model and an
-AXI reset does not.
+downstream partner's reset then drops the rest of the message. A core reset and a clearing write
+clear the model, and an AXI reset does not.
 
 Every read of ``LOST_COUNT`` on the AXI port is judged against the model, whichever task made it.
-It must answer ``OKAY`` with bits 31:16 zero. A read taken on an ``axi_clk`` edge must count every
-header that left four or more core edges before that edge and none that left on the edge before it
-or later. The RTL counts a header from the third edge, so the bench allows one cycle either way.
-In the first three cycles of a core reset, 0 is accepted as well.
+It must answer ``OKAY`` with bits 31:16 zero. A read taken on an ``axi_clk`` edge R must equal the
+model of core cycle R-4, R-3 or R-2, which is the RTL's latency or one core cycle either way
+(section Clearing LOST_COUNT, Exact checks). In the first three cycles of a core reset, 0 is
+accepted as well.
 
 Every read of ``ERROR`` is judged in the same way: ``STATS_LOST`` must be set exactly when a counted
 header has left since the last write that cleared the bit or the last AXI reset. A read is not
@@ -456,10 +465,11 @@ Checks by run
 Run                 What is checked
 =================== ==========================================================================================
 every run           ``LOST_COUNT`` is read after each check of ``ERROR``, so at the end of every pass. It must
-                    stay 0 in ``workload``, ``late_stats``, ``core_reset``, the phase runs, ``reset_lengths``
-                    and the first pass of ``basic``.
-phase_even,         Reset value 0. A write of all ones to 0x028 answers ``OKAY`` and changes nothing. 0x02C,
-phase_odd           0x030, 0x100 and 0xFFC answer ``SLVERR``. ``ID`` reads 0x41475302.
+                    stay 0 in ``workload``, ``late_stats``, ``reset_lengths``, the first pass of ``basic`` and
+                    the pass of ``core_reset``.
+phase_even,         Reset value 0. A write of all ones to 0x028 answers ``OKAY`` and leaves 0. 0x02C,
+phase_odd           0x030, 0x100 and 0xFFC answer ``SLVERR``. ``ID`` reads 0x41475303. The clear's cases
+                    follow (section Clearing LOST_COUNT).
 basic               One lost STATS (the claimed block's STATS, cut in its slot, whose header leaves before the
                     downstream partner's reset drops it).
 stat_stall, reload  One lost STATS (block 1 of case ``special``). The STATS of block 0, which arrives with
@@ -468,7 +478,7 @@ forward             Two lost STATS (block 3 of case ``forward``, and STATS 0 dec
                     header). ``LOST_COUNT`` is read every 8 cycles while the third header's pass runs and
                     must step while it is read. STATS 2, which arrives with ``lost`` set, does not count.
 link_reset          Six lost STATS. ``LOST_COUNT`` is read every 8 cycles through the pass with upstream
-                    resets and must step while it is read. Writes of all ones and of zero to 0x028 leave the
+                    resets and must step while it is read. Writes to 0x028 with ``WSTRB`` E and 2 leave the
                     count of 6. The core reset on an idle link clears it, and a read offered in the first
                     AXI cycle after that reset returns 0.
 axi_reset           Two forwarded BLOCKs first, whose STATS one partner reset of 2 cycles declares lost in
@@ -478,8 +488,8 @@ axi_reset           Two forwarded BLOCKs first, whose STATS one partner reset of
 reset_lengths       A read offered in the first AXI cycle after both resets at their minimum lengths returns 0.
 =================== ==========================================================================================
 
-Changed lines
-~~~~~~~~~~~~~
+Changed lines of the release 1.1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 changed two lines of the release 1.1 bench. Every other line of the change was added,
 so each check of the release 1.1 bench still runs as it was written.
@@ -524,8 +534,8 @@ core reset, with the event high at the release, and a reset of one cycle.
 and without the count's reset, and passes only when the bench fails on both. Both fail, because the
 first copy wraps to 0 after 65,535 and the second leaves the count unknown from the start.
 
-Mutants of the new logic
-~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants of the count
+~~~~~~~~~~~~~~~~~~~~
 
 Sign-off draws its mutants over the whole RTL, so few of them fall in the ``LOST_COUNT`` logic.
 ``make lost-count-mutants`` adds twelve changes of its own to copies of ``rtl/`` in
@@ -556,10 +566,10 @@ A saturation at 65,534 in place of 65,535 survives every run, because no run com
 lost-count-mutants-test`` adds that change and passes only when it is reported as the one survivor,
 which it is. The counter bench above catches it.
 
-Results
-~~~~~~~
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
 
-These runs were made on ``rtl/`` and ``tb/`` as commit 8ea8068 left them::
+These runs were made on ``rtl/`` and ``tb/`` as commit 8ea8068 left them, before the clear::
 
     signoff run signoff/ags_shard.toml --only lock,design,bench -j 4
     make lost-count-bench lost-count-bench-test
@@ -584,16 +594,15 @@ the count's saturation compare stuck at 0 and bit 0 of the count inverted, and b
 ``stat_stall``). Its six survivors were all in release 1.1 logic and are the kinds listed above under
 Mutants and coverage.
 
-Release 1.4: clearing LOST_COUNT
---------------------------------
+Clearing LOST_COUNT
+-------------------
 
-Release 1.4 lets software clear ``LOST_COUNT`` by a write of 0x028 with ``WSTRB`` bit 0 set and
-changes ``ID`` to 0x41475303 (interface description, Registers). It is an ECO, so ``tb/`` stays as
-release 1.3 left it and the testbench change is ``eco/tb.patch``. ``make eco-src`` applies it with
-``eco/rtl.patch`` to a copy in ``build/eco/src``, and ``designs/ags_shard_eco.json`` runs that bench
-on that RTL with the same twelve runs and plusargs as release 1.3. The new cases sit in
-``phase_even`` and ``phase_odd``, which give both ``clk_div_en`` phases, and in ``core_reset`` and
-``axi_reset``.
+Software clears ``LOST_COUNT`` by a write of 0x028 with ``WSTRB`` bit 0 set, and ``ID`` reads
+0x41475303 (interface description, Registers). The clear's cases sit in four runs of the top's
+bench, as ``design.json`` and ``designs/ags_tile.json`` list them: ``phase_even`` and ``phase_odd``,
+which give both ``clk_div_en`` phases, ``core_reset`` and ``axi_reset``. Sign-off runs them with the
+other eight on ``rtl/`` (bench, coverage, mutants) and on the synthesized and final netlists
+(gatesim).
 
 A pulse placed against the clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,19 +688,19 @@ axi_reset                A clearing write (``WSTRB`` F) and a read of ``ID``    
 ======================== ======================================================= ==========================================
 
 The saturated count is tested on the counter alone, because 65,535 lost STATS would take about 37
-million core cycles at the ports. ``tests/unit/tb_core_events_clear.sv`` places the patched
-``ags_core_events`` and compares the count with its own model in every cycle. It clears with a
+million core cycles at the ports. ``tests/unit/tb_core_events_clear.sv`` places ``ags_core_events``
+from ``rtl/`` and compares the count with its own model in every cycle. It clears with a
 pulse in each cycle from E-3 to E+2, with the response after one and after three AXI cycles,
 clears after a response held for 20 AXI cycles (once), clears counts of 511, 32,768 and 65,535,
 counts again from zero after the clear at the top, clears at the top with the event high throughout,
 clears in a core reset, and ends with 20,000 cycles of random writes and pulses (632 clears in all,
-185 of them with a step dropped). ``make eco-counter`` runs it.
+185 of them with a step dropped). ``make clear-counter`` runs it.
 
 Changed lines of the release 1.3 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch adds the cases above and changes these lines. Every other check of ``tb/`` runs as it
-was written.
+Release 1.4 added the cases above to the release 1.3 bench and changed these lines. Every other
+check of the release 1.3 bench runs as it was written.
 
 =============================== =================================================================================
 Place                           Change and reason
@@ -714,11 +723,13 @@ AXI master                      Keeps its valids up in an AXI reset while a case
 Mutants of the clear and the ID
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-mutants`` (``scripts/eco_mutants.py``) applies each change below as a text edit to a copy of
-``build/eco/src/rtl`` and runs ``phase_even``, ``phase_odd``, ``core_reset``, ``axi_reset``,
+``make clear-mutants`` (``scripts/clear_mutants.py``) applies each change below as a text edit to a
+copy of ``rtl/`` and runs ``phase_even``, ``phase_odd``, ``core_reset``, ``axi_reset``,
 ``link_reset``, ``reset_lengths`` and the counter bench on it, in the simulator of ``tools/``,
 two-state from zeros. The unchanged copy must pass every run, and each change must fail at least
-one.
+one. The target is not part of CI. Two of the changes give back part of release 1.3's behaviour
+(``ID`` 0x41475302, and a clear decoded at another address, which leaves 0x028 without one), so the
+bench is also seen to fail on the function that it replaced.
 
 ================================================================ ==========================================
 Change                                                           Runs that fail
@@ -753,69 +764,47 @@ The same, and in its reset too                                   phase_even, pha
 ``RDATA`` bit 0 from ``ARADDR`` at word 0 in the AXI reset alone axi_reset
 ================================================================ ==========================================
 
-All 23 are caught, in 2 minutes on 4 threads. The top byte and the saturation are caught by the
-counter bench alone, because no run at the ports reaches a count of 256. ``make eco-mutants-test``
-adds a clear missed at 65,534, where no bench clears, and passes only when that change is reported
-as the one survivor, which it is.
+All 23 are caught. The top byte and the saturation are caught by the counter bench alone, because
+no run at the ports reaches a count of 256. ``make clear-mutants-test`` adds a clear missed at
+65,534, where no bench clears, and passes only when that change is reported as the one survivor.
+CI runs it and ``make clear-counter``.
 
-Runs on a netlist
-~~~~~~~~~~~~~~~~~
-
-``make eco-netlist-bench`` (``scripts/eco_netlist_bench.py``) runs ``phase_even``, ``phase_odd``,
-``core_reset``, ``axi_reset`` and ``link_reset`` of the patched bench on a netlist of the top,
-``ECO_BENCH_NETLIST``, by default ``build/eco/$(RUN)/ags_shard.final.v``, the routed ECO top. The tile
-is its netlist from ``build/flow/ags_tile/$(TILE_RUN)``, the cells are the kit's models of all three
-thresholds, and the SRAM is the kit's model with each write replacing its word. The simulator runs in
-four states from an unknown start, so the outputs are judged from core cycle 8
-(``+monitors_from=8``). The bench holds ``scan_en`` and ``test_mode`` low. The target prints each
-run's verdict and fails if any fails. ``make eco-netlist-bench-test`` runs the same on the release
-1.3 top of run ``RUN`` and passes only when some run fails there.
+Release 1.4 also ran the clear's runs on the routed netlist of its ECO top, with targets and
+scripts of its own. Those are kept at its design commit, e0f7d92. A layout built from ``rtl/`` has
+its netlists judged by sign-off's gatesim check, which runs every run of the bench, the clear's
+cases among them.
 
 Results
 ~~~~~~~
 
-These runs were made on ``build/eco/src`` as ``make eco-src`` writes it from ``eco/rtl.patch`` and
-this ``eco/tb.patch`` (the run with coverage and mutants on a copy that differed from it in two
-comments alone)::
+These runs were made on ``rtl/`` and ``tb/`` as commit fccc7ef left them, unchanged up to commit
+4dabdc2, with 4 threads::
 
-    signoff run signoff/ags_shard_eco.toml --only lock,design,bench --out build/ecotb/bench -j 4
-    signoff run signoff/ags_shard_eco.toml --only lock,design,bench,coverage,mutants --out build/ecotb/mut -j 4
-    make eco-counter eco-mutants eco-mutants-test
-    make eco-netlist-bench ECO_BENCH_NETLIST=build/eco/synth/ags_shard.v TILE_RUN=spares2
-    make eco-netlist-bench-test RUN=spares2 TILE_RUN=spares2
-    make eco-netlist-bench RUN=tb2 TILE_RUN=spares2
+    signoff run signoff/ags_shard.toml --only lock,design,bench -j 4 --out build/function/bench
+    signoff lock
+    make clear-counter clear-mutants clear-mutants-test BUILD=build/function
+    make lost-count-mutants BUILD=build/function
+    bash scripts/ci.sh    # in a clean clone of commit 4dabdc2, CI_CORES=4 CI_FLOW_CORES=4
 
 =================================== ==================================================================
 Run                                 Result
 =================================== ==================================================================
-Bench through the sign-off command  ``SIGNOFF PARTIAL``, bench 15 of 15 items, ``bench_block_cycles``
-                                    2,048. The twelve runs took 9.5 to 14.7 s of simulation together
-                                    in four runs of the command on a shared machine, against 8.8 s
-                                    for ``tb/`` unpatched on the same RTL.
-Coverage (second command)           Lines 99.72% (1,447 of 1,451), branches 99.50% (599 of 602), as
-                                    in release 1.3. The three branches left are release 1.3's (Mutants
-                                    and coverage).
-Sign-off mutants (second command)   28 of 30 over all modules and 16 of 20 in control logic, as in
-                                    release 1.3. The six survivors are of the kinds listed under
-                                    Mutants and coverage. None of the draw fell in the clear's logic.
-Patched bench on ``rtl/``           ``SIGNOFF FAIL``. ``phase_even`` and ``phase_odd`` fail with 64
-                                    errors each, 61 of them of ``LOST_COUNT``, ``axi_reset`` with 5 of
-                                    ``LOST_COUNT`` and 1 of ``ID``, ``core_reset`` and
-                                    ``reset_lengths`` on ``ID``. The other seven runs pass.
-``make eco-counter``                Pass.
-``make eco-mutants``                Pass, 23 of 23 caught.
-``make eco-mutants-test``           Pass, the one added change survives.
-Netlist runs on the resynthesized   Pass, 5 of 5, 4 to 6 s each.
-patched RTL (``build/eco/synth``)
-Netlist runs on the release 1.3     ``phase_even``, ``phase_odd``, ``core_reset`` and ``axi_reset``
-top of run ``spares2`` (the test)   fail and ``link_reset`` passes, so the test passes.
-Netlist runs on the routed ECO top  Pass, 5 of 5. That layout (``build/eco/tb2``, written at 12:33
-of run ``tb2``                      on the day of these runs) was still being worked on and is not the
-                                    release's.
+Bench through the sign-off command  ``SIGNOFF PARTIAL``. Lock, design and bench pass (bench 15 of 15
+                                    items), ``bench_block_cycles`` 2,048. The bench took 146 s.
+``signoff lock``                    ``LOCK PASS``, 53 locked files equal.
+Coverage and mutants (CI's          Lines 99.72%, branches 99.50%, mutants 28 of 30 over all modules
+``bench_ags_shard``)                and 16 of 20 in control logic, as in release 1.4.
+``make clear-counter``              Pass, 632 clears, 185 of them with a step dropped.
+``make clear-mutants``              Pass, 23 of 23 caught, in 103 s with 4 jobs.
+``make clear-mutants-test``         Pass, the one added change survives.
+``make lost-count-mutants``         Fail. The first 11 changes are caught, and the script stops at the
+                                    twelfth, ``ID`` of release 1.1, because the text that it replaces
+                                    (``ID`` 0x41475302) is no longer in ``rtl/``. That change must be
+                                    written against 0x41475303.
+CI (``scripts/ci.sh``)              24 steps passed, 0 failed.
 =================================== ==================================================================
 
-The patched bench on ``rtl/`` is the bench's failing input: the release 1.3 RTL keeps the count
-through a write of 0x028 and reads ``ID`` as 0x41475302. It ran through the sign-off command
-(``--only design,bench``) with a copy of ``signoff/ags_shard_eco.toml`` in the build folder whose
-design description lists the files of ``rtl/`` in place of those of ``build/eco/src/rtl``. The clear's cases of ``core_reset`` pass
-there, since a core reset zeroes the count as well, and that run fails on ``ID`` alone.
+Release 1.4's own results (bench 15 of 15 items on its patched copy, coverage 99.72% of lines and
+99.50% of branches, sign-off mutants 28 of 30 and 16 of 20, the patched bench failing on the
+release 1.3 RTL, and 5 of 5 runs on its routed netlist) are in ``runs/release-1.4.rst`` and in this
+document at commit e0f7d92.
