@@ -1,7 +1,6 @@
 # Four-state reset check of the shard
 # Use: make reset-xcheck, make reset-xcheck-selftest. XCHECK_DESIGN, XCHECK_RTL and XCHECK_BENCH
-# name the design description, the folder that holds all its RTL and the testbench; make
-# eco-reset-xcheck sets them to the patched copy of release 1.2.
+# name the design description, the folder that holds all its RTL and the testbench.
 
 include tools/sim.mk
 
