@@ -30,8 +30,8 @@ MUTANTS = [
      "LOST_COUNT_WORD: read_value = {16'd1, core_lost_count};", "bit 16 of LOST_COUNT reads 1"),
     ("ags_axi_regs.sv", "LOST_COUNT_WORD: read_value = {16'd0, core_lost_count};",
      "LOST_COUNT_WORD: read_value = {16'd0, core_cut_count};", "LOST_COUNT reads CUT_COUNT"),
-    ("ags_axi_regs.sv", "localparam logic [31:0] BLOCK_ID = 32'h41475302;",
-     "localparam logic [31:0] BLOCK_ID = 32'h41475301;", "ID of release 1.1"),
+    ("ags_axi_regs.sv", "localparam logic [31:0] BLOCK_ID = 32'h41475303;",
+     "localparam logic [31:0] BLOCK_ID = 32'h41475302;", "ID of release 1.2"),
 ]
 
 
