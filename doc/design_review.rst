@@ -386,6 +386,67 @@ findings are listed here.
        whose gate also feeds logic outside the cones stops the stage.
      - Equivalence against the resynthesized patched RTL; the stage's log
 
+Release 1.4's ECO stage, its configuration and the targets named in rows N1 to N6 left the head
+with release 1.5, whose RTL holds the clear. They build from the release 1.4 commit, ``e0f7d92``.
+
+Release 1.5: 1.25 GHz grade
+---------------------------
+
+Release 1.5 is one new layout of both levels, signed off at 1.125 GHz and at 1.25 GHz. Rows G1 to
+G5 are the findings on its plan against the release 1.4 figures, each measured again on the first
+800 ps run (``runs/grade-1250-first-placement.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tile has no area for the grade. Release 1.4 placed at 59.94% on a frozen outline, about
+       5 um2 under the 60% edge, and 26.7 um2 under release 1.1's 4,850 um2 cell-area bound. The
+       first 800 ps placement measured +53.4 um2 at placement (60.63%), all of it from synthesis
+       for the shorter cycle (+56.3 um2 of logic), none from repair.
+     - high
+     - The tile grows south into the strip by 1.92 um, ten steps of the 0.192 um grid of tile
+       origins and seven rows, to 72.144 x 114.24 um (8,241.7 um2, under the bound of 8,250 um2).
+       Its east and west pins keep their die positions, its pin table is generated again, and the
+       strip loses the same height, so the shard's outline and pins stay. The utilization band on
+       the new core replaces the 4,850 um2 bound.
+     - First 800 ps placement record (area by cause); layout checks (utilization band); the tile's
+       pin position check and both pin tables at the release run
+   * - G2
+     - Release 1.4's targets hold ECO bars (no cell added, moved or resized, equal tile layout,
+       masks from M1 up) that a new base layout fails on its first run.
+     - high
+     - Release 1.5 lists its own targets in full for a new base layout; the ECO rows are dropped.
+     - The release run against the full target table (``runs/release-1.5.rst``)
+   * - G3
+     - The 1.125 GHz power bound binds first. The same layout draws about 0.9 of its dynamic power
+       at 1.125 GHz plus all of its leakage, so with leakage L the 171 mW bound is reached when the
+       1.25 GHz figure is 190 - 0.9 L mW.
+     - low
+     - Kept as the 1.125 GHz part's own bound and judged at both grades.
+     - Power at both grades in the release run
+   * - G4
+     - Release 1.3 barred SLVT from the top's repair, and the top's STATS merge path was expected
+       about 58 ps short at 800 ps. The first placement measured it at -61.9 ps before the flow's
+       repair and mended it by sizing with the bar in place.
+     - low
+     - The bar is lifted for this layout. Repair only resizes cells on failing paths, so SLVT goes
+       only there, and the share is reported at each level.
+     - SLVT shares in the layout checks
+   * - G5
+     - Paths within ``axi_clk`` lose 178 ps and AXI port paths 98 ps of their time inside, against
+       89 ps for core paths.
+     - low
+     - Read as a class of their own. On the first routed top the AXI ports kept +197.1 ps, the
+       crossings +151.5 ps and paths within ``axi_clk`` over 400 ps.
+     - First 800 ps placement record; ``make shard-path-classes``
+
 Lesser observations
 -------------------
 
