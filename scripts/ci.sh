@@ -64,6 +64,8 @@ step shard_early signoff run signoff/ags_shard.toml -D run=ci --early build/flow
 
 # The top's floorplan check must reject its bad layout
 step shard_floorplan_check make shard-check-floorplan-test
+# The tiles' west and east pins at their release 1.4 places on the die, on small cases and bad copies
+step tile_pin_positions_test make tile-pin-positions-test
 
 # Layout targets on the files built above, and the checks' own tests on bad inputs
 step layout_checks_test make layout-checks-test
