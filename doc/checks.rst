@@ -40,16 +40,20 @@ Scan shift                  every chain shifts at its length        ``make scan-
 Scan chains                 every register and spare flop on a      ``make scan-compare-tile``,
                             chain, only synchronizers off them      ``make scan-compare-shard``
 Four-state start            no control output unknown after reset   ``make reset-xcheck``
+Tile pins on the die        every west and east pin of the eight    ``make tile-pin-positions``
+                            tiles where release 1.4 had it
 Pins and outline            die and every pin of both abstracts     ``make handoff``
                             equal to their tables in
                             ``signoff/pins``, the shard's being
                             release 1.2's
 =========================== ======================================= =========================================
 
-Each command takes ``TILE_RUN`` and ``SHARD_RUN``, the flow runs whose files it reads. The tests
+Each command takes ``TILE_RUN`` and ``SHARD_RUN``, the flow runs whose files it reads (``make
+tile-pin-positions`` takes ``RUN`` for the top). The tests
 on bad inputs are ``make flat-test``, ``make grade-figures-test``, ``make grade-designs-test``, ``make
 layout-checks-test``, ``make spare-report-test``, ``make scan-shift-test``, ``make
-scan-compare-test``, ``make reset-xcheck-selftest`` and ``make handoff-pins-test``. The pin
+scan-compare-test``, ``make reset-xcheck-selftest``, ``make tile-pin-positions-test`` and ``make
+handoff-pins-test``. The pin
 comparison runs in ``make handoff`` (integration guide, section Pins and outline).
 
 Speed grades
@@ -116,10 +120,10 @@ Release 1.5 dropped three bounds of earlier releases from these checks. The tile
 longer held to release 1.1's 4,850 um2 (``make layout-area`` is gone), because the tile's core grows
 and the utilization band on the new core takes its place. Release 1.3's bar on the top's SLVT share
 (5.5%, judged in its run record) is lifted, and the top is held to 32% like the tile and the whole
-shard, with its share reported. The checks of release 1.4's ECO top (``make
-eco-checks``: the frozen clock figures, the used spares, the mask list and the base checksums) do not
-run in ``make signoff``, because release 1.5 is a new base layout and release 1.4 rebuilds from its
-own commit.
+shard, with its share reported. The checks of release 1.4's ECO top (the frozen clock figures,
+the used spares, the mask list and the base checksums) left the head with the rest of its ECO,
+because release 1.5 is a new base layout. Release 1.4 rebuilds from its own commit, e0f7d92, with
+its checks.
 
 Flat timing and clock arrival
 -----------------------------
@@ -237,75 +241,6 @@ scan-compare-test`` runs the comparison on the tile of ``TILE_RUN``, which must 
 copies of it (``tests/cases/scan_defects/compare.toml``): a spare flop taken off the chain, a
 register taken off the chain, a spare flop renamed for the other level, and a register taken off the
 chain under a name that synthesis never gave. Each must fail for its stated reasons alone.
-
-``make scan-compare-eco`` compares the release 1.4 top with the resynthesized patched RTL
-(``build/eco/synth/ags_shard.v``) and reads the used-spare list (``eco/used_spares.csv``). A spare flop
-whose ``D`` is off its cluster's low net is a used spare: it must be on the list, which names the RTL
-register that it implements, and it must stand on a chain in that register's place. Registers are
-matched by their RTL names, without escapes and without the synthesis suffix (``$_DFF_P_`` and the
-like). The comparison also fails on a listed flop that is still tied, an unknown or repeated
-instance, a gate row that names a register, a wrong master or cluster, a malformed line and a
-missing list (reason ``used``), and on chain lengths other than release 1.3's (``length``, from
-``SCAN_ECO_LENGTHS``). ``make scan-compare-eco-test`` runs 15 cases on a small top before and after an
-ECO (``tests/cases/scan_eco``): the right list passes, and a flop left out, a wrong register name, no
-list and each bad list fail for their stated reasons.
-
-``make eco-base-sums`` holds the run's tile and release 1.3 top to the release 1.3 run
-(``eco/release-1.3.sums``): the final DEF byte for byte, the GDS with the dates of its library and
-structures set to zero, which are the only bytes in which two builds of one layout differ. ``make
-layout-sums-test`` sees it fail on a moved shape, a changed DEF, a cut or missing GDS, a malformed
-table and a level missing from it.
-
-Mask list
----------
-
-A metal-only ECO must leave every mask below M1 and V1 as it was. ``make mask-list RUN=name
-TILE_RUN=name`` compares the ECO top's GDS (``MASK_ECO_GDS``, by default in ``build/eco/RUN``) with
-the GDS of the top that the ECO starts from (``MASK_BASE_GDS``, by default in
-``build/flow_shard/RUN``). Both files hold the merged tile, SRAM and standard cells. The shapes of
-the top cell are compared flattened, for every layer and datatype found in either file, by the XOR
-of the two regions. A layer differs when that XOR is not empty, when its shape count changes, or
-when a label on it is moved, added, removed or renamed. The layers are named at run time from the
-platform's KLayout layer properties and technology (``asap7.lyp`` and ``asap7.lyt``).
-
-Only the metal layers M1 to M9 and the via layers V1 to V9 may differ, with their pin and label
-datatypes. The comparison fails when any of these holds:
-
-- a layer below them differs (well, fin, gate, gate cut, active, implants, LIG, LISD, V0, threshold
-  and boundary layers, the die area),
-- a layer that the kit does not name differs,
-- the tile cell ``ags_tile`` in the top's GDS differs on any layer, metal included,
-- the tile's own GDS files (``MASK_TILE_GDS`` of ``TILE_RUN``, and ``MASK_BASE_TILE_GDS``, which is
-  the same file unless you name release 1.3's) differ once the dates in them are set to zero.
-
-When an input is missing or cannot be read, or the top or tile cell is not found, the comparison
-stops with exit status 2 and writes no list. Otherwise ``build/masks/RUN/ags_shard.mask_list.txt``
-lists the changed layers with their names, shape and label counts in each file, and the shapes and
-area of the XOR, followed by the verdict. A CSV and a JSON file beside it hold every layer.
-``MASK_LIST_HANDOFF`` names the text list, which goes to the hand-off views. The layers are
-compared in four processes (``MASK_JOBS``).
-
-The comparison was run on the release 1.3 top (about 2.5 million instances at its top level, fill
-and vias included) against three inputs:
-
-=============================================== ======================================= ==========
-Input against the release 1.3 top               Result                                  Time
-=============================================== ======================================= ==========
-Copy of the top from run tb2, equal apart from  PASS, no layer listed, tile cell and    113 s
-its dates                                       tile GDS equal
-The same copy with an M2 wire and a V1 via      PASS, M2 (20/0) and V1 (21/0) listed    109 s
-added at the top
-The same copy with one buffer moved by a site   FAIL, 14 layers below M1 listed, with   163 s
-                                                M1 and its pin labels
-=============================================== ======================================= ==========
-
-``make mask-list-test`` writes a small top in ASAP7 layers and copies of it
-(``tests/cases/mask_list/make_cases.py``), and runs the comparison on each as
-``tests/cases/mask_list/cases.csv`` lists. A moved cell, a changed gate or active shape, a V0 shape,
-an unnamed layer, an M2 wire added inside the tile and a changed tile GDS must fail. Equal files
-with different dates, an M2 wire with a V1 via, and moved, renamed or duplicated labels must pass
-with exactly their layers listed. Missing, truncated and unreadable inputs and unknown cells must
-stop. The test takes under 10 s.
 
 Results
 -------
