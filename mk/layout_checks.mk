@@ -1,7 +1,7 @@
 # Layout targets that the sign-off command does not measure
 # Use: make -k layout-checks TILE_RUN=main SHARD_RUN=close, make layout-checks-test, and
-# make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci on the files that CI builds. LAYOUT_SHARD and
-# SHARD_STAGE name another top's files, as make eco-layout-checks does.
+# make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci on the files that CI builds. LAYOUT_SHARD,
+# LAYOUT_SHARD_ODB and SHARD_STAGE name another top's files.
 
 TILE_RUN ?= main
 SHARD_RUN ?= close
