@@ -74,6 +74,6 @@ release:
 # drop checks at each grade (make grade-checks GRADE=1125 or 1250)
 .PHONY: signoff-checks grade-checks
 signoff-checks: scan-shift-tile scan-shift-shard scan-compare-tile scan-compare-shard reset-xcheck spare-report \
-  tile-pin-positions
+  tile-pin-positions layout-checks
 
-grade-checks: flat layout-checks grade-figures
+grade-checks: flat grade-figures

@@ -73,6 +73,9 @@ step layout_checks_ci make layout-checks-ci TILE_RUN=ci SHARD_RUN=ci
 
 # Flat timing and clock checks across the hierarchy, on a small case and its bad copies
 step flat_test make flat-test
+# Sign-off figures at each grade on small reports and bad copies, and the grade's design descriptions
+step grade_figures_test make grade-figures-test
+step grade_designs_test make grade-designs-test
 
 # Hand-off constraint checks and the pin comparison on small cases and their bad copies
 step handoff_test make handoff-test
