@@ -19,8 +19,10 @@ export PROJECT_SDC = $(SDC_FILE)
 # Hold margin
 # Hold is repaired only at ends that miss this margin (tools/repair_settings.tcl), so the margin
 # alone keeps room between the flow's timing and sign-off's. The input ports get more
-# (port_hold.tcl).
-export HOLD_SLACK_MARGIN = 8
+# (port_hold.tcl). At 8 ps a scan link in the strip (u_local_store_3 to u_local_store_2) read
+# +8.1 ps in the flow and +4.0 ps at sign-off (run g1), under the release's 5 ps, so the top
+# repairs to 11 ps.
+export HOLD_SLACK_MARGIN = 11
 
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_global_route.tcl
@@ -29,7 +31,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/post_detail_route.tcl
 export PROJECT_RCX_RULES = $(RCX_RULES)
 export ROUTED_SETUP_MARGIN = 3
-export ROUTED_HOLD_MARGIN = 8
+export ROUTED_HOLD_MARGIN = 11
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_final_report.tcl

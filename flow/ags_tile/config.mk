@@ -64,8 +64,10 @@ export SKIP_REPORT_METRICS = 1
 # every sink to within 7 ps and pays for it in insertion (222 ps at the latest sink, the first
 # layout with spare cells). At 25 ps the latest sink came 17 ps earlier. The skew across the
 # hierarchy is set by the top's own registers, which spread over 32 ps in release 1.2 against 11 ps
-# for a tile's, so a tile can spend that skew.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+# for a tile's. The chain hop between two tiles sees the tile's own skew between its east output
+# and west input registers, though: on the grown tile at 25 ps the hop from tile 3 to tile 4 read
+# -25.8 ps of skew at SS (run c1, limit 25 ps), so the tile is held to 20 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ags_tile/pre_cts.tcl
 
