@@ -15,6 +15,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/ags_shard/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
+# Setup is repaired to 10 ps at every step after the tree. At 0 ps after the tree and 3 ps after
+# routing, the routed top met 800 ps by 6.4 ps (run c2): its ring receiver takes ring_in_valid
+# 57 ps before the mean register arrival that the ring's 400 ps budget counts from.
+export SETUP_SLACK_MARGIN = 10
 
 # Hold margin
 # Hold is repaired only at ends that miss this margin (tools/repair_settings.tcl), so the margin
@@ -30,7 +34,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/pre_global_route.tcl
 # Repair after detailed routing, on the platform's extraction rules
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/ags_shard/post_detail_route.tcl
 export PROJECT_RCX_RULES = $(RCX_RULES)
-export ROUTED_SETUP_MARGIN = 3
+export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 11
 
 # Final report
