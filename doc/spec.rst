@@ -292,17 +292,23 @@ update.
 Clocks and resets
 -----------------
 
-=========== ================================ ========== ===================================================
-Clock       Source                           Period     Use
-=========== ================================ ========== ===================================================
-core_clk    port ``clk``                     889 ps     Every register of the tiles and the top, the SRAMs
-axi_clk     divider gate on ``clk``          1,778 ps   AXI4-Lite registers and handshakes
-=========== ================================ ========== ===================================================
+=========== ================================ ========== ========== ==========================================
+Clock       Source                           1.125 GHz  1.25 GHz   Use
+=========== ================================ ========== ========== ==========================================
+core_clk    port ``clk``                     889 ps     800 ps     Every register of the tiles and the top,
+                                                                   the SRAMs
+axi_clk     divider gate on ``clk``          1,778 ps   1,600 ps   AXI4-Lite registers and handshakes
+=========== ================================ ========== ========== ==========================================
+
+One layout serves both speed grades. It is built at 800 ps and signed off at both periods, with
+each grade's port budgets (timing constraints, Speed grades). Both levels met 800 ps with
+every register where the pipeline tables above place it, so no stage moved and every latency and
+derived condition above holds at both grades (``runs/grade-1250-first-placement.rst``).
 
 The divider is a clock gate whose enable is ``clk_div_en``, registered once at the boundary and
 never reset. Its test enable is ``test_mode``, which holds it open, so in scan shift every flop of
 the shard shifts on ``clk`` and no clock mux is needed. Paths between the two clocks are
-single-cycle at 889 ps and are timed, not synchronized. The crossing rules for events and strobes
+single-cycle at the core period and are timed, not synchronized. The crossing rules for events and strobes
 are in the interface description (section Registers).
 
 ``rst_n`` and ``axi_rst_n`` each have a two-stage synchronizer in their own domain, with
