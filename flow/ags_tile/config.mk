@@ -64,10 +64,13 @@ export SKIP_REPORT_METRICS = 1
 # every sink to within 7 ps and pays for it in insertion (222 ps at the latest sink, the first
 # layout with spare cells). At 25 ps the latest sink came 17 ps earlier. The skew across the
 # hierarchy is set by the top's own registers, which spread over 32 ps in release 1.2 against 11 ps
-# for a tile's. The chain hop between two tiles sees the tile's own skew between its east output
-# and west input registers, though: on the grown tile at 25 ps the hop from tile 3 to tile 4 read
-# -25.8 ps of skew at SS (run c1, limit 25 ps), so the tile is held to 20 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
+# for a tile's. The chain hop between two tiles sees the tile's own skew between its chain output
+# and chain input registers, though: on the grown tile at 25 ps the hop from tile 3 to tile 4 read
+# -25.8 ps at SS (run c1, limit 25 ps; the capture side early, so hold is not at risk). At 20 ps
+# that skew fell under 10 ps, but the deeper tree raised the tile's clock power from 1.32 to
+# 1.98 mW and its workload power to 10.54 mW, over the 10.2 mW bound (run c2). 22 and 23 ps build
+# the same tree as 25 ps, so the tile keeps 25 ps and flat timing judges the hops.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
   -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ags_tile/pre_cts.tcl
 
