@@ -446,6 +446,27 @@ G5 are the findings on its plan against the release 1.4 figures, each measured a
      - Read as a class of their own. On the first routed top the AXI ports kept +197.1 ps, the
        crossings +151.5 ps and paths within ``axi_clk`` over 400 ps.
      - First 800 ps placement record; ``make shard-path-classes``
+   * - G6
+     - Found by the layouts. The chain hop between two tiles sees the tile's own skew between its
+       chain output and chain input registers. With the tile's tree at 25 ps of skew, the hop from
+       tile 3 to tile 4 read -25.8 ps at SS (run c1; capture side early, limit 25 ps). At 20 ps the
+       hops fell under 10 ps, but the deeper tree cost 0.66 mW of clock power a tile, and the tile
+       drew 10.54 mW at 1.125 GHz against its 10.2 mW bound (run c2). The builder gives the same
+       tree at 22, 23 and 25 ps.
+     - medium
+     - The tile keeps 25 ps, since power is a bound of the part and the early capture side puts
+       no hold at risk. Flat timing times every hop on both tiles' layouts, and the neighbour
+       skew of the release layout is judged there.
+     - ``make flat`` at both grades (neighbour skew, each pair); power at both grades in the
+       release run
+   * - G7
+     - Found by the layouts. The top's flow read +8.1 ps of hold where sign-off read +4.0 ps, on
+       a scan link in the strip (run g1), under the release's 5 ps. Once the tile's tree grew
+       (run c2), the ring receiver's input ``ring_in_valid`` met 800 ps by 6.4 ps, its register
+       clocked 57 ps before the mean arrival that the ring budget counts from.
+     - medium
+     - The top repairs hold to 11 ps and setup to 10 ps after the tree and after routing.
+     - Sign-off of the top at both grades; ``make flat``
 
 Lesser observations
 -------------------
