@@ -66,9 +66,14 @@ signoff:
 	exit $$status
 
 # Release: the whole sign-off with its release bars, then the hand-off views of the same run
+# The views are built after a failed judgement too, so that the run shows every miss; make still
+# fails at the end.
 release:
-	@$(MAKE) signoff SIGNOFF_RELEASE=1
-	@$(MAKE) handoff RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_RELEASE=1 || status=1; \
+	$(MAKE) handoff RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN) || status=1; \
+	echo "make release: run $(SIGNOFF_RUN) $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
 
 # Own checks of one run: those that do not depend on the grade once, and the timing, power and
 # drop checks at each grade (make grade-checks GRADE=1125 or 1250)
