@@ -112,7 +112,7 @@ flat_check = $(PYTHON) scripts/flat_check.py --run $(FLAT_DIR) --checks $(1) --s
   --insertion $(FLAT_INSERTION) --divided $(FLAT_DIVIDED_INSERTION) \
   --unannotated-top $(FLAT_UNANNOTATED_TOP) --margin $(FLAT_MARGIN) --period "$(FLAT_PERIOD)" \
   $(if $(FLAT_REFERENCE),--reference $(FLAT_REFERENCE) --within $(FLAT_WITHIN)) \
-  $(if $(FLAT_EXPECT),--expect-fail $(FLAT_EXPECT))
+  $(if $(FLAT_EXPECT),--expect-fail $(FLAT_EXPECT)) $(if $(FLAT_PENDING),--pending $(FLAT_PENDING))
 
 # Check setup at SS and hold at FF in both modes
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/figures.txt)
@@ -122,6 +122,9 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/figures.t
 flat-clock: $(FLAT_DIR)/slow_func/figures.txt $(FLAT_DIR)/fast_func/figures.txt
 	@$(call flat_check,clock,clock)
 
+# The whole check reads the open items of signoff/pending: a miss under a row flat:REASON is
+# reported as open, and a row under which nothing fails is a failure.
+FLAT_PENDING ?= signoff/pending
 flat: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/figures.txt)
 	@$(call flat_check,$(flat_both),summary)
 
@@ -132,7 +135,7 @@ flat_case = FLAT_DIR=$(FLAT_TEST)/$(1) FLAT_EXPECT=$(2) FLAT_TOP=small_shard FLA
   FLAT_TILE_NETLIST=$(FLAT_CASE)/small_tile.v FLAT_TOP_NETLIST=$(FLAT_CASE)/small_shard.v \
   FLAT_TILE_SPEF=$(FLAT_CASE)/small_tile.spef FLAT_TOP_SPEF=$(FLAT_CASE)/small_shard.spef \
   FLAT_FUNC_SDC=$(FLAT_CASE)/small_shard.func.sdc FLAT_SHIFT_SDC=$(FLAT_CASE)/small_shard.shift.sdc \
-  FLAT_ESTIMATE= FLAT_PERIOD=889 FLAT_TITLE="Flat check test $(1)"
+  FLAT_ESTIMATE= FLAT_PERIOD=889 FLAT_PENDING= FLAT_TITLE="Flat check test $(1)"
 flat_test = echo "flat test: $(1)" && $(MAKE) --no-print-directory flat $(call flat_case,$(1),$(2)) $(3) \
   > $(FLAT_TEST)/$(1).log 2>&1 || { cat $(FLAT_TEST)/$(1).log; exit 1; }; tail -1 $(FLAT_TEST)/$(1).log
 flat_bad = $(PYTHON) scripts/flat_bad_input.py
@@ -149,6 +152,12 @@ flat-test:
 	@# It leaves 2.1 ps of hold, so the margin is 0 here and the neighbour skew fails alone.
 	@$(call flat_swap,neighbour) --copy u_tile_1 --instance clkbuf_west --cell HB4xp67_ASAP7_75t_R
 	@$(call flat_test,neighbour,neighbour,$(call flat_swapped,neighbour) FLAT_MARGIN=0)
+
+	@# The same miss on the pending list is open, and the list's row on the good case fails
+	@$(call flat_test,neighbour_open,,$(call flat_swapped,neighbour) FLAT_MARGIN=0 FLAT_PENDING=$(FLAT_CASE)/pending_neighbour)
+	@grep -q "^OPEN neighbour" $(FLAT_TEST)/neighbour_open/summary.txt \
+	  || { echo "flat test: neighbour_open does not report the miss as open"; exit 1; }
+	@$(call flat_test,pending_stale,pending,FLAT_PENDING=$(FLAT_CASE)/pending_neighbour)
 
 	@# A clock buffer in the first tile copy that is slower by less, against the top's input register
 	@$(call flat_swap,hold) --copy u_tile_0 --instance clkbuf_west --cell HB3xp67_ASAP7_75t_R

@@ -21,6 +21,7 @@ class Check:
         self.reasons = {}
         self.figures = {}
         self.notes = []
+        self.pending = {}
 
     def row(self, name, where, figure, limit="", ok=True):
         self.rows.append((name, where, str(figure), limit, "pass" if ok else "FAIL"))
@@ -335,9 +336,12 @@ def write_summary(check, path, title, estimate):
     lines.append("")
     for reason, messages in sorted(check.reasons.items()):
         for message in messages:
-            lines.append(f"FAIL {reason}: {message}")
-    if not check.reasons:
-        lines.append("PASS")
+            if reason in check.pending:
+                lines.append(f"OPEN {reason}: {message} (pending: {check.pending[reason]})")
+            else:
+                lines.append(f"FAIL {reason}: {message}")
+    if not set(check.reasons) - set(check.pending):
+        lines.append("OPEN, every miss on the pending list" if check.reasons else "PASS")
     text = "\n".join(lines) + "\n"
     Path(path).write_text(text)
     return text
@@ -358,6 +362,8 @@ def main():
     parser.add_argument("--period", default="", help="core clock period of the grade, ps")
     parser.add_argument("--reference", default="", help="figures of a reference run, for skew and insertion")
     parser.add_argument("--within", type=float, default=2.0, help="largest move from the reference, ps")
+    parser.add_argument("--pending", default="",
+                        help="open items, one 'flat:REASON reason' row each; other rows are left alone")
     parser.add_argument("--expect-fail", default="",
                         help="reasons that a bad input must give, all of them and no others")
     args = parser.parse_args()
@@ -365,6 +371,14 @@ def main():
     root = Path(args.run)
     checks = set(args.checks.split(","))
     check = Check()
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            words = line.split(None, 1)
+            if words and words[0].startswith("flat:"):
+                if len(words) < 2:
+                    print(f"flat check: FAIL the pending row '{line}' gives no reason")
+                    return 1
+                check.pending[words[0][len("flat:"):]] = words[1].strip()
     modes = MODES if "timing" in checks else ("func",)
     folders = {}
     for corner in CORNERS:
@@ -392,6 +406,8 @@ def main():
         if args.reference:
             compare(check, args.reference, args.within)
 
+    for reason in sorted(set(check.pending) - set(check.reasons)):
+        check.fail("pending", f"the row flat:{reason} stands in {args.pending}, but nothing fails under it")
     print(write_summary(check, args.summary, args.title, estimate), end="")
     Path(args.summary).with_suffix(".json").write_text(json.dumps(check.figures, indent=1, sort_keys=True) + "\n")
     found = set(check.reasons)
@@ -402,7 +418,7 @@ def main():
             return 1
         print(f"flat check: PASS the bad input failed {sorted(expected)} as it should")
         return 0
-    return 1 if found else 0
+    return 1 if found - set(check.pending) else 0
 
 
 if __name__ == "__main__":
