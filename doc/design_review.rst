@@ -455,8 +455,9 @@ G5 are the findings on its plan against the release 1.4 figures, each measured a
        tree at 22, 23 and 25 ps.
      - medium
      - The tile keeps 25 ps, since power is a bound of the part and the early capture side puts
-       no hold at risk. Flat timing times every hop on both tiles' layouts, and the neighbour
-       skew of the release layout is judged there.
+       no hold at risk. Flat timing times every hop on both tiles' layouts. The release layout's
+       neighbour skew reads up to 25.2 ps (run c4, tile 6 to tile 7), so the target stays open
+       in ``signoff/pending`` (row ``flat:neighbour``) with that figure and its cause.
      - ``make flat`` at both grades (neighbour skew, each pair); power at both grades in the
        release run
    * - G7
