@@ -161,6 +161,12 @@ over every sink at SS or FF, or the latest core or AXI clock sink at SS, moved b
 flat-test`` covers both, with a margin above the small case's hold slack and with a reference whose
 skew is 3 ps lower, and a grade whose period differs from the small case's constraints.
 
+``make flat`` reads the open items of ``signoff/pending``. A miss under a row ``flat:REASON`` is
+printed as ``OPEN`` with the row's text and does not fail the check, and a row under which nothing
+fails is a failure of its own (reason ``pending``). ``FLAT_PENDING`` names another list, and the
+tests run with none. ``make flat-test`` runs the neighbour case with a row for it, which is open,
+and the good case with the same row, which fails.
+
 Layout targets
 --------------
 
