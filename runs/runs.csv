@@ -44,3 +44,12 @@ release-1.1,signoff,47.4,0.0,6.7,0,0,7256.6
 release-1.2,signoff,47.4,0.0,6.7,0,0,7277.0
 release-1.3,signoff,30.9,0.0,6.0,0,0,7587.7
 release-1.4,signoff,30.9,0.0,6.0,0,0,7587.7
+grade-g1-tile,final,12.6,0.0,8.1,-,-,4941.8
+grade-g1-top,final,13.4,0.0,8.1,-,-,7975.4
+grade-g2-top,final,21.8,0.0,8.1,-,-,8102.8
+grade-c1-tile,final,14.7,0.0,8.1,-,-,4927.4
+grade-c1-top,final,36.2,0.0,8.1,-,-,8066.5
+grade-c2-tile,final,17.6,0.0,8.1,-,-,4997.9
+grade-c2-top,final,6.4,0.0,11.1,-,-,8002.7
+grade-c3-top,final,36.5,0.0,11.1,-,-,7954.1
+grade-c4-top,final,11.7,0.0,11.1,-,-,8018.6
