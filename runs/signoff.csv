@@ -9,7 +9,7 @@ ags_shard,exceptions,8
 ags_shard,hold_slack_ns,0.008234
 ags_shard,max_delays_ns,0.889
 ags_shard,period_ns,0.889
-ags_shard,power_mw,85.2476
+ags_shard,power_mw,163.827
 ags_shard,setup_slack_ns,0.068014
 ags_shard,synth_cells,31951
 ags_shard,timed_endpoints,55019
@@ -24,7 +24,7 @@ ags_shard_1250,exceptions,8
 ags_shard_1250,hold_slack_ns,0.008234
 ags_shard_1250,max_delays_ns,0.8
 ags_shard_1250,period_ns,0.8
-ags_shard_1250,power_mw,94.8692
+ags_shard_1250,power_mw,182.147
 ags_shard_1250,setup_slack_ns,0.019014
 ags_shard_1250,synth_cells,31951
 ags_shard_1250,timed_endpoints,55019
