@@ -47,16 +47,23 @@ SHARD_SIGNOFF_JOBS ?= 7
 signoff_at = RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN) SHARD_RUN=$(SIGNOFF_RUN)
 signoff_log = build/signoff/logs
 
+# One configuration's whole sign-off, called directly once the layout is built
+# Two makes that check the same layout prerequisites side by side race on the flow's input sums:
+# in the release run of d642758 one of them stopped before its sign-off began.
+# $(call signoff_run,CONFIGURATION,THREADS)
+signoff_run = signoff run signoff/$(1).toml -D run=$(SIGNOFF_RUN) $(if $(findstring shard,$(1)),-D tile_run=$(SIGNOFF_RUN)) \
+  $(signoff_flags) --out build/signoff/$(1)_full -j $(2)
+
 signoff:
 	@mkdir -p $(signoff_log); status=0; \
 	$(MAKE) tile-views tile-final tile-def $(signoff_at) NUM_CORES=$(FLOW_JOBS) || exit 1; \
-	$(MAKE) tile-signoff $(signoff_at) NUM_CORES=$(TILE_SIGNOFF_JOBS) > $(signoff_log)/ags_tile.log 2>&1 & tile_1125=$$!; \
-	$(MAKE) tile-signoff-1250 $(signoff_at) NUM_CORES=$(TILE_SIGNOFF_JOBS) > $(signoff_log)/ags_tile_1250.log 2>&1 & tile_1250=$$!; \
+	$(call signoff_run,ags_tile,$(TILE_SIGNOFF_JOBS)) > $(signoff_log)/ags_tile.log 2>&1 & tile_1125=$$!; \
+	$(call signoff_run,ags_tile_1250,$(TILE_SIGNOFF_JOBS)) > $(signoff_log)/ags_tile_1250.log 2>&1 & tile_1250=$$!; \
 	$(MAKE) shard-views shard-final shard-image-final $(signoff_at) NUM_CORES=$(FLOW_JOBS) || { wait; exit 1; }; \
 	wait $$tile_1125 || status=1; tail -3 $(signoff_log)/ags_tile.log; \
 	wait $$tile_1250 || status=1; tail -3 $(signoff_log)/ags_tile_1250.log; \
-	$(MAKE) shard-signoff $(signoff_at) NUM_CORES=$(SHARD_SIGNOFF_JOBS) > $(signoff_log)/ags_shard.log 2>&1 & shard_1125=$$!; \
-	$(MAKE) shard-signoff-1250 $(signoff_at) NUM_CORES=$(SHARD_SIGNOFF_JOBS) > $(signoff_log)/ags_shard_1250.log 2>&1 & shard_1250=$$!; \
+	$(call signoff_run,ags_shard,$(SHARD_SIGNOFF_JOBS)) > $(signoff_log)/ags_shard.log 2>&1 & shard_1125=$$!; \
+	$(call signoff_run,ags_shard_1250,$(SHARD_SIGNOFF_JOBS)) > $(signoff_log)/ags_shard_1250.log 2>&1 & shard_1250=$$!; \
 	wait $$shard_1125 || status=1; tail -3 $(signoff_log)/ags_shard.log; \
 	wait $$shard_1250 || status=1; tail -3 $(signoff_log)/ags_shard_1250.log; \
 	$(MAKE) -k signoff-checks $(signoff_at) || status=1; \
