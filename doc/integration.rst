@@ -418,40 +418,36 @@ top pins).
 Figures
 -------
 
-Release 1.5 is a new layout, and its figures come from its release run, which has not been made
-yet. Until then the table holds release 1.4's. The outline and the pin positions hold for release
-1.5 as well, because the shard keeps its pin table, and every other figure changes with the new
-layout.
-
-The figures come from the release 1.4 run, ``make release`` on a clean checkout of commit
-e0f7d92 (run ``main``, run record ``release-1.4``). The clock arrivals are from that run's
-sign-off report and the scan chains from its scan shift check. Figures marked estimate rest on the
-SRAM's typical view or on its estimated power. Release 1.4 changes only wires, so every figure but
-the AXI clock's latest sink (0.1 ps later) equals release 1.3's. Release 1.3 kept release 1.2's pins
-and outline, but its insertion at the top's registers is about 34 ps shorter at SS than release
-1.2's, so a die that balanced its tree to release 1.2 must be balanced again.
+The figures come from the release 1.5 run, ``make release`` on a clean checkout of commit d642758
+(run ``main``, run record ``release-1.5``), and the 1.25 GHz top's from its sign-off run on the
+same build. Clock arrivals and flat timing are from ``make flat`` of that run, the scan chains from
+its scan shift check. Figures marked estimate rest on the SRAM's typical view or on its estimated
+power. The tile grew 1.92 um south, so the top's strip and the tiles' origins moved, and the top's
+insertion at its registers is longer than release 1.4's: a die balanced to release 1.4 must be
+balanced again.
 
 =============================================== ==========================================
 Figure                                          Value
 =============================================== ==========================================
 Outline                                         675.984 x 225.416 um
+Tile outline and origins                        72.144 x 114.24 um, at y = 106.176 um
 Ring input pins, west edge                      91.1 to 102.7 um above the south edge
 Ring output pins, east edge                     2.1 to 107.1 um above the south edge
 Pass-through pins, west and east edges          158.3 to 208.8 um above the south edge
 ``clk`` pin                                     337.98 um from the west edge
-Mean arrival at the top's registers, core clock 350.9, 270.3, 224.8 ps at SS, TT, FF
-Mean arrival at the top's registers, AXI clock  351.5, 270.9, 225.6 ps at SS, TT, FF
-Latest clock sink at SS, core and AXI clock     363.4 ps, 349.6 ps
-Skew over every sink, SS and FF                 31.8 ps, 24.5 ps
-Top setup WNS at SS, hold WNS at FF             +30.9 ps, +6.0 ps
-Flat setup WNS at SS, hold WNS at FF            +21.6 ps, +8.1 ps, shift mode hold +8.1 ps
+Mean arrival at the top's registers, core clock 374.7, 283.7, 232.4 ps at SS, TT, FF
+Mean arrival at the top's registers, AXI clock  373.4, 284.0, 233.5 ps at SS, TT, FF
+Latest clock sink at SS, core and AXI clock     377.9 ps, 365.4 ps
+Skew over every sink, SS and FF                 32.1 ps, 27.4 ps
+Top setup WNS at SS, hold WNS at FF             +68.0 ps and +8.2 ps at 1.125 GHz,
+                                                +19.0 ps and +8.2 ps at 1.25 GHz
+Flat setup WNS at SS, hold WNS at FF            +62.6 ps at 1.125 GHz, +13.6 ps at 1.25 GHz,
+                                                +8.1 ps hold (estimate)
+Power, workload run at TT, 0.7 V                163.8 mW at 1.125 GHz, 182.1 mW at 1.25 GHz;
+                                                each tile 9.82 and 10.91 mW (estimate)
+Static drop, top                                0.99% at 6.0 mW an SRAM, not yet judged at 6.7 mW
                                                 (estimate)
-Power, workload run at TT, 0.7 V                162.7 mW, each tile 9.67 mW (estimate)
-Static drop, top                                0.65% VDD, 0.98% VSS (6.89 mV) (estimate)
-Static drop, tile                               0.45% VDD, 0.67% VSS at 9.67 mW
-Scan chains 0 to 7 (tiles)                      6,646 flops each with 30 spare flops, not
-                                                inverting
-Scan chain 8 (top)                              5,338 flops with 232 spare flops, not inverting;
-                                                one of them is the used ``top_spare_120_flop_1``
-Scan chain 9 (top)                              5,337 flops with 52 spare flops, inverting
+Static drop, tile                               0.63% at 1.125 GHz, 0.70% at 1.25 GHz
+Scan chains 0 to 7 (tiles)                      6,646 flops each with 30 spare flops
+Scan chains 8 and 9 (top)                       5,340 flops each, with 228 and 60 spare flops
 =============================================== ==========================================
