@@ -445,7 +445,7 @@ Flat setup WNS at SS, hold WNS at FF            +62.6 ps at 1.125 GHz, +13.6 ps 
                                                 +8.1 ps hold (estimate)
 Power, workload run at TT, 0.7 V                163.8 mW at 1.125 GHz, 182.1 mW at 1.25 GHz;
                                                 each tile 9.82 and 10.91 mW (estimate)
-Static drop, top                                0.99% at 6.0 mW an SRAM, not yet judged at 6.7 mW
+Static drop, top                                0.99% at 6.0 mW an SRAM, 1.10% at 6.7 mW
                                                 (estimate)
 Static drop, tile                               0.63% at 1.125 GHz, 0.70% at 1.25 GHz
 Scan chains 0 to 7 (tiles)                      6,646 flops each with 30 spare flops

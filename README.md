@@ -54,11 +54,11 @@ handed off every view, and:
 - `ags_shard_1250` did not run in the release: the two top sign-offs, started side by side as
   makes, raced on the flow's input sums and the 1.25 GHz one stopped before it began. It was run
   by hand afterwards on the release build, with the release bars, from commit 653aea3, which
-  differs from d642758 only in the record rows and the table of runs: that run had not ended when this was written. `make signoff`
+  differs from d642758 only in the record rows and the table of runs: SIGNOFF PASS, 30 passed (record 17 of 17, with the renewed rows). `make signoff`
   now calls the sign-offs directly (commit 95ea475).
 - Every check of the project's own passed at both grades, but for the neighbour skew of the
   chain hops, which is open (section What is open), and the grade figures of the 1.25 GHz top,
-  which found no report in the release run and were not run again yet after the hand run.
+  which found no report in the release run and passed after the hand run (+19.0 ps, +8.2 ps, 182.15 mW, 1.10%, 2,048 cycles).
 
 `signoff/pending` holds one row, the neighbour skew of the chain hops.
 
@@ -88,12 +88,12 @@ estimates.
 
 | Target | Bound | Release 1.5 at 1.125 GHz | Release 1.5 at 1.25 GHz | Release 1.4 |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the release bars, goals and record, one layout | tile PASS (28 passed); top 29 passed, `record` failed on its power row (see above) | tile PASS (28 passed); top by hand after the release, see above | PASS (tile 28, ECO top 31 passed) |
+| Sign-off | SIGNOFF PASS with the release bars, goals and record, one layout | tile PASS (28 passed); top 29 passed, `record` failed on its power row (see above) | tile PASS (28 passed); top PASS (30 passed), run by hand on the release build (see above) | PASS (tile 28, ECO top 31 passed) |
 | Tile setup at SS, hold at FF | +5 ps or more | +39.7 ps, +7.0 ps | +20.3 ps, +7.0 ps | +26.4, +6.9 ps |
 | Top setup at SS, hold at FF | +5 ps or more | +68.0 ps, +8.2 ps | +19.0 ps, +8.2 ps | +30.9, +6.0 ps |
 | Flat setup at SS, hold at FF, both modes | +5 ps or more | +62.6 ps (shift +251.9), +8.1 ps | +13.6 ps (shift +162.9), +8.1 ps | +21.6 ps (shift +265.9), +8.1 ps |
 | Power, workload at TT | shard 171 / 190 mW, tile 10.2 / 11.3 mW | shard 163.83 mW, tile 9.82 mW | shard 182.15 mW, tile 10.91 mW | 162.69 mW, tile 9.67 mW |
-| Static drop, tile and top | 1.0% and 2.0% | 0.63%, 0.99% | 0.70%, top not yet judged | 0.67%, 0.98% |
+| Static drop, tile and top | 1.0% and 2.0% | 0.63%, 0.99% | 0.70%, 1.10% | 0.67%, 0.98% |
 | Skew, SS and FF | within 100 ps | 32.1 ps, 27.4 ps | same layout | 31.8, 24.5 ps |
 | Latest sink, core and AXI clock, SS | within 595 and 714 ps | 377.9 ps, 365.4 ps | same layout | 363.4, 349.6 ps |
 | Neighbour skew, SS and FF | within 25 ps | -25.2 ps at SS (tile 6 to tile 7), -18.0 ps at FF: missed by 0.2 ps, open (`signoff/pending`) | same layout | at most 16.8 ps |
