@@ -219,18 +219,31 @@ module ags_axi_regs (
     end
   end
 
+  // Sample the core's reset state once, on axi_clk
+  // core_in_reset asserts with rst_n, between edges, so only this register reads it. Every AXI
+  // decision below comes from its one value, and it has a core cycle to settle before the
+  // sequencer acts on a START.
+  logic core_reset_sample;
+
+  always_ff @(posedge axi_clk) begin
+    core_reset_sample <= core_in_reset;
+  end
+
   // Start a pass, or reject the start while the core is in reset
   logic start_request;
+  logic start_taken;
 
   assign start_request = write_ctrl && write_strb[0] && write_data[0];
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      start_strobe <= 1'b0;
+      start_taken <= 1'b0;
     end else begin
-      start_strobe <= start_request && !core_in_reset;
+      start_taken <= start_request;
     end
   end
+
+  assign start_strobe = start_taken && !core_reset_sample;
 
   // Record core resets by their rising edge
   logic core_reset_seen;
@@ -239,7 +252,7 @@ module ags_axi_regs (
     if (!axi_rst_n) begin
       core_reset_seen <= 1'b1;
     end else begin
-      core_reset_seen <= core_in_reset;
+      core_reset_seen <= core_reset_sample;
     end
   end
 
@@ -250,8 +263,8 @@ module ags_axi_regs (
 
   always_comb begin
     error_set = {1'b0, core_events};
-    error_set[START_REJECTED] = core_events[START_REJECTED] || (start_request && core_in_reset);
-    error_set[CORE_RESET] = core_in_reset && !core_reset_seen;
+    error_set[START_REJECTED] = core_events[START_REJECTED] || (start_taken && core_reset_sample);
+    error_set[CORE_RESET] = core_reset_sample && !core_reset_seen;
   end
 
   assign error_clear = (write_error && write_strb[0]) ? write_data[6:0] : 7'd0;
@@ -289,7 +302,7 @@ module ags_axi_regs (
     case (read_word)
       ID_WORD: read_value = BLOCK_ID;
       CTRL_WORD: read_value = 32'd0;
-      STATUS_WORD: read_value = {27'd0, core_in_reset, core_ring_out_up, core_ring_in_up, core_load_ready,
+      STATUS_WORD: read_value = {27'd0, core_reset_sample, core_ring_out_up, core_ring_in_up, core_load_ready,
                                  core_busy};
       OWN_ID_WORD: read_value = {24'd0, own_id};
       SCALE_WORD: read_value = scale;

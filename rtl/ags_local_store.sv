@@ -16,11 +16,13 @@ module ags_local_store (
   output logic [127:0] sram_wdata
 );
 
-  // Port registers beside the SRAM; a load never meets a feed read
+  // Port registers beside the SRAM; a load never meets a feed read. A write that the load port
+  // presents on the edge on which a reset acts comes from a beat taken before it, so it still
+  // reaches the SRAM, whose rows the reset keeps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sram_ce <= 1'b0;
-      sram_we <= 1'b0;
+      sram_ce <= load_write;
+      sram_we <= load_write;
     end else begin
       sram_ce <= load_write || read_valid;
       sram_we <= load_write;
