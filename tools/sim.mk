@@ -15,3 +15,6 @@ UNIT_SIM = $(SIM_EXE) sim --timescale 1ns/1ps --seed 1
 
 # The shard's testbench outside sign-off: two states from zero, one seed
 BENCH_SIM = $(SIM_EXE) sim --timescale 1ns/1ps --seed 1 --x-initial 0
+
+# The same on at most four threads, for benches that run one after another
+BENCH_SIM_PINNED = $(BENCH_SIM) --threads 4 --build-threads 4
