@@ -46,6 +46,9 @@ step lost_count_bench_test make lost-count-bench-test
 step clear_counter make clear-counter
 step clear_mutants_test make clear-mutants-test
 
+# A load beat and CTRL.START against a core reset, at both clk_div_en phases
+step reset_edges make reset-edges
+
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
 step tile_flow make tile-ci RUN=ci NUM_CORES="$flow_cores"
 

@@ -180,7 +180,7 @@ the tile's its release 1.5 table (`signoff/pins/`).
 mutants through the sign-off command at both levels; the tile's flow through global placement with
 its spare cells, its constraint, supply, floorplan and equivalence checks, a scan shift and the spare
 inventory; the top's synthesis; the early sign-off of both levels; the bench of the `LOST_COUNT` counter to saturation; the
-clear's counter bench and the mutant script's test; the four-state start; and the tests of the
+clear's counter bench and the mutant script's test; the core reset edge bench; the four-state start; and the tests of the
 project's own checks on bad inputs. `.ci/run` installs the Python packages and calls it.
 
 | Command | What it does |
@@ -207,6 +207,7 @@ project's own checks on bad inputs. `.ci/run` installs the Python packages and c
 | `make scan-compare-tile`, `make scan-compare-shard` | every register of the synthesized netlist and every spare flop on a chain, nothing else off the chains but the reset synchronizers |
 | `make -k spare-report`, `make spare-images` | the spare inventory of both levels (clusters, cells, area share, reach, connections; `SPARE_USED` and `SPARE_OPTIONS` for an ECO), and pictures of both levels with the spares highlighted |
 | `make reset-xcheck` | four-state simulation: no control output unknown after the resets |
+| `make reset-edges`, `make reset-edges-before` | a load beat and `CTRL.START` against a core reset at both `clk_div_en` phases (about 10 seconds), and the same runs on release 1.5's RTL, where the load runs must fail |
 | `make shard-ir-estimate` | the layout tool's drop analysis of the top at the sign-off feed points, for comparing grids |
 | `make model`, `make model-test` | Murphi models of the ring and the sequencer (outside CI, about 14 minutes); reference model tests |
 
