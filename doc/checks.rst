@@ -138,10 +138,11 @@ clock pin of the top and of every tile, and at every SRAM clock pin. An arrival 
 between early and late, so the derates are left out of it, and the insertion is the latest sink.
 Skew, insertion and neighbour skew are judged at SS and at FF.
 
-The neighbour skew of tiles ``t`` and ``t + 1`` is the largest difference between the capture
-register's arrival in tile ``t + 1`` and the launch register's arrival in tile ``t``, over the
-paths from one tile to the next. The check fails on an unlinked instance, on any tile net without
-parasitics, and on more than 20 top nets without them (unused inputs and tie cells have none).
+The neighbour skew of tiles ``t`` and ``t + 1`` is the capture register's arrival in tile ``t + 1``
+less the launch register's arrival in tile ``t``, negative where the capture tile is early. Its
+most negative and most positive value over the paths from one tile to the next are both judged.
+The check fails on an unlinked instance, on any tile net without parasitics, and on more than 20
+top nets without them (unused inputs and tie cells have none).
 
 The tie cells of the spare clusters drive nets named ``tile_spare_NNN_low`` and ``_high`` in every
 tile copy, and ``top_spare_NNN_low`` and ``_high`` at the top. If the extraction of a routed layout
@@ -162,10 +163,13 @@ flat-test`` covers both, with a margin above the small case's hold slack and wit
 skew is 3 ps lower, and a grade whose period differs from the small case's constraints.
 
 ``make flat`` reads the open items of ``signoff/pending``. A miss under a row ``flat:REASON`` is
-printed as ``OPEN`` with the row's text and does not fail the check, and a row under which nothing
-fails is a failure of its own (reason ``pending``). ``FLAT_PENDING`` names another list, and the
-tests run with none. ``make flat-test`` runs the neighbour case with a row for it, which is open,
-and the good case with the same row, which fails.
+printed as ``OPEN`` with the row's text and does not fail the check, and a row under which no miss
+is open is a failure of its own (reason ``pending``). The row ``flat:neighbour`` begins with the
+direction, size and corner that it takes, as in ``capture tile early by at most 25.2 ps at SS:``,
+followed by the cause. A neighbour miss in the other direction, at the other corner or beyond that
+size fails at either grade, and so does a neighbour row without such a bound. ``FLAT_PENDING``
+names another list, and the tests run with none. ``make flat-test`` holds an early and a late
+capture in the small case to such rows, and fails the good case with a row.
 
 Layout targets
 --------------

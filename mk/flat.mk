@@ -123,7 +123,8 @@ flat-clock: $(FLAT_DIR)/slow_func/figures.txt $(FLAT_DIR)/fast_func/figures.txt
 	@$(call flat_check,clock,clock)
 
 # The whole check reads the open items of signoff/pending: a miss under a row flat:REASON is
-# reported as open, and a row under which nothing fails is a failure.
+# reported as open, and a row under which no miss is open is a failure. The row flat:neighbour
+# gives the direction, size and corner that it takes.
 FLAT_PENDING ?= signoff/pending
 flat: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/figures.txt)
 	@$(call flat_check,$(flat_both),summary)
@@ -142,21 +143,40 @@ flat_bad = $(PYTHON) scripts/flat_bad_input.py
 flat_swap = $(flat_bad) swap-cell --tile $(FLAT_CASE)/small_tile.v --top $(FLAT_CASE)/small_shard.v --module small_tile \
   --out-tile $(FLAT_TEST)/inputs/$(1)_tile.v --out-top $(FLAT_TEST)/inputs/$(1)_shard.v
 flat_swapped = FLAT_TILE_NETLIST=$(FLAT_TEST)/inputs/$(1)_tile.v FLAT_TOP_NETLIST=$(FLAT_TEST)/inputs/$(1)_shard.v
+flat_seen = grep -q "$(2)" $(FLAT_TEST)/$(1)/summary.txt || { echo "flat test: $(1) does not report: $(2)"; exit 1; }
 
 flat-test:
 	@rm -rf $(FLAT_TEST)
 	@mkdir -p $(FLAT_TEST)/inputs
 	@$(call flat_test,good,)
 
-	@# A slow clock buffer in the west half of one tile copy, against its west neighbour
-	@# It leaves 2.1 ps of hold, so the margin is 0 here and the neighbour skew fails alone.
-	@$(call flat_swap,neighbour) --copy u_tile_1 --instance clkbuf_west --cell HB4xp67_ASAP7_75t_R
-	@$(call flat_test,neighbour,neighbour,$(call flat_swapped,neighbour) FLAT_MARGIN=0)
+	@# A slow west clock leaf in the second copy, which then captures 42.0 ps late at SS and 19.1 ps
+	@# late at FF. The row of the pending list takes an early capture up to 45 ps, so it fails the
+	@# same miss for its direction alone.
+	@$(call flat_swap,late) --copy u_tile_1 --instance clkbuf_west --cell HB3xp67_ASAP7_75t_R
+	@$(call flat_test,neighbour,neighbour,$(call flat_swapped,late))
+	@$(call flat_test,neighbour_late,neighbour$(flat_comma)pending,$(call flat_swapped,late) \
+	  FLAT_PENDING=$(FLAT_CASE)/pending_neighbour)
+	@$(call flat_seen,neighbour_late,^FAIL neighbour: slow func: .* late by 42.0 ps)
 
-	@# The same miss on the pending list is open, and the list's row on the good case fails
-	@$(call flat_test,neighbour_open,,$(call flat_swapped,neighbour) FLAT_MARGIN=0 FLAT_PENDING=$(FLAT_CASE)/pending_neighbour)
-	@grep -q "^OPEN neighbour" $(FLAT_TEST)/neighbour_open/summary.txt \
-	  || { echo "flat test: neighbour_open does not report the miss as open"; exit 1; }
+	@# A slow east clock leaf in the first copy, so that the second copy captures 34.5 ps early at SS
+	@# and 15.4 ps early at FF. It leaves 0.8 ps of hold inside the first copy, so the margin is 0.
+	@# The miss is open under a row of 45 ps at SS, and fails against a row of 34 ps, a row at FF
+	@# and a row without a bound.
+	@$(call flat_swap,early) --copy u_tile_0 --instance clkbuf_east --cell HB3xp67_ASAP7_75t_R
+	@$(call flat_test,neighbour_open,,$(call flat_swapped,early) FLAT_MARGIN=0 FLAT_PENDING=$(FLAT_CASE)/pending_neighbour)
+	@$(call flat_seen,neighbour_open,^OPEN neighbour: slow func: .* early by 34.5 ps .* within)
+	@$(call flat_test,neighbour_over,neighbour$(flat_comma)pending,$(call flat_swapped,early) FLAT_MARGIN=0 \
+	  FLAT_PENDING=$(FLAT_CASE)/pending_neighbour_tight)
+	@$(call flat_seen,neighbour_over,^FAIL neighbour: slow func: .* beyond the pending row's 34 ps)
+	@$(call flat_test,neighbour_corner,neighbour$(flat_comma)pending,$(call flat_swapped,early) FLAT_MARGIN=0 \
+	  FLAT_PENDING=$(FLAT_CASE)/pending_neighbour_fast)
+	@$(call flat_seen,neighbour_corner,^FAIL neighbour: slow func: .* takes FF only)
+	@$(call flat_test,neighbour_unbounded,neighbour$(flat_comma)pending,$(call flat_swapped,early) FLAT_MARGIN=0 \
+	  FLAT_PENDING=$(FLAT_CASE)/pending_neighbour_unbounded)
+	@$(call flat_seen,neighbour_unbounded,^FAIL pending: .* gives no bound)
+
+	@# The row on the good case, under which nothing fails
 	@$(call flat_test,pending_stale,pending,FLAT_PENDING=$(FLAT_CASE)/pending_neighbour)
 
 	@# A clock buffer in the first tile copy that is slower by less, against the top's input register

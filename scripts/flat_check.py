@@ -10,6 +10,9 @@ from pathlib import Path
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 ERROR_LINE = re.compile(r"^\[ERROR|^Error:")
+# Bound of the pending row flat:neighbour, such as "capture tile early by at most 25.2 ps at SS: cause"
+NEIGHBOUR_BOUND = re.compile(r"capture tile (early|late) by at most (\d+(?:\.\d+)?) ps at (SS|FF): \S")
+CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 LEFT_OUT_REASON = ("the spares' tie cells drive constants, which start no timed path, and the extraction gives "
                    "their nets no parasitics")
 
@@ -22,6 +25,7 @@ class Check:
         self.figures = {}
         self.notes = []
         self.pending = {}
+        self.bounds = {}
 
     def row(self, name, where, figure, limit="", ok=True):
         self.rows.append((name, where, str(figure), limit, "pass" if ok else "FAIL"))
@@ -29,8 +33,16 @@ class Check:
     def path(self, where, kind, slack, start, end):
         self.paths.append(f"{where:<11} {kind:<5} {float(slack):8.1f} ps  {start} -> {end}")
 
-    def fail(self, reason, message):
-        self.reasons.setdefault(reason, []).append(message)
+    def fail(self, reason, message, covered=True):
+        """covered is False for a miss that the bound of its pending row does not take."""
+        self.reasons.setdefault(reason, []).append((message, covered))
+
+    def is_open(self, reason, covered):
+        return reason in self.pending and covered
+
+    def failing(self):
+        return {reason for reason, misses in self.reasons.items()
+                if any(not self.is_open(reason, covered) for _, covered in misses)}
 
 
 def read_figures(folder):
@@ -272,8 +284,10 @@ def clock(check, root, folders, limits):
             f"{time:.1f}" if time is not None else "-" for time in tile_pins.values()) + " ps")
 
         # Neighbours: capture arrival in tile t+1 less launch arrival in tile t, on every path between them
+        # Both signs of each pair are judged, since a pair may hold an early and a late capture.
         tiles = list(tile_pins)
-        worst_pairs = []
+        extremes = []
+        beyond = False
         for west, east in zip(tiles, tiles[1:]):
             path = folder / f"neighbour_{west}.json"
             differences = []
@@ -283,14 +297,31 @@ def clock(check, root, folders, limits):
             if not differences:
                 check.fail("clock", f"{label}: no timed path from {west} to {east}")
                 continue
-            worst = max(differences, key=abs)
-            worst_pairs.append(worst)
-            if abs(worst) > limits.neighbour:
-                check.fail("neighbour", f"{label}: {west} to {east} {worst:+.1f} ps over {len(differences)} paths")
-        if worst_pairs:
-            largest = max(map(abs, worst_pairs))
-            check.row("neighbour skew, each pair", label, " ".join(f"{value:+.1f}" for value in worst_pairs) + " ps",
-                      f"<= {limits.neighbour:g}", largest <= limits.neighbour)
+            low, high = min(differences), max(differences)
+            extremes.append(f"{low:+.1f}" if low == high else f"{low:+.1f}/{high:+.1f}")
+            for direction, size in (("early", -low), ("late", high)):
+                if size > limits.neighbour:
+                    beyond = True
+                    covered, note = neighbour_bound(check, corner, direction, size)
+                    check.fail("neighbour", f"{label}: {west} to {east} capture tile {direction} by {size:.1f} ps "
+                               f"over {len(differences)} paths{note}", covered)
+        if extremes:
+            check.row("neighbour skew, each pair", label, " ".join(extremes) + " ps", f"<= {limits.neighbour:g}",
+                      not beyond)
+
+
+def neighbour_bound(check, corner, direction, size):
+    """Whether the pending row's bound takes a neighbour miss, with the reason."""
+    if "neighbour" not in check.bounds:
+        return True, ""
+    accepted, largest, named = check.bounds["neighbour"]
+    if direction != accepted:
+        return False, f", and the pending row takes the capture tile {accepted} only"
+    if CORNER_NAMES[corner] != named:
+        return False, f", and the pending row takes {named} only"
+    if size > largest:
+        return False, f", beyond the pending row's {largest:g} ps"
+    return True, f", within the pending row's {largest:g} ps"
 
 
 # Clock figures held to a reference run, with their names in the summary
@@ -334,13 +365,13 @@ def write_summary(check, path, title, estimate):
         lines.append("worst paths (session, check, slack, start -> end)")
         lines.extend(check.paths)
     lines.append("")
-    for reason, messages in sorted(check.reasons.items()):
-        for message in messages:
-            if reason in check.pending:
+    for reason, misses in sorted(check.reasons.items()):
+        for message, covered in misses:
+            if check.is_open(reason, covered):
                 lines.append(f"OPEN {reason}: {message} (pending: {check.pending[reason]})")
             else:
                 lines.append(f"FAIL {reason}: {message}")
-    if not set(check.reasons) - set(check.pending):
+    if not check.failing():
         lines.append("OPEN, every miss on the pending list" if check.reasons else "PASS")
     text = "\n".join(lines) + "\n"
     Path(path).write_text(text)
@@ -378,7 +409,19 @@ def main():
                 if len(words) < 2:
                     print(f"flat check: FAIL the pending row '{line}' gives no reason")
                     return 1
-                check.pending[words[0][len("flat:"):]] = words[1].strip()
+                reason, text = words[0][len("flat:"):], words[1].strip()
+                bound = NEIGHBOUR_BOUND.match(text)
+                if reason == "neighbour" and not bound:
+                    check.fail("pending", f"the row flat:neighbour in {args.pending} gives no bound that the check "
+                               "reads, such as 'capture tile early by at most 25.2 ps at SS: cause'")
+                    continue
+                if bound and reason != "neighbour":
+                    check.fail("pending", f"the row flat:{reason} in {args.pending} gives a bound, which the check "
+                               "holds for neighbour skew only")
+                    continue
+                if bound:
+                    check.bounds[reason] = (bound[1], float(bound[2]), bound[3])
+                check.pending[reason] = text
     modes = MODES if "timing" in checks else ("func",)
     folders = {}
     for corner in CORNERS:
@@ -406,11 +449,15 @@ def main():
         if args.reference:
             compare(check, args.reference, args.within)
 
-    for reason in sorted(set(check.pending) - set(check.reasons)):
-        check.fail("pending", f"the row flat:{reason} stands in {args.pending}, but nothing fails under it")
+    # Stale rows, under which no miss is open
+    for reason in sorted(check.pending):
+        if any(covered for _, covered in check.reasons.get(reason, [])):
+            continue
+        within = "no miss falls within its bound" if reason in check.bounds else "nothing fails under it"
+        check.fail("pending", f"the row flat:{reason} stands in {args.pending}, but {within}")
     print(write_summary(check, args.summary, args.title, estimate), end="")
     Path(args.summary).with_suffix(".json").write_text(json.dumps(check.figures, indent=1, sort_keys=True) + "\n")
-    found = set(check.reasons)
+    found = check.failing()
     if args.expect_fail:
         expected = set(args.expect_fail.split(","))
         if found != expected:
@@ -418,7 +465,7 @@ def main():
             return 1
         print(f"flat check: PASS the bad input failed {sorted(expected)} as it should")
         return 0
-    return 1 if found - set(check.pending) else 0
+    return 1 if found else 0
 
 
 if __name__ == "__main__":
