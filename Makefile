@@ -86,6 +86,6 @@ release:
 # drop checks at each grade (make grade-checks GRADE=1125 or 1250)
 .PHONY: signoff-checks grade-checks
 signoff-checks: scan-shift-tile scan-shift-shard scan-compare-tile scan-compare-shard reset-xcheck spare-report \
-  tile-pin-positions layout-checks
+  tile-pin-positions layout-checks reset-reach
 
 grade-checks: flat grade-figures

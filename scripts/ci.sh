@@ -48,6 +48,8 @@ step clear_mutants_test make clear-mutants-test
 
 # A load beat and CTRL.START against a core reset, at both clk_div_en phases
 step reset_edges make reset-edges
+# The reset reach judge on reports of the release 1.5 and the mended netlist, and on a cut report
+step reset_reach_test make reset-reach-test
 
 # Tile through global placement: constraint, supply and floorplan checks, equivalence, early sign-off
 step tile_flow make tile-ci RUN=ci NUM_CORES="$flow_cores"

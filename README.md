@@ -208,6 +208,7 @@ project's own checks on bad inputs. `.ci/run` installs the Python packages and c
 | `make -k spare-report`, `make spare-images` | the spare inventory of both levels (clusters, cells, area share, reach, connections; `SPARE_USED` and `SPARE_OPTIONS` for an ECO), and pictures of both levels with the spares highlighted |
 | `make reset-xcheck` | four-state simulation: no control output unknown after the resets |
 | `make reset-edges`, `make reset-edges-before` | a load beat and `CTRL.START` against a core reset at both `clk_div_en` phases (about 10 seconds), and the same runs on release 1.5's RTL, where the load runs must fail |
+| `make reset-reach`, `make reset-reach-test` | the registers of another clock that each asynchronous reset's synchronizers reach in the top's synthesized netlist, held to one allowed register (`core_reset_sample` on `axi_clk`); part of `make signoff-checks`. The test judges committed reports of the release 1.5 and the mended netlist |
 | `make shard-ir-estimate` | the layout tool's drop analysis of the top at the sign-off feed points, for comparing grids |
 | `make model`, `make model-test` | Murphi models of the ring and the sequencer (outside CI, about 14 minutes); reference model tests |
 
