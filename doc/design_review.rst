@@ -448,18 +448,16 @@ G5 are the findings on its plan against the release 1.4 figures, each measured a
      - First 800 ps placement record; ``make shard-path-classes``
    * - G6
      - Found by the layouts. The chain hop between two tiles sees the tile's own skew between its
-       chain output and chain input registers. With the tile's tree at 25 ps of skew, the hop from
-       tile 3 to tile 4 read -25.8 ps at SS (run c1; capture side early, limit 25 ps). At 20 ps the
-       hops fell under 10 ps, but the deeper tree cost 0.66 mW of clock power a tile, and the tile
-       drew 10.54 mW at 1.125 GHz against its 10.2 mW bound (run c2). The builder gives the same
-       tree at 22, 23 and 25 ps.
+       chain output and chain input registers, up to 20.8 ps (capture side early) between the
+       registers behind ``cs_out_data``, which sit on a gated branch, and those behind
+       ``cs_in_data``. With the spread of the tile clock pins added, the hops read up to 25.8 ps
+       at SS (run c1) and, with the core reset mended in the top's RTL, 27.1 ps (limit 25 ps). A
+       tile tree held to 20 ps met it but put the tile over its power bound (run c2).
      - medium
-     - The tile keeps 25 ps, since power is a bound of the part and the early capture side puts
-       no hold at risk. Flat timing times every hop on both tiles' layouts. The release layout's
-       neighbour skew reads up to 25.2 ps (run c4, tile 6 to tile 7), so the target stays open
-       in ``signoff/pending`` (row ``flat:neighbour``) with that figure and its cause.
-     - ``make flat`` at both grades (neighbour skew, each pair); power at both grades in the
-       release run
+     - After the tile's tree, the ``cs_in_data`` registers of each leaf net move to a buffer of
+       their own after the leaf buffer, which delays them by about 20 ps. Every hop then reads
+       within -18.9 and +19.2 ps at both corners.
+     - ``make flat`` at both grades (neighbour skew, both signs of each pair)
    * - G7
      - Found by the layouts. The top's flow read +8.1 ps of hold where sign-off read +4.0 ps, on
        a scan link in the strip (run g1), under the release's 5 ps. Once the tile's tree grew
