@@ -143,9 +143,11 @@ sections Ring link and Forwarding and computing):
   block and discards later ones.
 
 The receive FIFO holds 8 flits, and the credit round trip through the boundary registers of both
-ends is 6 cycles, so a link runs at one flit per cycle. Register stages that the die adds on a link
-and on its credit return use up the 2 cycles that are left, and beyond them the link runs below one
-flit per cycle.
+ends is 6 cycles, so a link runs at one flit per cycle, except around a STATS that a shard takes
+into a slot, which leaves the link idle for a few dozen cycles, well within the block time
+(interface description, section Ring link). Register stages that the die adds on a link and on its
+credit return use up the 2 cycles that are left, and beyond them the link runs below one flit per
+cycle.
 
 A ring keeps the full block rate of one block every 2,048 cycles with at most 28 shards, when every
 link uses its whole 2-cycle allowance on the forward path and every shard computes every block. The

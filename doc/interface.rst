@@ -99,7 +99,9 @@ rst_n      32 core cycles               Every core register: receive FIFO, forwa
                                         counter, STATS slots, row statistics return, and the tiles
                                         through the reset pipeline. ``ring_in_rx_up`` and
                                         ``ring_out_tx_up`` fall. The pass-through stages and the
-                                        ``clk_div_en`` register are not reset.
+                                        ``clk_div_en`` register are not reset. The local rows in
+                                        the SRAMs are kept, so a pass after a core reset uses them
+                                        without a new load.
 axi_rst_n  16 core cycles (8 AXI        Every AXI register: configuration, error bits, counters
            cycles)                      held in the AXI domain, and the AXI handshake state
 ========== ============================ ============================================================
@@ -110,7 +112,8 @@ every credit in flight when the reset starts has arrived and been discarded befo
 
 A core reset alone:
 
-- sets ``ERROR.CORE_RESET`` in the AXI domain, whether or not a pass was running.
+- sets ``ERROR.CORE_RESET`` once, on the second ``axi_clk`` edge after ``rst_n`` asserts, whether or
+  not a pass was running. A clear of the bit taken on a later edge of the reset leaves it clear.
 - ends a running pass. The pass is lost and ``STATUS.BUSY`` falls.
 - drops every flit in the receive FIFO and the transmit queue, and every open STATS slot.
 - lowers ``ring_in_rx_up`` and ``ring_out_tx_up`` from the first core edge after it asserts to its
@@ -118,9 +121,10 @@ A core reset alone:
   downstream receiver stops returning credits.
 - holds ``load_ready``, ``stat_valid``, ``ring_in_credit`` and ``ring_out_valid`` low from the same
   edge.
-- keeps the AXI registers. AXI reads and writes go on during it. A write of ``CTRL.START`` while
-  the core is in reset is ignored and sets ``ERROR.START_REJECTED``. A START taken in the AXI cycle
-  in which the core reset is asserted may instead be lost with only ``ERROR.CORE_RESET`` set.
+- keeps the AXI registers. AXI reads and writes go on during it. A ``CTRL.START`` taken on an
+  ``axi_clk`` edge after ``rst_n`` asserts, up to the sixth core edge after ``rst_n`` rises, is
+  ignored and sets ``ERROR.START_REJECTED``. One taken on an earlier edge starts a pass, which the
+  reset ends, even where the START acts on the first core edge after the assertion.
 
 An AXI reset alone returns every register to its reset value, holds ``axi_awready``,
 ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from the first ``axi_clk``
@@ -157,7 +161,11 @@ Link rules, per direction:
    message is dropped and flagged in ``ERROR.UNEXPECTED``.
 
 The receive FIFO holds 8 flits. The credit round trip through both shards' boundary registers is
-6 cycles, so a link runs at one flit per cycle.
+6 cycles, so a link runs at one flit per cycle, except around a STATS that a slot takes (section
+Forwarding and computing). With a BLOCK directly behind such a STATS, the link carries no flit for
+23 cycles in all before the BLOCK runs at one flit per cycle again. A STATS that leaves a slot
+directly behind its BLOCK follows it after 23 or 24 idle cycles, so a link whose two shards both
+take the STATS into a slot loses 46 or 47 cycles for each BLOCK and STATS.
 
 Header flit (``head`` high):
 
@@ -166,13 +174,17 @@ Bits      Field Meaning
 ========= ===== ===============================================================================
 1:0       type  0: BLOCK (512 payload flits). 1: STATS (8 payload flits). 2: CUT (no payload,
                 ends the open message). 3 is unexpected: the message is dropped up to the
-                next header and ``ERROR.UNEXPECTED`` is set.
+                next header and ``ERROR.UNEXPECTED`` is set. That header is handled as one
+                between messages, so a CUT header there is forwarded unchanged.
 2         lost  STATS only: the partials were lost upstream (see Lost STATS)
 3         half  Which 16 rows of the source this block holds
+7:4       zero  Sent as zero, ignored on receipt
 15:8      src   Source shard ID
 31:16     seq   Sequence number
 127:32    zero  Sent as zero, ignored on receipt
 ========= ===== ===============================================================================
+
+A forwarded message keeps every bit of its header, the zero fields included.
 
 BLOCK payload: flit ``w`` (0 to 511) holds remote row ``w / 32``, elements ``8 (w % 32)`` to
 ``8 (w % 32) + 7``, element 0 of the flit in bits 15:0. STATS payload: flit ``k`` (0 to 7) holds
@@ -193,25 +205,33 @@ forwarded and not computed.
 STATS slots. The shard has two STATS slots. Every BLOCK that it takes, computed or forwarded, holds
 one slot from its header until its STATS has left. The header of a BLOCK waits at the FIFO head
 while both slots are held. A STATS whose ``src``, ``half`` and ``seq`` match a held slot is taken off
-the FIFO on arrival and is not forwarded from there. For a computed block, the slot keeps whichever
-of the shard's merged partials ``P7`` and the incoming STATS completes first, and the merge starts
-once both are complete. For a forwarded block, the slot keeps the incoming STATS unchanged. STATS
+the FIFO and is not forwarded from there: its header at once, and its payload once all 8 flits are
+in the FIFO, one flit every second cycle. For a computed block, the slot keeps whichever of the
+shard's merged partials ``P7`` and the incoming STATS completes first, and the merge starts once
+both are complete. For a forwarded block, the slot keeps the incoming STATS unchanged. STATS
 leave in block order, each after its BLOCK, so a STATS waits in its slot until every older STATS
 has left. A merged STATS carries the header fields ``type``, ``lost``, ``half``, ``src`` and ``seq``
 and every other bit zero. At a message boundary the transmitter sends a ready STATS before the next
-forwarded BLOCK. A STATS that matches no slot (its BLOCK never passed this shard since its
-last core reset, for example because an upstream reset dropped it) is forwarded unchanged. A second STATS for a slot that already holds one is dropped and sets
-``ERROR.UNEXPECTED``.
+forwarded BLOCK. Its order against a forwarded CUT header or a forwarded STATS that matches no slot
+is free. A STATS that matches no slot (its BLOCK never passed this shard since its last core reset,
+for example because an upstream reset dropped it) is forwarded unchanged. A second STATS for a slot
+that already holds one is dropped and sets ``ERROR.UNEXPECTED``. The slot stops matching 3 cycles
+after the last flit of its STATS is on ``ring_out``, so a STATS for it whose header reaches the FIFO
+head in the cycle of that flit or in the two after it is still dropped this way.
 
-Lost STATS. A slot that still waits for its incoming STATS declares it lost when a STATS of a later
-block arrives, or when ``ring_in_tx_up`` falls. When a BLOCK header reaches the FIFO head with both
-slots held, the oldest slot declares its STATS lost if it still waits. A slot declared lost still
-takes an incoming STATS that arrives before the header of its own STATS has been sent, and then
-sends it as usual. A STATS cut while it is taken into a slot declares that slot lost. Otherwise
-it sends its STATS with ``lost`` set, as soon as it is the oldest and, for a computed block, ``P7``
-is ready: the payload is ``P7`` for a computed block and 16 empty pairs for a forwarded one.
-``ERROR.STATS_LOST`` is set. An incoming STATS with ``lost`` set merges as usual and the merged
-STATS keeps ``lost`` set.
+Lost STATS. A slot that still waits for its incoming STATS declares it lost when a STATS that
+matches the younger slot reaches the FIFO head, or when ``ring_in_tx_up`` falls. A STATS that
+matches no slot declares nothing lost. When a BLOCK header reaches the FIFO head with both slots
+held, the oldest slot declares its STATS lost if it still waits. A STATS cut while it is taken into
+a slot declares that slot lost. A slot declared lost sends its STATS with ``lost`` set, as soon as
+it is the oldest and, for a computed block, ``P7`` is ready: the payload is ``P7`` for a computed
+block and 16 empty pairs for a forwarded one. ``ERROR.STATS_LOST`` is set. The slot commits to
+sending it a few cycles after it is ready, and the header is on ``ring_out`` 5 cycles after the
+commit, or later where the transmitter first ends a forwarded message. Up to the commit the slot
+still takes an incoming STATS whose header reaches the FIFO head, and then sends that one as usual
+instead. A STATS for the slot whose header reaches the FIFO head after the commit, also after the
+lost header has been sent, is forwarded unchanged. An incoming STATS with ``lost`` set merges as
+usual and the merged STATS keeps ``lost`` set.
 
 Cut messages. When ``ring_in_tx_up`` falls, the receiver ends its open message as cut, after the
 flits that arrived before the fall, as if a header had arrived. Whenever a message that the shard
@@ -269,17 +289,20 @@ Beat  Bits         Field
 2r+1  others       Zero
 ===== ============ ==================================================================================
 
-A pass runs from the write of ``CTRL.START`` until the 64th beat is taken. A pass with
-``BLOCK_COUNT`` 0 computes no block and returns the 32 empty records at once. While it runs,
-``STATUS.BUSY`` is high, another ``CTRL.START`` is ignored and sets ``ERROR.START_REJECTED``, and
-``load_ready`` is low.
+A pass runs from the core edge on which ``CTRL.START`` acts (section Registers) until the 64th beat
+is taken. ``load_ready`` falls on that edge, and a load beat taken on it belongs to the rows that the
+pass uses. A pass with ``BLOCK_COUNT`` 0 computes no block and returns the 32 empty records at once.
+While it runs, ``STATUS.BUSY`` is high, another ``CTRL.START`` is ignored and sets
+``ERROR.START_REJECTED``, and ``load_ready`` is low. A START taken on an ``axi_clk`` edge up to the
+core edge that takes the 64th beat is rejected this way, and one taken on any later edge starts a
+pass.
 
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, 12-bit byte addresses, word aligned. Write strobes are honoured byte by
-byte. An address that is not listed returns ``SLVERR`` (``2``) with data zero on a read, and
-``SLVERR`` with no effect on a write. Every response of a listed address is ``OKAY``. One write and
+AXI4-Lite, 32-bit data, 12-bit byte addresses. Address bits 1:0 are ignored. Write strobes are
+honoured byte by byte. An address that is not listed returns ``SLVERR`` (``2``) with data zero on a
+read, and ``SLVERR`` with no effect on a write. Every response of a listed address is ``OKAY``. One write and
 one read can be in progress at once. A read and a write of one register taken in the same AXI
 cycle return the old value to the read; the write takes effect after that cycle.
 
@@ -291,7 +314,10 @@ Offset Name            Access Reset        Fields
 0x004  CTRL            WO     0            Bit 0 START: writing 1 starts a pass. Reads as zero.
 0x008  STATUS          RO     0            Bit 0 BUSY. Bit 1 LOAD_READY. Bit 2 RING_IN_UP
                                            (``ring_in_tx_up`` seen high). Bit 3 RING_OUT_UP
-                                           (``ring_out_rx_up`` seen high). Bit 4 CORE_IN_RESET.
+                                           (``ring_out_rx_up`` seen high). Bit 4 CORE_IN_RESET:
+                                           1 in a read taken from the second ``axi_clk`` edge
+                                           after ``rst_n`` asserts up to the eighth core edge
+                                           after it rises.
 0x00C  OWN_ID          RW     0            Bits 7:0: this shard's source ID
 0x010  SCALE           RW     0x3F800000   FP32 score scale
 0x014  BLOCK_COUNT     RW     0            Bits 15:0: blocks to compute in a pass
@@ -342,7 +368,10 @@ Release 1.5 holds the clear in its RTL, with the same register map and ``ID``. S
 three register maps apart by ``ID``.
 
 Crossing rules. A core event that the AXI domain records (an error bit, a counter step) is held in
-the core until the next ``axi_clk`` edge, so a one-cycle event is never lost. A ``CTRL.START`` write
+the core until the next ``axi_clk`` edge, so a one-cycle event is never lost unless a core reset
+clears the hold first. An event in the core cycle in which ``rst_n`` asserts or in the cycle before
+it is lost, and so is one in the cycle before that where the first core edge after the assertion is
+not an ``axi_clk`` edge. Events during the core reset are not recorded. A ``CTRL.START`` write
 acts once in the core, on the first core edge after the ``axi_clk`` edge that took it.
 
 Pass-through bus
@@ -376,8 +405,8 @@ Clearing write during a core reset               The count is zero after both. T
 Clearing write during an AXI reset               Not taken while the reset holds the readies low,
                                                  so nothing is cleared. A write taken before the
                                                  reset acts clears once.
-START while the statistics are returned          Ignored, ``ERROR.START_REJECTED`` set.
-START while the core is in reset                 Ignored, ``ERROR.START_REJECTED`` set.
+START up to the edge of the 64th record beat     Ignored, ``ERROR.START_REJECTED`` set.
+START while the core is in reset (Resets)        Ignored, ``ERROR.START_REJECTED`` set.
 STATS of a block that was not computed           Held in its slot, forwarded unchanged in
                                                  block order.
 Header inside a payload                          Open message dropped and counted; the header

@@ -37,8 +37,9 @@ The die's ring controller injects a BLOCK only after the STATS of the block two 
 passed its injection point (interface description, section Forwarding and computing). At the full
 rate a BLOCK is injected every 2,048 cycles, so the STATS of block ``b`` must come round the whole
 ring and pass the injection point within 4,096 cycles of the header of BLOCK ``b``. A BLOCK and its
-STATS take 513 and 9 flits, 522 cycles of the link at one flit per cycle, so the link itself leaves
-room and the limit is the round trip of the STATS.
+STATS take 513 and 9 flits, 522 cycles of the link at one flit per cycle, and up to 569 where both
+shards of the link take the STATS into a slot (interface description, section Ring link), so the
+link itself leaves room and the limit is the round trip of the STATS.
 
 On a ring in which every shard computes every block, the first shard after the controller sends the
 STATS when its own partials ``P7`` are ready. Each later shard receives its BLOCK 9 cycles after the
@@ -156,8 +157,10 @@ exp2
    gives +0.
 
 The table's values are listed in ``rtl/ags_exp2.sv`` and recomputed by the reference model's tests.
-Its largest error against ``2^d`` is 2.6e-5 relative (about ``2^-15.26``), always upwards: the
-truncation of ``t`` adds up to 1.1e-5 and the interpolation up to 1.5e-5.
+Where the result is not flushed to +0, its error against ``2^d`` lies between 8.9e-8 below and
+2.6e-5 above, relative (about ``2^-15.26``). The truncation of ``t`` adds up to 1.1e-5 and the
+interpolation up to 1.5e-5, both upwards. Only the rounding of the table entries puts a result
+below ``2^d``, at and just above ``t = k / 64`` where ``TAB[k]`` was rounded down.
 
 Statistic pairs and the merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
