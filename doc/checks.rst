@@ -40,6 +40,9 @@ Scan shift                  every chain shifts at its length        ``make scan-
 Scan chains                 every register and spare flop on a      ``make scan-compare-tile``,
                             chain, only synchronizers off them      ``make scan-compare-shard``
 Four-state start            no control output unknown after reset   ``make reset-xcheck``
+Reset reach                 no register of another clock in the     ``make reset-reach``
+                            fan-out of a reset synchronizer but
+                            ``core_reset_sample`` on ``axi_clk``
 Tile pins on the die        every west and east pin of the eight    ``make tile-pin-positions``
                             tiles where release 1.4 had it
 Pins and outline            die and every pin of both abstracts     ``make handoff``
@@ -52,8 +55,8 @@ Each command takes ``TILE_RUN`` and ``SHARD_RUN``, the flow runs whose files it 
 tile-pin-positions`` takes ``RUN`` for the top). The tests
 on bad inputs are ``make flat-test``, ``make grade-figures-test``, ``make grade-designs-test``, ``make
 layout-checks-test``, ``make spare-report-test``, ``make scan-shift-test``, ``make
-scan-compare-test``, ``make reset-xcheck-selftest``, ``make tile-pin-positions-test`` and ``make
-handoff-pins-test``. The pin
+scan-compare-test``, ``make reset-xcheck-selftest``, ``make reset-reach-test``, ``make
+tile-pin-positions-test`` and ``make handoff-pins-test``. The pin
 comparison runs in ``make handoff`` (integration guide, section Pins and outline).
 
 Speed grades

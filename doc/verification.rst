@@ -411,6 +411,33 @@ of its branches, so an unknown register behind such a decision can still drive k
 check therefore finds the unknowns that reach a port through logic that passes them on, and the
 gate-level runs from random starts cover the rest.
 
+Core reset edges
+----------------
+
+``make reset-edges`` runs a bench of its own, ``tb/ags_reset_edges_tb.sv``, beside the locked one,
+at both ``clk_div_en`` phases (about 10 seconds). It uses the locked bench's package and agents.
+
+================ ======================================================================================
+Run              What it does and checks
+================ ======================================================================================
+``load_edge``    Loads the rows of case ``workload``, then those of case ``basic`` with ``load_valid`` held
+                 high, so beat 1,023 is taken on core edge N. ``rst_n`` falls between N and N + 1 for 32
+                 core cycles. After the release ``LOAD_COUNT`` must read 0, and a pass of ``basic`` must
+                 give its STATS and its 64 record beats exactly, so beat 1,023 must be in SRAM 3 at
+                 address 255. A control run drops ``rst_n`` one edge later.
+``reset_start``  Asserts ``rst_n`` in each core cycle of an AXI cycle, once with no START and once with a
+                 START taken in each AXI cycle from two before to two after the one in which ``rst_n``
+                 asserts. Every case must set ``ERROR.CORE_RESET`` and no other bit but
+                 ``START_REJECTED``. A START taken before the assertion may start a pass that the reset
+                 ends, with no statistics; one taken after must set ``START_REJECTED``. A plain START
+                 must then give one pass.
+================ ======================================================================================
+
+On the RTL of release 1.5 the load runs fail with 16 errors each (``make reset-edges-before``).
+A race between ``axi_clk`` registers on an asynchronous assertion needs real delays, so no
+zero-delay run can fail on it; ``make reset-reach`` covers it in the netlist (checks beyond
+sign-off).
+
 Running the bench
 -----------------
 
