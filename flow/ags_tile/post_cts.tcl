@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # buffer, sized to bring their mean arrival closest to 6 ps before that of the output registers.
 # The added stage delays them by about 20 ps even at its fastest, so they end up a few ps after
 # the output registers, well within the 25 ps either way. A buffer beside the leaf buffer, fed
-# from its input, moved them by less than 5 ps.
+# from its input, left them earlier than before or at most 3 ps later.
 set cs_early_target 6.0
 set cs_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L}
