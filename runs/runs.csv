@@ -53,3 +53,7 @@ grade-c2-tile,final,17.6,0.0,8.1,-,-,4997.9
 grade-c2-top,final,6.4,0.0,11.1,-,-,8002.7
 grade-c3-top,final,36.5,0.0,11.1,-,-,7954.1
 grade-c4-top,final,11.7,0.0,11.1,-,-,8018.6
+reset-r1-tile,final,14.7,0.0,8.1,-,-,4927.4
+reset-r1-top,final,30.3,0.0,11.1,-,-,8010.8
+reset-r2-tile,final,19.3,0.0,8.1,-,-,4934.8
+reset-r2-top,final,32.3,0.0,11.1,-,-,7925.5
