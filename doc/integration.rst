@@ -343,8 +343,22 @@ the eight copies and read each copy's SPEF by its instance path, as the project'
 (checks beyond sign-off, section Flat timing and clock arrival).
 
 Earlier releases are rebuilt from their own commits, each with ``make release`` in a clean clone
-(README): release 1.4 from e0f7d92, which also hands off the ECO top's mask list, release 1.3 from
-c5fd9e5 and release 1.2 from a296b1c.
+(README): release 1.5 from d642758, release 1.4 from e0f7d92, which also hands off the ECO top's
+mask list, release 1.3 from c5fd9e5 and release 1.2 from a296b1c.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is a new layout of both levels and a new mask set, built at 1.25 GHz and signed off at
+both grades. Software sees the register map of release 1.5 and two corrections at a core reset
+(interface description, Resets). A load beat taken on the core edge before the reset acts is now
+kept in the local rows, and every core reset sets ``ERROR.CORE_RESET``, with a START either
+rejected or lost in a pass that the reset ends. ``ID`` still reads 0x41475303. The die sees the
+outline, pins and port latencies of release 1.5, so a die floorplan made for release 1.5 takes
+release 1.6 unchanged. The clock tree is new, so balance the die's tree again to release 1.6's
+arrival at the shard's registers (section Figures). Inside the shard, the tile keeps its outline
+and pins, and the registers behind each tile's ``cs_in_data`` are clocked later than in release
+1.5, which keeps every chain hop between tiles within the 25 ps neighbour skew.
 
 Release 1.5
 ~~~~~~~~~~~
@@ -420,13 +434,12 @@ top pins).
 Figures
 -------
 
-The figures come from the release 1.5 run, ``make release`` on a clean checkout of commit d642758
-(run ``main``, run record ``release-1.5``), and the 1.25 GHz top's from its sign-off run on the
-same build. Clock arrivals and flat timing are from ``make flat`` of that run, the scan chains from
-its scan shift check. Figures marked estimate rest on the SRAM's typical view or on its estimated
-power. The tile grew 1.92 um south, so the top's strip and the tiles' origins moved, and the top's
-insertion at its registers is longer than release 1.4's: a die balanced to release 1.4 must be
-balanced again.
+The figures come from the release 1.6 run, ``make release`` on a clean checkout of commit d334b82
+(run ``main``, run record ``release-1.6``). Clock arrivals and flat timing are from ``make flat``
+and ``make handoff`` of that run, the scan chains from its scan shift check. Figures marked
+estimate rest on the SRAM's typical view or on its estimated power. The top's clock tree is new,
+and its insertion at the registers is shorter than release 1.5's: a die balanced to release 1.5
+must be balanced again.
 
 =============================================== ==========================================
 Figure                                          Value
@@ -437,19 +450,20 @@ Ring input pins, west edge                      91.1 to 102.7 um above the south
 Ring output pins, east edge                     2.1 to 107.1 um above the south edge
 Pass-through pins, west and east edges          158.3 to 208.8 um above the south edge
 ``clk`` pin                                     337.98 um from the west edge
-Mean arrival at the top's registers, core clock 374.7, 283.7, 232.4 ps at SS, TT, FF
-Mean arrival at the top's registers, AXI clock  373.4, 284.0, 233.5 ps at SS, TT, FF
-Latest clock sink at SS, core and AXI clock     377.9 ps, 365.4 ps
-Skew over every sink, SS and FF                 32.1 ps, 27.4 ps
-Top setup WNS at SS, hold WNS at FF             +68.0 ps and +8.2 ps at 1.125 GHz,
-                                                +19.0 ps and +8.2 ps at 1.25 GHz
-Flat setup WNS at SS, hold WNS at FF            +62.6 ps at 1.125 GHz, +13.6 ps at 1.25 GHz,
+Mean arrival at the top's registers, core clock 354.0 ps at SS, 222.8 ps at FF
+Mean arrival at the top's registers, AXI clock  350.0 ps at SS, 220.2 ps at FF
+Latest clock sink at SS, core and AXI clock     366.3 ps, 351.4 ps
+Skew over every sink, SS and FF                 40.1 ps, 39.7 ps
+Top setup WNS at SS, hold WNS at FF             +79.7 ps and +5.8 ps at 1.125 GHz,
+                                                +35.7 ps and +5.8 ps at 1.25 GHz
+Flat setup WNS at SS, hold WNS at FF            +88.5 ps at 1.125 GHz, +19.3 ps at 1.25 GHz,
                                                 +8.1 ps hold (estimate)
-Power, workload run at TT, 0.7 V                163.8 mW at 1.125 GHz, 182.1 mW at 1.25 GHz;
-                                                each tile 9.82 and 10.91 mW (estimate)
-Static drop, top                                0.99% at 6.0 mW an SRAM, 1.10% at 6.7 mW
+Power, workload run at TT, 0.7 V                164.2 mW at 1.125 GHz, 182.6 mW at 1.25 GHz;
+                                                each tile 9.89 and 10.98 mW (estimate)
+Static drop, top                                0.83% at 1.125 GHz, 0.93% at 1.25 GHz
                                                 (estimate)
-Static drop, tile                               0.63% at 1.125 GHz, 0.70% at 1.25 GHz
+Static drop, tile                               0.61% at 1.125 GHz, 0.67% at 1.25 GHz
 Scan chains 0 to 7 (tiles)                      6,646 flops each with 30 spare flops
-Scan chains 8 and 9 (top)                       5,340 flops each, with 228 and 60 spare flops
+Scan chains 8 and 9 (top)                       5,341 flops with 230 spare flops (inverting),
+                                                5,340 flops with 58
 =============================================== ==========================================

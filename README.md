@@ -12,13 +12,14 @@ layout is signed off at two speed grades: the specification's 1.125 GHz (889 ps)
 
 ![Shard floorplan: tiles, channels, SRAMs and the strip's units](doc/shard-floorplan.png)
 
-The picture is drawn from the final DEF of the release 1.5 run by `make shard-picture-doc`
+The picture is drawn from the final DEF of the release 1.6 run by `make shard-picture-doc`
 (`scripts/shard_picture.py`), without wires.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the design at commit d642758. It is one new layout of both levels, one mask set,
-that signs off at both speed grades:
+Release 1.6 is the design at commit d334b82. It mends two faults of the top's RTL at a core reset
+and meets the neighbour skew between tiles, with one new layout of both levels that signs off at
+both speed grades:
 
 | Grade | `core_clk` | `axi_clk` | Ring | Pass-through | Load, statistics | AXI4-Lite | Sign-off configurations |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -26,44 +27,37 @@ that signs off at both speed grades:
 | 1.25 GHz | 800 ps | 1,600 ps | 400 ps | 320 ps | 360 ps | 720 ps | `ags_tile_1250`, `ags_shard_1250` |
 
 The port budgets are the delay outside the shard. Scan shift (10 ns), uncertainty, derates,
-corners, pins, outline, latencies and the register map are the same at both grades.
+corners, pins, outline, latencies and the register map are the same at both grades. The
+constraints read the period and every port budget of a grade from one table,
+`constraints/grades.tcl`, through `SPEED_GRADE`. Synthesis and the flow build at 1.25 GHz.
 
-- Release 1.4's function is in `rtl/`: a write to `LOST_COUNT` (0x028) with `WSTRB` bit 0 set
-  clears the count, and `ID` reads 0x41475303 (interface description, Registers). `tb/` equals
-  the locked testbench, and the clear's runs are runs of the top's bench.
-- The constraints read the period and every port budget of a grade from one table,
-  `constraints/grades.tcl`, through `SPEED_GRADE`. Synthesis and the flow build at 1.25 GHz; the
-  1.125 GHz sign-off of the same layout gives every path at least as much of its cycle.
-- Both levels met 800 ps with the flow's own repair and no change of the RTL
-  (`runs/grade-1250-first-placement.rst`). Synthesis for the shorter cycle grew the tile's cell
-  area by 53.4 um2, to 60.6% at placement, so the tile grows south by 1.92 um into the strip, to
-  72.144 x 114.24 um (8,241.7 um2). Its west and east pins keep their release 1.4 places on the
-  die (`make tile-pin-positions`), and the shard keeps its release 1.2 outline and pins.
-- The top repairs setup to 10 ps and hold to 11 ps after the tree and after routing, and its
-  repair may use SLVT (design review, G4 and G7; `runs/release-1.5.rst`).
+- A load beat taken on the core edge before a core reset acts now reaches its local SRAM, so the
+  local rows are kept in full across a core reset.
+- The AXI registers sample the core's reset state in one register, `core_reset_sample`, from which
+  the START gate, `ERROR.START_REJECTED`, `ERROR.CORE_RESET` and `STATUS.CORE_IN_RESET` all read.
+  Every core reset sets `CORE_RESET`, and a START is either rejected or starts a pass that the
+  reset ends. The interface description (Resets) gives the edges. `ID` still reads 0x41475303.
+- In the tile, the registers behind `cs_in_data` get clock buffers of their own after their leaf
+  buffers, which brings them near the gated registers behind `cs_out_data`. Every chain hop
+  between two tiles is then within 25 ps at both corners, and `signoff/pending` is empty.
+- The tile keeps its release 1.5 outline and pins, the shard its release 1.2 outline and pins, and
+  every latency at the ports is release 1.5's. The clock tree is new, so a die balanced to release
+  1.5 must be balanced again (integration guide, Figures).
 
 One `make release` ran on a clean checkout of that commit, with an empty build folder and home
-folder, on 14 threads, for 114 minutes (`runs/release-1.5.rst`). It built both levels once and
-handed off every view, and:
+folder, on 14 threads, for 162 minutes (`runs/release-1.6.rst`). It built both levels once,
+signed off all four configurations with the release bars, ran every check of the project's own at
+both grades, and handed off every view of both levels, and make passed:
 
-- `ags_tile` and `ags_tile_1250` gave SIGNOFF PASS with the release bars, 28 checks passed each.
-- `ags_shard` passed 29 checks with the release bars and failed `record` on one figure: its power
-  row held the top alone (85.25 mW), because the run that wrote it had no whole tile sign-off of
-  the same GDS, while the release counted each tile copy at its own run's power (163.83 mW). The
-  rows were renewed from the release layout afterwards (commit 653aea3).
-- `ags_shard_1250` did not run in the release: the two top sign-offs, started side by side as
-  makes, raced on the flow's input sums and the 1.25 GHz one stopped before it began. It was run
-  by hand afterwards on the release build, with the release bars, from commit 653aea3, which
-  differs from d642758 only in the record rows and the table of runs: SIGNOFF PASS, 30 passed (record 17 of 17, with the renewed rows). `make signoff`
-  now calls the sign-offs directly (commit 95ea475).
-- Every check of the project's own passed at both grades, but for the neighbour skew of the
-  chain hops, which is open (section What is open), and the grade figures of the 1.25 GHz top,
-  which found no report in the release run and passed after the hand run (+19.0 ps, +8.2 ps, 182.15 mW, 1.10%, 2,048 cycles).
-
-`signoff/pending` holds one row, the neighbour skew of the chain hops.
+- `ags_tile` and `ags_tile_1250`: SIGNOFF PASS, 28 checks passed each, record 15 of 15.
+- `ags_shard` and `ags_shard_1250`: SIGNOFF PASS, 30 checks passed each, record 17 of 17.
+- Every check of the project's own passed at both grades, the neighbour skew included, and both
+  abstracts equal their pin tables.
+- The final DEFs of both levels equal those of development run r2 byte for byte.
 
 | Release | Design commit | Run record | Change | Tile power | Shard power |
 | --- | --- | --- | --- | --- | --- |
+| 1.6 | d334b82 | `runs/release-1.6.rst` | core reset mends in the top's RTL, buffered `cs_in_data` clocks in the tile, new layout of both levels | 9.89 mW | 164.2 mW |
 | 1.5 | d642758 | `runs/release-1.5.rst` | new layout of both levels, signed off at 1.125 and 1.25 GHz; the `LOST_COUNT` clear in the RTL | 9.82 mW | 163.8 mW |
 | 1.4 | e0f7d92 | `runs/release-1.4.rst` | `LOST_COUNT` cleared by a write, ID 0x41475303, by a metal-only ECO from spare cells | 9.67 mW | 162.7 mW |
 | 1.3 | c5fd9e5 | `runs/release-1.3.rst` | new layout of both levels, spare cells, top repair without SLVT | 9.67 mW | 162.7 mW |
@@ -72,43 +66,43 @@ handed off every view, and:
 | 1.0 | 4dd5e9f | `runs/release-1.0.rst` | first release | 14.56 mW | 204.4 mW |
 
 Power is at 1.125 GHz. Each release rebuilds from its commit: check it out in a clean clone and
-run `make release`. Release 1.4 rebuilds from e0f7d92 alone. Its patches, ECO stage, used-spare
-list, layout checksums, mask list and the ECO top's sign-off configuration left the head when the
-clear moved into `rtl/`. There, `make release` builds the tile and the release 1.3 top from `rtl/`,
-applies the patches in `eco/` to a copy, runs the ECO on the routed top, signs off the tile and the
-ECO top, runs the checks of both and hands off the ECO top with its mask list (92 minutes on 14
-threads, `runs/release-1.4.rst`). Release 1.2 was an ECO on the routed release 1.1 top, with its
-own patches, ECO script and configuration at a296b1c.
+run `make release`. Release 1.5 rebuilds from d642758 and release 1.4 from e0f7d92 alone; no ECO
+script or patch is in the head, since release 1.6 is a new layout. At e0f7d92, `make release`
+builds the tile and the release 1.3 top from `rtl/`, applies the patches in `eco/` to a copy,
+runs the ECO on the routed top, signs off the tile and the ECO top, runs the checks of both and
+hands off the ECO top with its mask list (92 minutes on 14 threads, `runs/release-1.4.rst`).
+Release 1.2 was an ECO on the routed release 1.1 top, with its own patches, ECO script and
+configuration at a296b1c.
 
-### Targets and results of release 1.5
+### Targets and results of release 1.6
 
-Every figure comes from the release run on commit d642758, with release 1.4's beside it. Timing
+Every figure comes from the release run on commit d334b82, with release 1.5's beside it. Timing
 of the top rests on the SRAM's typical-only view, so its SRAM paths, its power and its drop are
 estimates.
 
-| Target | Bound | Release 1.5 at 1.125 GHz | Release 1.5 at 1.25 GHz | Release 1.4 |
+| Target | Bound | Release 1.6 at 1.125 GHz | Release 1.6 at 1.25 GHz | Release 1.5 (1.125 / 1.25 GHz) |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the release bars, goals and record, one layout | tile PASS (28 passed); top 29 passed, `record` failed on its power row (see above) | tile PASS (28 passed); top PASS (30 passed), run by hand on the release build (see above) | PASS (tile 28, ECO top 31 passed) |
-| Tile setup at SS, hold at FF | +5 ps or more | +39.7 ps, +7.0 ps | +20.3 ps, +7.0 ps | +26.4, +6.9 ps |
-| Top setup at SS, hold at FF | +5 ps or more | +68.0 ps, +8.2 ps | +19.0 ps, +8.2 ps | +30.9, +6.0 ps |
-| Flat setup at SS, hold at FF, both modes | +5 ps or more | +62.6 ps (shift +251.9), +8.1 ps | +13.6 ps (shift +162.9), +8.1 ps | +21.6 ps (shift +265.9), +8.1 ps |
-| Power, workload at TT | shard 171 / 190 mW, tile 10.2 / 11.3 mW | shard 163.83 mW, tile 9.82 mW | shard 182.15 mW, tile 10.91 mW | 162.69 mW, tile 9.67 mW |
-| Static drop, tile and top | 1.0% and 2.0% | 0.63%, 0.99% | 0.70%, 1.10% | 0.67%, 0.98% |
-| Skew, SS and FF | within 100 ps | 32.1 ps, 27.4 ps | same layout | 31.8, 24.5 ps |
-| Latest sink, core and AXI clock, SS | within 595 and 714 ps | 377.9 ps, 365.4 ps | same layout | 363.4, 349.6 ps |
-| Neighbour skew, SS and FF | within 25 ps | -25.2 ps at SS (tile 6 to tile 7), -18.0 ps at FF: missed by 0.2 ps, open (`signoff/pending`) | same layout | at most 16.8 ps |
+| Sign-off | SIGNOFF PASS with the release bars, goals and record, one layout | tile PASS (28 passed, record 15 of 15), top PASS (30 passed, record 17 of 17) | tile PASS (28 passed, record 15 of 15), top PASS (30 passed, record 17 of 17) | tile PASS at both; top 29 passed and `record` failed at 1.125 GHz, PASS at 1.25 GHz by hand |
+| Tile setup at SS, hold at FF | +5 ps or more | +40.6 ps, +6.7 ps | +23.4 ps, +6.7 ps | +39.7 / +20.3 ps, +7.0 ps |
+| Top setup at SS, hold at FF | +5 ps or more | +79.7 ps, +5.8 ps | +35.7 ps, +5.8 ps | +68.0 / +19.0 ps, +8.2 ps |
+| Flat setup at SS, hold at FF, both modes | +5 ps or more | +88.5 ps (shift +290.9), +8.1 ps | +19.3 ps (shift +201.9), +8.1 ps | +62.6 / +13.6 ps, +8.1 ps |
+| Power, workload at TT | shard 171 / 190 mW, tile 10.2 / 11.3 mW | shard 164.21 mW, tile 9.89 mW | shard 182.57 mW, tile 10.98 mW | 163.83 / 182.15 mW, 9.82 / 10.91 mW |
+| Static drop, tile and top | 1.0% and 2.0% | 0.61%, 0.83% | 0.67%, 0.93% | 0.63 / 0.70%, 0.99 / 1.10% |
+| Skew, SS and FF | within 100 ps | 40.1 ps, 39.7 ps | same layout | 32.1 ps, 27.4 ps |
+| Latest sink, core and AXI clock, SS | within 595 and 714 ps | 366.3 ps, 351.4 ps | same layout | 377.9 ps, 365.4 ps |
+| Neighbour skew, SS and FF | within 25 ps either way | -13.8 to +18.9 ps at SS, -18.9 to +19.2 ps at FF (tile 6 to tile 7 the latest capture) | same layout | -25.2 ps at SS, open |
 | Shard pins and outline | release 1.2 pin table | equal (`make handoff`) | same layout | equal |
-| Tile outline and pins | at most 8,250 um2; west and east pins at release 1.4's die places | 72.144 x 114.24 um, 8,241.7 um2; all 7,440 west and east pin shapes at their places (`make tile-pin-positions`), abstract equal to the new pin table | same layout | 72.144 x 112.32 um |
-| Tile utilization at placement, spares counted | 57% to 60% | 59.65% (59.32% without spares) | same layout | 59.94% |
-| Hold buffers | tile under 8% of cell area; top by kind | tile 3.14%; top 7,625 (366 at SRAM inputs, 3,009 at ports, 264 at tile pins, 3,986 between registers) | same layout | 3.33%; 891 more than release 1.2 |
-| SLVT share | at most 32%: tile, top, whole shard | tile 9.73%, top 8.02%, whole shard 9.44% | same layout | 7.92%, 0.55%, 6.72% |
-| Spare reach | every cell within 25 um of a full cluster, each level | 100% at both levels; farthest cell 24.03 um (tile), 24.60 um (top) | same layout | 37.48 um after the ECO |
-| Scan | every chain shifts, chains in each tile, every register on a chain | 8 x 6,646 and 2 x 5,340 flops, every chain shifts; every register on a chain but the 8 reset synchronizers | same layout | 8 x 6,646, 5,338, 5,337 |
+| Tile outline and pins | at most 8,250 um2; west and east pins at release 1.4's die places | 72.144 x 114.24 um, 8,241.7 um2; all 7,440 west and east pin shapes at their places, abstract equal to the release 1.5 table | same layout | same |
+| Tile utilization at placement, spares counted | 57% to 60% | 59.65% (59.32% without spares) | same layout | 59.65% |
+| Hold buffers | tile under 8% of cell area; top by kind | tile 3.24%; top 6,975 (391 at SRAM inputs, 2,807 at ports, 123 at tile pins, 3,654 between registers) | same layout | 3.14%; 7,625 |
+| SLVT share | at most 32%: tile, top, whole shard | tile 9.70%, top 8.98%, whole shard 9.58% | same layout | 9.73%, 8.02%, 9.44% |
+| Spare reach | every cell within 25 um of a full cluster, each level | 100% at both levels; farthest cell 24.03 um (tile), 24.06 um (top) | same layout | 24.03 um, 24.60 um |
+| Scan | every chain shifts, chains in each tile, every register on a chain | 8 x 6,646, 5,341 and 5,340 flops, every chain shifts; every register on a chain but the 8 reset synchronizers | same layout | 8 x 6,646 and 2 x 5,340 |
 | Channels, pass-through | at most 10 um, no cells; 10 cycles | 7 x 9.84 um, no cells; 10 cycles on all 264 bits | same layout | same |
-| Latencies at the ports | release 1.4's; locked bench unchanged | ring hop: BLOCK 7 and STATS 46 cycles, as release 1.4 (`make ring-hop`, development run on the release RTL); bench 15 of 15 | same RTL | same |
+| Latencies at the ports | release 1.5's; locked bench unchanged | ring hop: BLOCK 7 and STATS 46 cycles (`make ring-hop`, development run on the release RTL); bench 15 of 15 | same RTL | same |
 | Coverage, mutants | at least 99.72% / 99.50%, 28 of 30, 16 of 20 (top); 100 / 100, 27 of 30, 20 of 20 (tile) | top 99.72%, 99.50%, 28 of 30, 16 of 20; tile 100%, 100%, 27 of 30, 20 of 20 | same RTL | same |
-| Function | locked bench on RTL and netlists, the clear's bench, equivalence, four-state start | locked bench 15 of 15 runs on the RTL, 24 of 24 gate-level items; equivalence passed at both levels; four-state start passed; the clear's counter bench and 23 of 23 mutants (development run) | same | - |
-| DRC, LVS, block time | no class beyond a stock block's; 2,048 cycles | DRC 0 at both levels (classes of stock blocks only), LVS passed, 2,048 cycles | same layout | 0, 0, 2,048 |
+| Function | locked bench on RTL and netlists, the reset edge bench, equivalence, four-state start, reset reach | locked bench 15 of 15 runs on the RTL, 24 of 24 gate-level items; reset edge bench 6 of 6 runs; equivalence passed at both levels; four-state start passed; one `axi_clk` register reached by the core reset's synchronizers; the clear's counter bench, 23 of 23 clear mutants and 12 of 12 `LOST_COUNT` mutants (development runs) | same | - |
+| DRC, LVS, block time | no class beyond a stock block's; 2,048 cycles | DRC 0 at both levels (classes of stock blocks only), LVS passed, 2,048 cycles | same layout | same |
 
 ## Hand-off
 
@@ -131,14 +125,20 @@ the tile's its release 1.5 table (`signoff/pins/`).
 
 ## What is open
 
-- One target is missed and stands in `signoff/pending`: the neighbour skew of the chain hops
-  between tiles reads up to 25.2 ps (tile 6 to tile 7) at SS against 25 ps (`make flat`, row `flat:neighbour`).
-  It is the tile's own skew between its chain output and chain input registers, up to 21.9 ps
-  with its clock tree held to 25 ps, plus the spread of the tile clock pins. A tree held to 20 ps
-  met it, but cost 0.66 mW of clock power a tile and put the tile over its power bound (10.54 mW
-  against 10.2 mW at 1.125 GHz), and 22 to 25 ps build the same tree (design review, G6). The
-  capture side is the early one, so hold is not at risk, and flat timing passes every hop at both
-  grades. A fix would move the chain registers' clock sinks within the tile's tree.
+- A race between `axi_clk` registers on an asynchronous reset needs real delays, so no zero-delay
+  run can fail on the mended fault. The reset edge bench checks the outcome at the ports, and
+  `make reset-reach` checks the netlist's structure, not its timing. `core_reset_sample` itself
+  can go metastable on an assertion near its edge; its margin (176 ps of setup slack to the
+  sequencer at SS and 1.25 GHz) is judged in `runs/release-1.6.rst` with an assumed regeneration
+  time constant, which the kit does not give.
+- `STATUS.CORE_IN_RESET` reads one AXI cycle behind the START decision at both ends of a core
+  reset, as the interface description gives it.
+- CI runs the reset reach judge on committed reports only; the check on a netlist runs in `make
+  signoff`. `make reset-edges-before` is not in CI.
+- The chain hop from tile 6 to tile 7 captures up to 19.2 ps late at FF, the direction in which
+  the tile's chain-input minimum relies on the 25 ps bound. Flat hold passes every hop.
+- The top's hold at sign-off is +5.8 ps at FF, on the scan link from a spare flop into a receive
+  FIFO entry, where its flow read at least 11.1 ps (design review, G7).
 - The tile's placed utilization is 59.65%, 0.35 points under the band's edge, and the tile has
   8.3 um2 of its 8,250 um2 bound left to grow. A netlist that needs more logic needs a new
   floorplan of the strip as well.
@@ -146,11 +146,11 @@ the tile's its release 1.5 table (`signoff/pins/`).
   tile 7, because the pins keep their release 1.2 places while the strip lost 1.92 um. The top's
   floorplan check accepts ring pins under the pass-through pins.
 - The tile's clock tree moves by 10 ps or more with small changes of placement, and the top's
-  setup slack at 800 ps moved between +6.4 and +36.5 ps over the development runs with the tile's
-  tree (`runs/release-1.5.rst`, Attempts).
-- The sign-off's equivalence of the tile passes with 122 of its 20,403 compare points (the chunk
-  sum's total) resting on 20,000 random cycles rather than a proof, as its note says (development
-  run c2).
+  tree follows the tile's timing view: with the buffered `cs_in_data` clocks the top's latest sink
+  at SS moved from 437.5 to 366.3 ps (`runs/release-1.6.rst`, Attempts).
+- The sign-off's equivalence of the tile passes with 128 of its 20,403 compare points (the chunk
+  sum's total) resting on 20,000 random cycles rather than a proof, as its note says, and the
+  top's with 5 of 37,792.
 - The flat check's period check reads the same grade table as the constraints, so it catches a
   session read at the wrong grade, not a wrong entry in the table.
 - The pin position check exercises orientation N only, and its release 1.4 comparison runs only
@@ -201,7 +201,7 @@ project's own checks on bad inputs. `.ci/run` installs the Python packages and c
 | `make clock-gating` | share of the tile's flops behind a clock gate, each gate's enable rate and flop power, from a sign-off power run |
 | `make ring-hop` | ring-port latencies of one shard from two bench runs (about 20 minutes to build) |
 | `make flat GRADE=...` | flat timing at SS and FF at a grade, and clock skew, insertion and neighbour skew across the hierarchy |
-| `make grade-figures GRADE=...` | setup, hold, power, static drop and block time of both levels from their whole sign-off at a grade, against the release 1.5 bounds |
+| `make grade-figures GRADE=...` | setup, hold, power, static drop and block time of both levels from their whole sign-off at a grade, against the grade's targets |
 | `make -k layout-checks` | tile utilization at placement, channels, hold-buffer share and the top's hold buffers by kind, SLVT shares, pass-through latency |
 | `make scan-shift-tile`, `make scan-shift-shard` | four-state shift through every scan chain of the routed netlists |
 | `make scan-compare-tile`, `make scan-compare-shard` | every register of the synthesized netlist and every spare flop on a chain, nothing else off the chains but the reset synchronizers |
@@ -217,7 +217,7 @@ Each flow target takes `RUN=name` (and the top's `TILE_RUN=name`); each check ta
 `make grade-figures-test`, `make grade-designs-test`, `make tile-pin-positions-test`,
 `make scan-shift-test`, `make scan-compare-test`, `make spare-report-test`, `make clear-mutants-test`,
 `make handoff-test`, `make handoff-pins-test`,
-`make clock-gating-test` and `make reset-xcheck-selftest`. Build outputs go to `build/`, which may
+`make clock-gating-test`, `make reset-reach-test` and `make reset-xcheck-selftest`. Build outputs go to `build/`, which may
 be a link to a cache folder.
 
 ## Tools
