@@ -479,7 +479,8 @@ Lesser observations
    * - The positive pair needs ``half`` as well as ``src``; tiles 0 to 3 take half 0 and tiles 4 to 7
        half 1.
      - Case ``basic`` (a block matching ``OWN_ID``)
-   * - The receive FIFO depth comes from the credit round trip (6 cycles), not from the model's size.
+   * - The receive FIFO depth comes from the credit round trip (7 cycles between two shards, and 1
+       more for a register stage on the die), not from the model's size.
      - Run ``workload`` at one flit per cycle
    * - The 1,104 SRAM inputs need about 50 ps of hold each, so room is left near the SRAM pins.
      - Top floorplan (not yet built)

@@ -142,20 +142,21 @@ sections Ring link and Forwarding and computing):
   ``lost`` set), out of block order, or not at all. The controller keeps the first STATS of each
   block and discards later ones.
 
-The receive FIFO holds 8 flits, and the credit round trip through the boundary registers of both
-ends is 6 cycles, so a link runs at one flit per cycle, except around a STATS that a shard takes
-into a slot, which leaves the link idle for a few dozen cycles, well within the block time
-(interface description, section Ring link). Register stages that the die adds on a link and on its
-credit return use up the 2 cycles that are left, and beyond them the link runs below one flit per
-cycle.
+The receive FIFO holds 8 flits. The credit round trip of a link between two shards is 7 cycles,
+since a credit leaves 4 edges after the flit is taken and a flit follows 3 edges after the credit is
+taken (interface description, section Ring link). A link therefore keeps one flit per cycle with at
+most one register stage that the die adds, on the link or on its credit return. With two stages it
+carries 8 flits in 9 cycles. A STATS that a shard takes into a slot leaves the link idle for a few
+dozen cycles, well within the block time. The interface description gives these idle cycles for two
+shards with no stage added, and each stage adds one.
 
-A ring keeps the full block rate of one block every 2,048 cycles with at most 28 shards, when every
-link uses its whole 2-cycle allowance on the forward path and every shard computes every block. The
-limit comes from the injection rule above: the STATS of a block must pass the controller again
-within two block times, 4,096 cycles, and the ring of 28 shards needs 4,062. Each further shard
-adds 46 cycles for its STATS merge and 2 for its link. The derivation and the runs that measured
-these latencies are in the specification (section Ring length). With a longer ring you must lower
-the block rate, because the controller then waits for the STATS.
+A ring keeps the full block rate of one block every 2,048 cycles with at most 29 shards, when every
+link uses its allowance of one register stage on the forward path and every shard computes every
+block. The limit comes from the injection rule above: the STATS of a block must pass the controller
+again within two block times, 4,096 cycles, and the ring of 29 shards needs 4,080. Each further
+shard adds 46 cycles for its STATS merge and 1 for its link. The derivation and the runs that
+measured these latencies are in the specification (section Ring length). With a longer ring you
+must lower the block rate, because the controller then waits for the STATS.
 
 Port budgets
 ------------

@@ -160,12 +160,21 @@ Link rules, per direction:
    cut it follows them, so the next shard drops the same message by the same rule. A payload flit outside a
    message is dropped and flagged in ``ERROR.UNEXPECTED``.
 
-The receive FIFO holds 8 flits. The credit round trip through both shards' boundary registers is
-6 cycles, so a link runs at one flit per cycle, except around a STATS that a slot takes (section
-Forwarding and computing). With a BLOCK directly behind such a STATS, the link carries no flit for
-23 cycles in all before the BLOCK runs at one flit per cycle again. A STATS that leaves a slot
-directly behind its BLOCK follows it after 23 or 24 idle cycles, so a link whose two shards both
-take the STATS into a slot loses 46 or 47 cycles for each BLOCK and STATS.
+The receive FIFO holds 8 flits. A flit that ``ring_in`` takes on a core edge and that leaves the
+receive FIFO at once is answered by ``ring_in_credit`` high in the cycle before the fourth edge after
+it. When ``ring_out_credit`` is high in the cycle before an edge, ``ring_out_valid`` rises on the
+second edge after it at the earliest, and the receiver takes that flit on the third. The credit
+round trip of a link between two shards is therefore 7 cycles. With 8 entries, a link keeps one
+flit per cycle with at most one register stage that the die adds, on the link or on its credit
+return. With two stages it carries 8 flits in 9 cycles.
+
+A link idles around a STATS that a slot takes (section Forwarding and computing). Between two
+shards with no stage added, a BLOCK directly behind such a STATS leaves the link without a flit for
+23 cycles in all before it runs at one flit per cycle again. A STATS that leaves a slot directly
+behind its BLOCK follows it after 23 idle cycles. A link whose two shards both take the STATS into a
+slot thus loses 46 cycles for each BLOCK and STATS. Each register stage on the link into a shard,
+forward or on the credit return, adds one cycle to both of that shard's figures, the idle on
+``ring_in`` behind the STATS and the idle on ``ring_out`` ahead of the STATS that it sends.
 
 Header flit (``head`` high):
 

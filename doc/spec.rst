@@ -37,12 +37,13 @@ The die's ring controller injects a BLOCK only after the STATS of the block two 
 passed its injection point (interface description, section Forwarding and computing). At the full
 rate a BLOCK is injected every 2,048 cycles, so the STATS of block ``b`` must come round the whole
 ring and pass the injection point within 4,096 cycles of the header of BLOCK ``b``. A BLOCK and its
-STATS take 513 and 9 flits, 522 cycles of the link at one flit per cycle, and up to 569 where both
-shards of the link take the STATS into a slot (interface description, section Ring link), so the
-link itself leaves room and the limit is the round trip of the STATS.
+STATS take 513 and 9 flits, 522 cycles of the link at one flit per cycle. Where both shards of the
+link take the STATS into a slot, they take up to 568 cycles with no register stage added to the
+links and 570 with one stage on each (interface description, section Ring link), so the link itself
+leaves room and the limit is the round trip of the STATS.
 
 On a ring in which every shard computes every block, the first shard after the controller sends the
-STATS when its own partials ``P7`` are ready. Each later shard receives its BLOCK 9 cycles after the
+STATS when its own partials ``P7`` are ready. Each later shard receives its BLOCK 8 cycles after the
 shard before it and the STATS about 2,750 cycles after that, so its own ``P7`` is always ready first
 and the STATS waits only for its own arrival and the merge. The round trip is then made of these
 parts, in ``core_clk`` cycles:
@@ -50,26 +51,28 @@ parts, in ``core_clk`` cycles:
 ================================================ ============ ============================================
 Part                                             Cycles       Source
 ================================================ ============ ============================================
-Link from the controller to the first shard      2            link allowance
+Link from the controller to the first shard      1            link allowance
 First shard, BLOCK header in to STATS header out 2,754        run ``test=forward``, block 0 (seq 256)
 Each later shard, STATS header in to header out  46           run ``test=late_stats``, STATS complete
                                                               after ``P7`` (seq 256, 1003 and 1020 to
                                                               1036)
-Each later link                                  2            link allowance
-Link from the last shard to the controller       2            link allowance
+Each later link                                  1            link allowance
+Link from the last shard to the controller       1            link allowance
 Rest of the STATS past the injection point       8            8 payload flits
 ================================================ ============ ============================================
 
-The link allowance is the 2 cycles of credit round trip that the die may add to a link beyond the
-6 of the boundary registers (interface description, section Ring link). It is counted in full on
-the forward path, which is the worst case. With ``N`` shards the round trip is
-``2 + 2,754 + 48 (N - 1) + 2 + 8 = 2,718 + 48 N`` cycles, and it must not exceed 4,096. The longest
-ring that keeps the full block rate is therefore 28 shards, with a round trip of 4,062 cycles. A
-ring of 29 shards needs 4,110 cycles, so a block comes every 2,055 cycles. Any cycles that the controller
-itself takes between the STATS and the next BLOCK come out of the 34 that are left. A shard that
-forwards a block without computing it passes the STATS in 31 cycles instead of 46 (run
-``test=forward``, seq 257 to 260), so a ring with such shards can be longer. The BLOCK itself
-passes a shard in 7 cycles, every flit alike (run ``test=forward``, seq 256 and 257).
+The link allowance is the 1 cycle that the die may add to the credit round trip of a link, as one
+register stage on the link or on its credit return, beyond the 7 cycles between two shards. The 8
+entries of the receive FIFO keep one flit per cycle up to a round trip of 8 cycles (interface
+description, section Ring link). The allowance is counted on the forward path, which is the worst
+case. With ``N`` shards the round trip is ``1 + 2,754 + 47 (N - 1) + 1 + 8 = 2,717 + 47 N`` cycles,
+and it must not exceed 4,096. The longest ring that keeps the full block rate is therefore 29
+shards, with a round trip of 4,080 cycles. A ring of 30 shards needs 4,127 cycles, so a block comes
+once every 2,064 cycles. Any cycles that the controller itself takes between the STATS and the next
+BLOCK come out of the 16 that are left. A shard that forwards a block without computing it passes
+the STATS in 31 cycles instead of 46 (run ``test=forward``, seq 257 to 260), so a ring with such
+shards can be longer. The BLOCK itself passes a shard in 7 cycles, every flit alike (run
+``test=forward``, seq 256 and 257).
 
 Each figure was measured at the ring ports, from the ``core_clk`` edge at which the shard's input
 register takes a flit on ``ring_in`` to the edge at which a register directly behind ``ring_out``

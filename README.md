@@ -169,8 +169,9 @@ the tile's its release 1.5 table (`signoff/pins/`).
   (specification, Floorplan); the die's real grid must match or better that.
 - The hand-off SDC's output delays are pessimistic by the reconvergence credit that a number
   cannot carry (3 to 32 ps on one development run).
-- The ring length of 28 shards (specification, Ring length) rests on bench runs of one shard; no
-  run measures a ring of several.
+- The ring length of 29 shards (specification, Ring length) rests on bench runs of one shard and
+  on the 7-cycle credit round trip as read from the ring receiver and transmitter RTL. No run
+  measures a ring of several or a link with register stages added.
 - The simulator's thread count is not pinned in the mutant scripts, which use about ten cores at
   `--jobs 4`.
 
