@@ -171,7 +171,9 @@ the tile's its release 1.5 table (`signoff/pins/`).
   cannot carry (3 to 32 ps on one development run).
 - The ring length of 29 shards (specification, Ring length) rests on bench runs of one shard and
   on the 7-cycle credit round trip as read from the ring receiver and transmitter RTL. No run
-  measures a ring of several or a link with register stages added.
+  measures a ring of several or a link with register stages added. The idle cycles around a STATS
+  with a stage added (interface description, Ring link) rest on the reasoning that a stalled
+  receiver's first new flit arrives one round trip after it pops again.
 - The simulator's thread count is not pinned in the mutant scripts, which use about ten cores at
   `--jobs 4`.
 
