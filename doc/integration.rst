@@ -146,9 +146,8 @@ The receive FIFO holds 8 flits. The credit round trip of a link between two shar
 since a credit leaves 4 edges after the flit is taken and a flit follows 3 edges after the credit is
 taken (interface description, section Ring link). A link therefore keeps one flit per cycle with at
 most one register stage that the die adds, on the link or on its credit return. With two stages it
-carries 8 flits in 9 cycles. A STATS that a shard takes into a slot leaves the link idle for a few
-dozen cycles, well within the block time. The interface description gives these idle cycles for two
-shards with no stage added, and each stage adds one.
+carries 8 flits in 9 cycles. The interface description (section Ring link) gives the idle cycles
+around a STATS that a shard takes into a slot, and what a register stage on the link adds to them.
 
 A ring keeps the full block rate of one block every 2,048 cycles with at most 29 shards, when every
 link uses its allowance of one register stage on the forward path and every shard computes every

@@ -168,13 +168,16 @@ round trip of a link between two shards is therefore 7 cycles. With 8 entries, a
 flit per cycle with at most one register stage that the die adds, on the link or on its credit
 return. With two stages it carries 8 flits in 9 cycles.
 
-A link idles around a STATS that a slot takes (section Forwarding and computing). Between two
-shards with no stage added, a BLOCK directly behind such a STATS leaves the link without a flit for
-23 cycles in all before it runs at one flit per cycle again. A STATS that leaves a slot directly
-behind its BLOCK follows it after 23 idle cycles. A link whose two shards both take the STATS into a
-slot thus loses 46 cycles for each BLOCK and STATS. Each register stage on the link into a shard,
-forward or on the credit return, adds one cycle to both of that shard's figures, the idle on
-``ring_in`` behind the STATS and the idle on ``ring_out`` ahead of the STATS that it sends.
+A link idles around a STATS that a slot takes (section Forwarding and computing). Between two shards
+with no stage added, a BLOCK directly behind such a STATS leaves the link without a flit for 23
+cycles in all where the shard sends that STATS on ahead of the BLOCK, as for a forwarded block, and
+for 14 where the STATS stays in its slot, as for a computed block. Each register stage on the link
+into the shard, forward or on the credit return, adds one cycle to these. A STATS that leaves a slot
+directly behind its BLOCK follows it on ``ring_out`` after 24 idle cycles where the BLOCK passed the
+shard in 7 cycles, and after fewer where the BLOCK was held up, with or without a stage within the
+allowance. A link whose two shards both take the STATS into a slot thus loses up to 47 cycles for
+each BLOCK and STATS, 24 ahead of the STATS on the sending shard's ``ring_out`` and 23 behind it on
+the receiving shard's ``ring_in``. With one stage on the link it loses up to 48.
 
 Header flit (``head`` high):
 

@@ -38,7 +38,7 @@ passed its injection point (interface description, section Forwarding and comput
 rate a BLOCK is injected every 2,048 cycles, so the STATS of block ``b`` must come round the whole
 ring and pass the injection point within 4,096 cycles of the header of BLOCK ``b``. A BLOCK and its
 STATS take 513 and 9 flits, 522 cycles of the link at one flit per cycle. Where both shards of the
-link take the STATS into a slot, they take up to 568 cycles with no register stage added to the
+link take the STATS into a slot, they take up to 569 cycles with no register stage added to the
 links and 570 with one stage on each (interface description, section Ring link), so the link itself
 leaves room and the limit is the round trip of the STATS.
 

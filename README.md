@@ -169,11 +169,14 @@ the tile's its release 1.5 table (`signoff/pins/`).
   (specification, Floorplan); the die's real grid must match or better that.
 - The hand-off SDC's output delays are pessimistic by the reconvergence credit that a number
   cannot carry (3 to 32 ps on one development run).
-- The ring length of 29 shards (specification, Ring length) rests on bench runs of one shard and
-  on the 7-cycle credit round trip as read from the ring receiver and transmitter RTL. No run
-  measures a ring of several or a link with register stages added. The idle cycles around a STATS
-  with a stage added (interface description, Ring link) rest on the reasoning that a stalled
-  receiver's first new flit arrives one round trip after it pops again.
+- The ring length of 29 shards (specification, Ring length) rests on bench runs of one shard and on
+  the 7-cycle credit round trip as read from the ring receiver and transmitter RTL. No run measures
+  a ring of several or a link with register stages added. The idle cycles around a STATS (interface
+  description, Ring link) come from short simulations of one shard between partners with the shard's
+  own credit timing, and those runs are not in the repository. With a stage added, the figures on
+  `ring_in` rest on the reasoning that a stalled receiver's first new flit arrives one round trip
+  after it pops again, and the unchanged 24 cycles on `ring_out` on the reasoning that the 9 flits
+  of a STATS arrive back to back at any round trip up to 8 cycles.
 - The simulator's thread count is not pinned in the mutant scripts, which use about ten cores at
   `--jobs 4`.
 
